@@ -1,0 +1,375 @@
+Canastero-EC interface
+======================
+
+This document gives what is seen at the ports and in the registers of
+``canastero_ec``, fully enough to verify the block from. The arithmetic is in
+the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Clock
+     - Function
+   * - west
+     - ``conv_tx_data[31:0]``, ``conv_tx_valid``
+     - in
+     - clk_conv
+     - transmit sample, I in 31:16, Q in 15:0
+   * - west
+     - ``conv_rx_data[31:0]``, ``conv_rx_valid``
+     - in
+     - clk_conv
+     - received sample
+   * - west
+     - ``bus_in_data[71:0]``, ``bus_in_valid``
+     - in
+     - clk_sys
+     - framer bus entry
+   * - east
+     - ``canc_data[31:0]``, ``canc_valid``
+     - out
+     - clk_dsp
+     - cancelled sample
+   * - east
+     - ``bus_out_data[71:0]``, ``bus_out_valid``
+     - out
+     - clk_sys
+     - framer bus exit
+   * - north
+     - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - in
+     - clk_ring
+     - register ring from the previous node
+   * - north
+     - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - out
+     - clk_ring
+     - register ring to the next node
+   * - north
+     - ``clk_dsp``, ``clk_conv``, ``clk_sys``, ``clk_ring``
+     - in
+     - 
+     - clocks
+   * - north
+     - ``rst_dsp_n``, ``rst_conv_n``, ``rst_sys_n``, ``rst_ring_n``
+     - in
+     - asynchronous
+     - resets, active low
+   * - north
+     - ``dsp_stop_req``
+     - in
+     - asynchronous
+     - clock stop request
+   * - north
+     - ``dsp_stop_ack``
+     - out
+     - clk_dsp
+     - the DSP clock is stopped
+   * - north
+     - ``scan_en``, ``test_mode``
+     - in
+     - shift
+     - scan shift enable, test mode
+   * - north
+     - ``scan_in[7:0]``
+     - in
+     - shift
+     - scan chain inputs
+   * - north
+     - ``scan_out[7:0]``
+     - out
+     - shift
+     - scan chain outputs
+
+In functional mode ``scan_en`` and ``test_mode`` are held low.
+
+Converter port
+--------------
+
+A sample is taken on a rising edge of clk_conv where its valid is high. A pair
+is formed from one transmit and one received sample. Normally both arrive in
+the same cycle and form a pair at once. When only one arrives, it is held
+until the other kind arrives. A second sample of the same kind replaces the
+held one, which is discarded. The pairs formed are numbered by a 16-bit
+sequence number, which starts at 0 after ``rst_conv_n`` and wraps. Samples
+are not taken while ``rst_conv_n`` is asserted or during the two clk_conv
+cycles of its release.
+
+The DSP processes pairs in order of their sequence numbers, and each
+processed pair gives exactly one cancelled sample. A pair is discarded, and
+gives no cancelled sample, in these cases only:
+
+1. While the DSP is not accepting pairs, the converter port keeps only the
+   newest pair formed. Each older pair formed in that time is discarded.
+2. When the DSP accepts again, it drops the FIFO entries ahead of the first
+   pair pushed with the restart mark.
+3. A reset of either clock domain of the pair FIFO flushes its entries.
+4. A ``rst_dsp_n`` loses the pairs that the DSP holds.
+5. A same-kind replacement, above.
+
+The DSP accepts pairs while it is enabled, not stopping or stopped, not cold
+starting and out of reset. The discards are visible in the ``HALT_COUNT`` and
+``HALT_SEQ`` registers: each time the DSP takes a pair with the restart mark,
+it increments ``HALT_COUNT`` and records the sequence number of the last pair
+processed before it and of the marked pair. Every pair between the two was
+discarded. No other pair is discarded, so the records and the pairs driven
+give the exact list of processed pairs.
+
+Cancelled samples
+-----------------
+
+``canc_valid`` is high for exactly one clk_dsp cycle for each cancelled
+sample, with ``canc_data`` valid in that cycle (I in 31:16, Q in 15:0). Both
+are low while ``rst_dsp_n`` is asserted and while the DSP clock is stopped.
+While pairs are queued the DSP takes one every 140 cycles at best, so
+cancelled samples are spaced by at most 144 cycles at the sample rate.
+
+Framer bus
+----------
+
+``bus_out_data`` and ``bus_out_valid`` repeat ``bus_in_data`` and
+``bus_in_valid`` exactly two clk_sys cycles later. Each valid beat in gives
+one valid beat out, with no gap or reordering. While ``rst_sys_n`` is
+asserted, ``bus_out_valid`` is low and beats in the two stages are lost.
+
+Register ring
+-------------
+
+The ring is a byte-wide pipeline through every node, on clk_ring. A packet is
+7 consecutive bytes with the frame bit high, followed by at least one cycle
+with the frame bit low. Each packet passes through the node with a latency of
+exactly one clk_ring cycle. The ring never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Request (in)
+     - Answer (out)
+   * - 0
+     - 7:4
+     - node address
+     - node address, unchanged
+   * - 0
+     - 3:0
+     - type: 0 poll, 1 read, 2 write
+     - status of the previous access
+   * - 1, 2
+     - 
+     - register address, high byte first
+     - address of the previous access
+   * - 3 to 6
+     - 
+     - write data, most significant byte first
+     - data of the previous access
+
+The node address of ``canastero_ec`` is 4'hC. A packet with another address
+passes unchanged. So does every byte past the seventh, and a packet of fewer
+than 7 bytes, which starts no access.
+
+A packet with the node's address is answered in place. Its bytes leave one
+cycle later rewritten with the status, address and data of the previous
+access of this node. With the answer, the node starts the packet's own access,
+unless a previous access is still pending, the type is poll, or the type is
+unknown (status 4'hB for the next answer). The host therefore sends a request
+and then polls, or sends the next request, to learn the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+     - Data
+   * - 4'h8
+     - done
+     - the word read, or the word written
+   * - 4'h9
+     - refused, with no effect
+     - zero
+   * - 4'hA
+     - still pending: this packet's request was not started
+     - zero
+   * - 4'hB
+     - unknown type or unmapped address, with no effect
+     - zero
+   * - 4'hC
+     - no access since the node's reset
+     - zero
+
+Only the last access is reported. A write that was refused or had status 4'hB
+had no effect on any register or memory.
+
+The node refuses an access without passing it to clk_dsp while clk_dsp is in
+reset or stopped (``dsp_stop_ack`` high, as seen through a synchronizer). The
+responder in clk_dsp, which runs on the free-running clock, accepts or refuses
+each access whole. It refuses every access while the DSP is stopping or
+stopped, and the accesses listed below while the DSP is busy. The clock gate
+does not close while an accepted access is in progress.
+
+Registers
+---------
+
+Addresses are 16 bits and registers 32 bits. All are in clk_dsp. Unused bits
+read 0, and writes to read-only registers are refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 16'h0000
+     - ``ID``
+     - read
+     - 32'h4345_0003
+     - block identifier; bits 3:0 give ``LANES``
+   * - 16'h0001
+     - ``CTRL``
+     - read, write
+     - 0
+     - bit 0 ``ENABLE``; bit 1 ``COLD_START`` (write 1 to start, reads 0)
+   * - 16'h0002
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 enabled, bit 1 busy, bit 2 cold start running, bit 3 accepting
+   * - 16'h0003
+     - ``STEP``
+     - read, write
+     - 0
+     - bits 3:0 ``S_lane``, bits 11:8 ``S_model``
+   * - 16'h0004
+     - ``HALT_COUNT``
+     - read
+     - 0
+     - bits 15:0 marked pairs taken since the clk_dsp reset, wrapping
+   * - 16'h0005
+     - ``HALT_SEQ``
+     - read
+     - 32'hFFFF_FFFF
+     - bits 31:16 last pair processed before the latest mark (16'hFFFF if
+       none since reset), bits 15:0 the marked pair
+   * - 16'h0006
+     - ``LAST_SEQ``
+     - read
+     - 16'hFFFF
+     - bits 15:0 the latest pair taken
+   * - 16'h1000 + 16'h100 L + a
+     - lane ``L`` coefficient word ``a``
+     - read, write
+     - none
+     - ``a`` 0 to 127 working taps, 128 to 255 commissioning taps
+   * - 16'h1800 + a
+     - basis SRAM word ``a``
+     - read, write
+     - none
+     - ``a`` 0 to 127 basis history, 128 to 136 working, 192 to 200
+       commissioning model coefficients
+
+Any other address, and lane ``L >= LANES``, gives status 4'hB. Coefficient
+words are written with symmetric saturation of each half.
+
+Busy and ordering rules
+-----------------------
+
+The DSP is busy while it is enabled, while it holds any pair (in the driver
+model, the lanes or the error unit), and while a cold start runs. ``STATUS``
+bit 1 shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - coefficient read or write while busy
+     - refused, memory unchanged
+   * - coefficient access while not busy
+     - done; a read after a write to the same word returns the saturated word
+   * - ``CTRL`` write while busy
+     - done only if it writes ``ENABLE`` = 0 and ``COLD_START`` = 0; else
+       refused
+   * - ``CTRL`` write with ``COLD_START`` = 1 while not busy
+     - cold start begins; ``ENABLE`` in the same write is ignored and stays 0
+   * - ``STEP`` write while busy
+     - refused
+   * - register read at any time the DSP runs
+     - done
+   * - any access while stopping, stopped or in clk_dsp reset
+     - refused
+   * - ``ENABLE`` cleared during a pass
+     - no new pair is taken; the pairs held are finished and give their
+       cancelled samples; busy falls after the last one
+   * - stop request during a pass or a cold start
+     - the pass or cold start finishes first; the gate closes at most 6
+       cycles after the sample boundary
+   * - stop request during a ring access
+     - the access completes before the gate closes
+   * - two ring requests in a row without a poll
+     - the second is answered 4'hA and not started if the first is pending
+
+A cold start copies working from commissioning sets (lane coefficient words
+128 + k to k, basis words 192 to 200 to 128 to 136, with saturation), clears
+every history SRAM word, the basis history, the error, the lane hand-off
+registers, the driver model's held reference and pending error and the ``rx``
+pass register, and drops the pairs in the FIFO. It takes about 260 cycles.
+The first pair processed after it sees all history and error at zero.
+
+A halt is any interval in which the DSP is not accepting. Its end is seen as
+the next marked pair.
+
+Clock stop
+----------
+
+The host raises ``dsp_stop_req`` and waits for ``dsp_stop_ack``. The request
+is seen at most 3 clk_dsp cycles after it rises. From then on no pair is
+taken. The sample boundary is the first cycle after that in which the DSP
+holds no pair, no cold start runs, no ring access is in progress and
+``canc_valid`` is low, so with pairs held it follows the last cancelled
+sample. The root clock gate closes at most 6 clk_dsp cycles after the sample
+boundary, and ``dsp_stop_ack`` rises with it. While ``dsp_stop_ack`` is high, the clk_dsp
+pin may be stopped; it must run again before ``dsp_stop_req`` falls. When the
+request falls, the gate opens and ``dsp_stop_ack`` falls within 4 cycles. The
+first cancelled sample after that comes at most 288 clk_dsp cycles later,
+provided a pair is formed in the meantime. SRAM contents, taps, model
+coefficients, histories and registers are kept through the stop.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_dsp_n``
+     - The DSP returns to its power-on state: disabled, registers at reset
+       values, pairs held lost, FIFO read side flushed. SRAM contents stay but
+       are not trusted: the host must cold start and enable again. An access
+       in flight is answered refused. After release the responder refuses a
+       request that was already raised before it, so no access is repeated.
+   * - ``rst_conv_n``
+     - Pairing, the held samples, the sequence number and the FIFO write side
+       are cleared, and the FIFO is flushed through the flush handshake. The
+       DSP keeps running and waits for the next pair, which carries the
+       restart mark.
+   * - ``rst_sys_n``
+     - The framer stages are cleared and the beats in them lost;
+       ``bus_out_valid`` is low during reset.
+   * - ``rst_ring_n``
+     - The ring node restarts. ``ring_out_frame`` is low during reset, and
+       packets passing then are lost. An access already passed to clk_dsp is
+       either performed whole, with the address and data that the host sent,
+       or not at all; its result is lost. Registers in clk_dsp keep their
+       values. After release the node answers 4'hC until its first access.
+
+No port accepts a transfer while the logic behind it is in reset, or in the
+first two cycles of its clock after the release.

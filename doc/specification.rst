@@ -1,0 +1,504 @@
+Canastero-EC specification
+==========================
+
+Canastero-EC cancels the echo of the node's own transmit signal in the
+received signal of a full-duplex cable modem. Transmit samples pass through a
+memory-polynomial model of the line driver, which regenerates the waveform
+that is actually launched on the cable. A complex LMS filter of
+``128 x LANES`` taps turns that reference into an echo estimate, which is
+subtracted from the received sample. The result leaves as the cancelled
+sample, and its quantized value adapts both the filter and the driver model.
+
+The block is one flat level, ``canastero_ec``, in IHP SG13G2. Both converter
+ports carry 16-bit complex samples at 1.024 Msps, so one sample pair enters
+and one cancelled sample leaves every 144 cycles of clk_dsp (147.456 MHz,
+6.7817 ns). The ports, the register ring and the registers are specified in
+the interface document. This document gives the arithmetic, the pipeline, the
+clocking and the floorplan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 3 (4 allowed)
+     - filter lanes of 128 taps each
+   * - ``TAPS``
+     - ``128 * LANES``
+     - filter length
+   * - ``SCAN_CHAINS``
+     - 8
+     - width of ``scan_in`` and ``scan_out``
+
+``LANES`` was set from the first synthesis (see runs/).
+
+Notation
+--------
+
+A complex sample is a 32-bit word with I in bits 31:16 and Q in bits 15:0,
+each a signed 16-bit integer. For integers:
+
+- ``asr(v, s)`` is ``floor(v / 2**s)``, an arithmetic right shift.
+- ``sats(v)`` clamps to -32767 .. 32767 (symmetric saturation).
+- ``sat(v)`` clamps to -32768 .. 32767.
+- ``a * b`` for complex values is the full complex product,
+  ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``, computed without loss.
+
+Arithmetic
+----------
+
+Every value below is defined exactly. The RTL and the reference model must
+agree bit for bit.
+
+Driver model
+~~~~~~~~~~~~
+
+For pair ``n`` with transmit sample ``t = (tI, tQ)``:
+
+1. ``b1 = (sats(tI), sats(tQ))``
+2. ``p = min(asr(b1I*b1I + b1Q*b1Q, 15), 32767)``
+3. ``b3 = (sats(asr(b1I*p, 15)), sats(asr(b1Q*p, 15)))``
+4. ``b5 = (sats(asr(b3I*p, 15)), sats(asr(b3Q*p, 15)))``
+
+These three basis values ``b_k(n)``, ``k`` in 1, 3, 5, are kept for two more
+samples. The model has nine complex coefficients ``a(k, m)``, ``m`` in 0, 1, 2,
+each 16-bit I and Q in Q2.14, so 16384 is 1.0. The reference is
+
+``Y = sum over k, m of a(k, m) * b_k(n - m)`` (exact complex sum),
+
+``y(n) = (sats(asr(YI, 14)), sats(asr(YQ, 14)))``.
+
+A basis value of a sample before the first one after a cold start is zero.
+
+Echo filter
+~~~~~~~~~~~
+
+The taps ``w(j)``, ``j`` = 0 .. TAPS-1, are 16-bit I and Q in Q1.15. The echo
+estimate of pair ``n`` is
+
+``S = sum over j of w_n(j) * y(n - j)`` (exact complex sum),
+
+where ``w_n`` are the taps after the update with ``e(n-1)`` described below,
+and ``y(i)`` of a pair before the first one after a cold start is zero. Lane
+``L`` holds taps ``128 L`` to ``128 L + 127``.
+
+Error and cancelled sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the received sample ``r = (rI, rQ)`` of pair ``n``:
+
+``c(n) = (sat(rI - asr(SI, 15)), sat(rQ - asr(SQ, 15)))``.
+
+``c(n)`` is the cancelled sample. Each component ``v`` of it is quantized to a
+signed power of two: zero when ``v = 0``, else a sign (``v < 0``) and an
+exponent ``E = floor(log2(|v|))``, 0 .. 15. The pair of quantized components
+is the error ``e(n)``. The error of a pair before the first one after a cold
+start is zero.
+
+Updates
+~~~~~~~
+
+An update term multiplies a component ``x`` of a 16-bit value by a quantized
+error component ``q`` and a step ``2**-S``:
+
+- ``term(x, q, S) = 0`` if ``q`` is zero;
+- else with ``s = 15 + S - E``, ``term = -asr(x, s)`` for a negative ``q``
+  and ``asr(x, s)`` for a positive one.
+
+``S`` is 0 .. 15, so ``s`` is 0 .. 30. The complex update of a 16-bit value
+``w`` by error ``e`` and reference ``x`` is ``w + e * conj(x)`` with each
+product replaced by its term:
+
+- ``dI = term(xI, eI, S) + term(xQ, eQ, S)``
+- ``dQ = term(xI, eQ, S) - term(xQ, eI, S)``
+- ``w' = (sats(wI + dI), sats(wQ + dQ))``
+
+Tap ``j`` is updated at the start of its use for pair ``n``:
+``w_n(j) = upd(w_{n-1}(j), e(n-1), y(n-1-j), S_lane)``.
+
+The driver model applies ``e(n)`` after it has formed ``y(n+1)``:
+``a(k, m) = upd(a(k, m), e(n), b_k(n-m), S_model)``. So ``y(n+1)`` uses the
+coefficients updated through ``e(n-1)``, whatever the arrival timing.
+
+``S_lane`` and ``S_model`` are the ``STEP`` register's fields.
+
+Saturation
+~~~~~~~~~~
+
+References and taps are held to -32767 .. 32767 wherever they are produced
+(driver model output, tap and coefficient updates, writes from the ring), so
+no complex product of two of them reaches ``2**31``. A ring write of 0x8000
+into either half of a coefficient word stores 0x8001.
+
+Sizes of the sums: products are 32 bits, a lane sum of 128 products fits 40
+bits, and the sum of four lanes fits 42 bits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - converter port
+     - ``conv_port``
+     - clk_conv
+     - input registers, pairing, sequence numbers, newest-pair register, FIFO
+       write side, accepting handshake
+   * - pair FIFO
+     - ``pair_fifo``
+     - clk_conv to clk_dsp
+     - 4 entries of 32 + 32 data, 16 sequence and 1 mark bits in flip-flops,
+       Gray pointers, flush handshake
+   * - DSP core
+     - ``dsp_core``
+     - clk_dsp, gated
+     - pass control, driver model, lanes, error unit
+   * - pass control
+     - ``pass_control``
+     - clk_dsp, gated
+     - pass start, tap counters (one copy a lane), cold start sequencer,
+       pair intake, sample boundary, sequence records
+   * - driver model
+     - ``driver_model``
+     - clk_dsp, gated
+     - basis computation, one time-shared complex multiplier, basis SRAM
+   * - lane
+     - ``lane``
+     - clk_dsp, gated
+     - coefficient SRAM, history SRAM, tap update, two-stage complex
+       multiplier, accumulator, hand-off register
+   * - error unit
+     - ``error_unit``
+     - clk_dsp, gated
+     - ``rx`` pass register, lane adder, subtract, saturate, quantize, error
+       return, output register
+   * - clock control
+     - ``clock_control``
+     - clk_dsp, free-running
+     - stop synchronizer, stop state machine, root clock gate, ring responder,
+       registers
+   * - ring node
+     - ``ring_node``
+     - clk_ring
+     - packet receive and rewrite, handshake to the responder
+   * - framer stage
+     - ``framer_stage``
+     - clk_sys
+     - one register stage of the framer bus (two instances)
+   * - reset synchronizer
+     - ``reset_sync``
+     - each
+     - two stages at the root, one replicated distribution stage
+   * - wrappers
+     - ``sram_2p``, ``sram_1p``, ``clock_gate``, ``sync_cell``
+     - 
+     - the kit's SRAMs, ``sg13g2_slgcp_1``, two-flop synchronizer
+
+Instance names that the flow finds by query: ``u_dsp``, ``u_dsp.u_driver``,
+``u_dsp.g_lane[L].u_lane``, ``u_dsp.u_error``, ``u_dsp.u_pass``, ``u_clock``,
+``u_ring``, ``u_conv``, ``u_fifo``, ``u_framer_in``, ``u_framer_out``,
+``u_reset_dsp``, ``u_reset_conv``, ``u_reset_sys``, ``u_reset_ring``; SRAMs
+at ``*.u_coef_ram.u_sram``, ``*.u_hist_ram.u_sram`` and
+``u_dsp.u_driver.u_basis_ram.u_sram``; the root gate at
+``u_clock.u_root_gate.u_cell``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Kit macro
+     - Ports
+     - Words 0 to 127
+     - Words 128 to 255
+   * - lane coefficients
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A reads the pass, B writes updates
+     - working taps
+     - commissioning taps
+   * - lane history
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - single
+     - circular reference history
+     - continues the circle
+   * - basis
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A writes, B reads
+     - basis history
+     - model coefficients: working at 128 + 3m + i, commissioning at
+       192 + 3m + i, with i = 0, 1, 2 for orders 1, 3, 5
+
+The wrappers tie the BIST inputs off, ``*_DLY`` to 1 and the bit masks to all
+ones, and hold ``*_MEN`` low in reset and in test mode. An SRAM output holds
+its last read word until the next read.
+
+Pass timing
+-----------
+
+A pass processes one pair in the lanes. It issues coefficient reads at cycles
+0 to 127, one tap a cycle, and history reads one cycle ahead of them. Lane
+``L`` takes its newest reference from a register: ``y(n)`` for lane 0, and
+for lane ``L > 0`` the reference that lane ``L-1`` used for its tap 127 in the
+previous pass. The history SRAM supplies the 128 older references (tap 127's
+update needs ``y(n-1-127-128L)``), and the newest reference is written last,
+so the single-port history SRAM is busy 129 cycles of the 144.
+
+The loop from the last coefficient read to the error registered in every lane
+is limited to 12 cycles. We plan 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 127
+     - SRAM read of tap 127 issued
+   * - 128
+     - data out (5.39 ns clock to data at the slow corner), registered at the
+       pins
+   * - 129
+     - update add, write back
+   * - 130, 131
+     - complex multiply, two stages
+   * - 132
+     - product sum and accumulate
+   * - 133
+     - lane output register
+   * - 134
+     - transport to the error unit
+   * - 135
+     - lane sum
+   * - 136
+     - subtract, saturate, quantize
+   * - 137
+     - return, registered in every lane (cycle 138 is its first use)
+
+The next pass may start once ``e(n)`` is in every lane, so the DSP takes a
+pair every 140 cycles at best. The 4 cycles of margin against the 144-cycle
+sample period cover the frequency offset of the asynchronous clk_conv (at
+most 2.8%). The driver model forms ``y(n+1)`` while the lanes work on pass
+``n``, so two pairs are in flight, and ``r(n)`` waits in the pass register of
+the error unit, loaded when pass ``n`` starts.
+
+Derived margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Limit
+   * - error loop, last coefficient read to error in every lane
+     - 11 cycles
+     - 12 cycles
+   * - pass pace
+     - 140 cycles
+     - 144 cycles
+   * - restart to first cancelled sample
+     - 20 + D + 140, about 260 cycles (D, driver model time, below 100)
+     - 288 cycles (2 sample periods)
+   * - stop, sample boundary to gate closed
+     - 3 cycles
+     - 6 cycles
+   * - SRAM read, clock to data at the slow corner
+     - 5.39 ns of 6.78 ns, capture flops at the pins
+     - 6.58 ns with 0.2 ns uncertainty
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - clk_dsp
+     - 6.7817 ns
+     - the DSP core behind one root clock gate; clock control, the
+       synchronizers into clk_dsp and the reset synchronizer free-running
+   * - clk_conv
+     - 30.5176 ns
+     - converter port, FIFO write side
+   * - clk_sys
+     - 10 ns
+     - framer stages
+   * - clk_ring
+     - 40 ns
+     - ring node
+
+All four are asynchronous to one another. The modes are ``func`` and
+``shift`` (every clock at 40 ns, ``scan_en`` = 1, ``test_mode`` = 1).
+
+Clock-tree budget for clk_dsp: the pin is at the middle of the north edge and
+the root gate beside it. The reach to the far corners is about 2,100 um. A
+trunk on upper metal at double width and spacing with buf_16 stages about
+400 um apart gives about 2.3 ns of insertion at the slow corner against the
+limit of 2.7 ns. The SRAM clock pins are clocked 0.2 to 0.3 ns early, inside
+the skew limit of 0.6 ns, to help the read path and the large hold
+requirement of the SRAM inputs at the slow corner.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through two synchronizer stages on the domain's free-running clock.
+For clk_dsp a third, replicated stage (one copy for each lane, one for the
+driver model and one for the rest) drives a local reset net, so release
+reaches every flop in 3 cycles, inside the limit of 4, and recovery is met
+within one period. In test mode the synchronizers are bypassed and the reset
+pins drive the reset nets directly. Datapath registers that a pass overwrites
+before use carry no reset.
+
+What a reset of one domain alone does is specified in the interface document.
+
+Clock stop
+----------
+
+``dsp_stop_req`` is asynchronous and is synchronized on the free-running
+clk_dsp. Once it is seen, the DSP takes no new pair and finishes the pairs it
+holds, in the driver model and in the lanes. The sample boundary is the end of
+the last such pass: error returned, cancelled sample presented and
+``canc_valid`` low again, driver model idle, no ring access in progress. The
+root clock gate closes at most 6 cycles after the sample boundary and
+``dsp_stop_ack`` rises. The SRAMs are idle with ``*_MEN`` low, so their
+contents are kept. While the gate is closed, every gated output holds its idle
+value.
+
+Restart and the newest pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the DSP is not accepting pairs (stopping, stopped, disabled, cold
+starting or in reset), the converter port keeps only the newest pair in a
+holding register and discards older ones. The accepting flag is a four-phase
+handshake with the converter port:
+
+1. The DSP lowers ``accepting``.
+2. The converter port sees it low, starts to hold the newest pair, and returns
+   ``halt_seen`` high.
+3. The DSP raises ``accepting`` again only after it has seen ``halt_seen``
+   high, and from then on drops every FIFO entry ahead of the first marked
+   one.
+4. The converter port sees ``accepting`` high, pushes the held pair (or, with
+   none held, the next pair formed) with the restart mark, lowers
+   ``halt_seen``, and pushes later pairs normally.
+
+Because step 3 waits for step 2, a halt is seen by the converter port even if
+clk_conv was stopped through the whole halt, or the halt was shorter than one
+clk_conv period. After a restart the DSP holds exactly one pair and no
+backlog builds up from stop to stop. The first cancelled sample comes about
+20 + D + 140 cycles after the gate opens, inside the limit of 288. A stop of
+clk_conv needs no handshake: the DSP waits for the next pair.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - converter pairs
+     - clk_dsp
+     - asynchronous FIFO, Gray pointers synchronized in 4 stages
+   * - FIFO flush request, each direction
+     - other side
+     - two-stage synchronizer, and acknowledge back in two stages
+   * - ``accepting``
+     - clk_conv
+     - two-stage synchronizer
+   * - ``halt_seen``
+     - free-running clk_dsp
+     - two-stage synchronizer
+   * - ring request, held address and data
+     - free-running clk_dsp
+     - four-phase request and acknowledge, two stages each way, held data
+       qualified by the request
+   * - clk_dsp reset state, ``dsp_stop_ack``
+     - clk_ring
+     - two-stage synchronizers
+   * - ``dsp_stop_req``
+     - free-running clk_dsp
+     - two-stage synchronizer
+   * - reset pins
+     - each domain
+     - reset synchronizer
+
+The pointers take two more stages than the flush request, so that after a
+reset of one side the other side is already blocked by the flush request when
+the cleared pointer arrives. Without that, the read side could see unequal
+pointers for one cycle and pop an old entry.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long edges north and south, with the
+core sized for a starting utilization of 53% (synthesized standard cells and
+macros over the core area). The SRAMs are rotated into columns so that their
+pin edge, which carries every signal pin on Metal2, faces the logic band of
+their unit. Each lane is one column, the coefficient SRAM (137 x 703 um
+rotated) above the history SRAM (119 x 417 um), with its logic band beside
+it. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - west
+     - converter port, pair FIFO, driver model and its basis SRAM column,
+       framer stage 1
+   * - lanes 0 .. LANES/2 - 1
+     - SRAM column, logic band facing east
+   * - centre
+     - error unit, pass control, clock control, ring node below the north
+       edge, clk_dsp pin and root gate at the north middle
+   * - remaining lanes
+     - mirrored, pin edges facing the centre
+   * - east
+     - output register, framer stage 2
+
+The SRAM columns block Metal1 to Metal4, so the framer bus, the error return,
+``r(n)`` and the lane sums cross them on Metal5, which runs horizontally, with
+repeaters in the logic bands. Signals use Metal1 to Metal5, the grid uses
+Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
+
+Pins: converter and framer inputs on the west edge, cancelled samples and
+framer outputs on the east edge, the ring, clocks, resets, stop handshake and
+scan on the north edge.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 horizontal straps over the logic bands, TopMetal1
+vertical straps over the whole core, and the block's supply pins on
+TopMetal1. The rotated SRAMs carry their supply bars on Metal4 across the
+column. ``VDD!`` covers only the 38.8 um (single port) or 47 um (two port)
+nearest the pin edge and ``VDDARRAY!`` the far part, so each column gets its
+own TopMetal1 straps placed from its pin edge (VDD at about 20 um, VSS at
+about 45 um and VDD at about 85 um, mirrored for mirrored columns), each
+dropping to the bars through via stacks. The static drop is limited to 3% a
+rail.
+
+Scan
+----
+
+Flip-flops become scan flip-flops after synthesis and are stitched by
+location into 8 chains: chains 0 to 3 hold the gated clk_dsp flops, chain 4
+the free-running clk_dsp flops, chain 5 clk_conv, chain 6 clk_sys and chain 7
+clk_ring. In test mode the root gate is open (its test enable is
+``test_mode``) and the reset synchronizers are bypassed. No chain ends on a
+synchronizer's first stage. ``scan_out`` is tied low in the RTL until the
+chains are stitched.
