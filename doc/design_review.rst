@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below is a case that fails on
+the plan as first written, with the fix now in the specification and the test
+or run that covers it. R1 to R11 come from the first review and S1 to S4 from
+a second reading of the plan. A case is marked open until its test or run has
+passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 40 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Each clk_dsp stop left one pair in the driver model and one in the
+       port. At a gain of 4 cycles a sample, one extra pair takes about 5,200
+       cycles to clear, while the required run stops every 2,500 cycles or
+       less, so the backlog grew until the 4-entry FIFO overflowed.
+     - The DSP finishes the pairs it holds before the gate closes. The port
+       keeps only the newest pair while the DSP is not accepting and pushes
+       it with a restart mark; the DSP drops entries ahead of the mark.
+       Sequence records show every discard.
+     - Bench runs ``stop_restart`` with two seeds (the second with stops
+       about 1,000 cycles apart): every gap explained by the records, one
+       pair held after each restart.
+   * - R2
+     - high
+     - The driver model must take pair n+1 about 14 cycles before pass n+1,
+       but ``rx(n)`` is used only at cycle 137 of pass n, so one pair
+       register either lost ``rx(n)`` or cost 7 cycles a sample.
+     - Two pairs are in flight; ``rx(n)`` sits in a pass register loaded at
+       the start of pass n. The sample boundary includes the driver model.
+     - Bench run ``workload``, bit-exact, with ``FIGURE cycles_per_sample``
+       measured at the ports.
+   * - R3
+     - high
+     - A ring write caught by the gate closing or by ``rst_dsp_n`` executed
+       after restart although the ring had answered otherwise, so a retry
+       ran it twice. ``rst_ring_n`` mid-access completed the access with
+       reset address and data. Reads of clk_conv counters hung through a
+       clk_conv stop.
+     - A responder on the free-running clk_dsp accepts or refuses each access
+       whole, and the gate does not close during an accepted one. The ring
+       node's held address and data carry no reset. No ring access reaches
+       clk_conv.
+     - Bench runs ``ring`` and ``reset_ring``: each access completes once or
+       is refused, register contents checked after each.
+   * - R4
+     - medium
+     - The FIFO's cross reset, asserted asynchronously into the running
+       clk_dsp side, could change the empty flag inside the setup window of a
+       pop and give a mixed pair.
+     - A reset on either side reaches the other as a synchronized flush
+       request acted on at a clock edge; the reset side waits for the
+       acknowledge.
+     - Bench run ``reset_conv`` at several phases of a pass; the sign-off
+       crossings check.
+   * - R5
+     - medium
+     - With 16-bit values, ``(-32768 - j32768)`` squared has an imaginary
+       part of ``2**31``, which wraps in 32 bits; a model of the same width
+       copies the wrap.
+     - References and taps saturate symmetrically to +-32767 wherever they
+       are produced.
+     - Bench run ``full_scale`` with negative full-scale references and
+       commissioning taps of 0x8000.
+   * - R6
+     - medium
+     - With the newest reference written first, reads moved to cycles 1 to
+       129 and the error loop reached 12 cycles with no margin; the plan's
+       table also summed to 10.
+     - The newest reference comes from a register and the history write goes
+       last; the loop is 11 cycles.
+     - RTL assertion on the loop length in every bench run; placed timing of
+       the SRAM read stage at the slow corner.
+   * - R7
+     - medium
+     - A cold start left the lane hand-off registers, the driver model's held
+       reference and pending error and the FIFO read side stale, so the first
+       pass used an old sample.
+     - These registers take a reset and are in the cold-start clear.
+     - Bench run ``cold_start`` in mid-traffic, bit-exact afterwards; the
+       four-state reset simulation.
+   * - R8
+     - medium
+     - A commissioning write during a pass met port A reading and port B
+       writing updates; either an update or the write was lost.
+     - Coefficient accesses are accepted only while the DSP is not busy.
+     - Bench run ``cold_start``: a coefficient write while busy is refused
+       and memory unchanged; while idle it reads back equal.
+   * - R9
+     - medium
+     - For a die of about 1,950 x 1,300 um with the pin at the north edge and
+       200 um buffer spacing, insertion at the slow corner came to 2.7 ns,
+       on the limit.
+     - Pin at the north middle, root gate beside it, trunk on upper metal at
+       double width and spacing with buf_16 stages about 400 um apart, 2.3 ns
+       budget.
+     - The project's insertion-delay and skew script on the routed design at
+       every corner.
+   * - R10
+     - medium
+     - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest
+       its pin edge, so a core-wide TopMetal1 pitch of 75.6 um missed it in
+       about half of the columns.
+     - TopMetal1 straps placed for each column from its pin edge.
+     - Sign-off macros and grid checks, LVS and IR drop.
+   * - R11
+     - low
+     - The size table summed wrongly and left out about 1,400 cells of hold
+       padding, ties and clock buffers.
+     - Table corrected.
+     - Cell count of the first synthesis in runs/.
+   * - S1
+     - high
+     - clk_conv stops, then a full clk_dsp halt comes and goes before
+       clk_conv runs again. The port's synchronizer reads accepting high
+       before and after, pushes no marked pair, and a DSP that drops entries
+       until a mark never takes a pair again. A halt shorter than one
+       clk_conv period does the same.
+     - Accepting is a four-phase handshake: the DSP raises it again only
+       after the port has returned ``halt_seen``, so every halt is seen by
+       the port whatever its clock does.
+     - Bench run ``stop_restart`` with a clk_conv stop spanning a clk_dsp
+       halt, and a halt shorter than a clk_conv period.
+   * - S2
+     - high
+     - The responder performs an enable write and raises acknowledge, then
+       ``rst_dsp_n`` clears both before the ring node sees the acknowledge.
+       After release the responder sees the request still high and performs
+       it again: the DSP is enabled on untrusted SRAM contents without a
+       cold start. During reset no access is answered.
+     - The ring node refuses while the synchronized clk_dsp reset state is
+       high. After its reset the responder refuses, without performing, a
+       request already high until it has seen the request low.
+     - Bench run ``reset_dsp`` with an enable write timed across the reset:
+       ``ENABLE`` reads 0 afterwards and the access is answered refused.
+   * - S3
+     - medium
+     - The host clears enable just after a pass starts with a second pair
+       taken; finishing both takes about 280 cycles, and a coefficient write
+       arriving 40 cycles later is accepted because enable is 0, and meets a
+       tap update on port B. A cold start has the same gap, and an enable
+       write sent right after the cold start command let a pass start on
+       half-copied taps.
+     - Busy is enabled, holding any pair or running a cold start.
+       Coefficient accesses, cold start, setting enable and ``STEP`` writes
+       are refused while busy, and busy is readable in ``STATUS``.
+     - Bench run ``cold_start``: commands sent back to back after a disable
+       and after a cold start are refused until busy falls.
+   * - S4
+     - medium
+     - After ``rst_conv_n`` clears the write pointer, the pointer and the
+       flush request cross in separate synchronizers that can resolve a cycle
+       apart; if the pointer wins, the read side sees unequal pointers and
+       pops an old entry. RTL simulation always lets the flush win.
+     - The Gray pointers take two more synchronizer stages than the flush
+       request in each direction.
+     - Bench run ``reset_conv`` (clean case only: RTL simulation cannot show
+       the race); the crossings structure in sign-off and a review of the
+       stage counts in the netlist.
