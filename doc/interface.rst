@@ -98,8 +98,8 @@ the same cycle and form a pair at once. When only one arrives, it is held
 until the other kind arrives. A second sample of the same kind replaces the
 held one, which is discarded. The pairs formed are numbered by a 16-bit
 sequence number, which starts at 0 after ``rst_conv_n`` and wraps. Samples
-are not taken while ``rst_conv_n`` is asserted or during the two clk_conv
-cycles of its release.
+are not taken while ``rst_conv_n`` is asserted nor on the first three rising
+edges of clk_conv after its release; the fourth edge takes them.
 
 The DSP processes pairs in order of their sequence numbers, and each
 processed pair gives exactly one cancelled sample. A pair is discarded, and
@@ -135,8 +135,11 @@ Framer bus
 
 ``bus_out_data`` and ``bus_out_valid`` repeat ``bus_in_data`` and
 ``bus_in_valid`` exactly two clk_sys cycles later. Each valid beat in gives
-one valid beat out, with no gap or reordering. While ``rst_sys_n`` is
-asserted, ``bus_out_valid`` is low and beats in the two stages are lost.
+one valid beat out, with no gap or reordering. ``bus_out_data`` follows
+``bus_in_data`` in every cycle, valid or not, and also in reset. While
+``rst_sys_n`` is asserted, ``bus_out_valid`` is low and the valid beats in the
+two stages are lost. A beat is taken again from the fourth rising edge of
+clk_sys after the release.
 
 Register ring
 -------------
@@ -171,8 +174,10 @@ exactly one clk_ring cycle. The ring never stalls.
      - data of the previous access
 
 The node address of ``canastero_ec`` is 4'hC. A packet with another address
-passes unchanged. So does every byte past the seventh, and a packet of fewer
-than 7 bytes, which starts no access.
+passes unchanged, and so does every byte past the seventh. While the frame
+bit is low, ``ring_out_data`` repeats ``ring_in_data`` one cycle later. A
+packet for this node of fewer than 7 bytes is answered as far as it goes and
+starts no access.
 
 A packet with the node's address is answered in place. Its bytes leave one
 cycle later rewritten with the status, address and data of the previous
@@ -189,7 +194,7 @@ and then polls, or sends the next request, to learn the result.
      - Data
    * - 4'h8
      - done
-     - the word read, or the word written
+     - the word read, or the word written as it was stored
    * - 4'h9
      - refused, with no effect
      - zero
@@ -203,8 +208,12 @@ and then polls, or sends the next request, to learn the result.
      - no access since the node's reset
      - zero
 
-Only the last access is reported. A write that was refused or had status 4'hB
-had no effect on any register or memory.
+Only the last access is reported. The address field is that of the access
+reported: the pending one for 4'hA, the packet's own for 4'h9 and 4'hB, and
+zero for 4'hC. A write that was refused or had status 4'hB had no effect on
+any register or memory. An access in flight when clk_dsp enters reset is
+answered 4'h9 once the node has seen the reset, while the reset may still be
+held.
 
 The node refuses an access without passing it to clk_dsp while clk_dsp is in
 reset or stopped (``dsp_stop_ack`` high, as seen through a synchronizer). The
@@ -371,5 +380,6 @@ Reset of one domain alone
        or not at all; its result is lost. Registers in clk_dsp keep their
        values. After release the node answers 4'hC until its first access.
 
-No port accepts a transfer while the logic behind it is in reset, or in the
-first two cycles of its clock after the release.
+No port accepts a transfer while the logic behind it is in reset, nor on the
+first three rising edges of its clock after the release (two synchronizer
+stages and the distribution stage). The fourth edge accepts.

@@ -278,9 +278,9 @@ is limited to 12 cycles. We plan 11:
    * - 134
      - transport to the error unit
    * - 135
-     - lane sum
+     - lane sum and subtract, in one carry-save tree
    * - 136
-     - subtract, saturate, quantize
+     - saturate, quantize
    * - 137
      - return, registered in every lane (cycle 138 is its first use)
 
@@ -353,11 +353,12 @@ Resets
 ------
 
 Each domain has its own active-low reset pin, asserted asynchronously and
-released through two synchronizer stages on the domain's free-running clock.
-For clk_dsp a third, replicated stage (one copy for each lane, one for the
-driver model and one for the rest) drives a local reset net, so release
-reaches every flop in 3 cycles, inside the limit of 4, and recovery is met
-within one period. In test mode the synchronizers are bypassed and the reset
+released through two synchronizer stages on the domain's free-running clock
+and a third, distribution stage. For clk_dsp the third stage is replicated
+(one copy for each lane, one for the driver model, one for pass control and
+the error unit, and one for clock control) and each copy drives a local reset
+net, so release reaches every flop in 3 cycles, inside the limit of 4, and
+recovery is met within one period. In test mode the synchronizers are bypassed and the reset
 pins drive the reset nets directly. Datapath registers that a pass overwrites
 before use carry no reset.
 
