@@ -281,7 +281,9 @@ read 0, and writes to read-only registers are refused.
      - basis SRAM word ``a``
      - read, write
      - none
-     - ``a`` 0 to 127 basis history, 128 to 136 working, 192 to 200
+     - ``a`` 0 to 127 basis history (words ``4 s + i`` of slot ``s`` = 0 to
+       3 in use, ``i`` = 0, 1, 2 for orders 1, 3, 5, slot ``(k + 1) mod 4``
+       for the k-th pair after a cold start), 128 to 136 working, 192 to 200
        commissioning model coefficients
 
 Any other address, and lane ``L >= LANES``, gives status 4'hB. Coefficient
