@@ -112,6 +112,9 @@ gives no cancelled sample, in these cases only:
 3. A reset of either clock domain of the pair FIFO flushes its entries.
 4. A ``rst_dsp_n`` loses the pairs that the DSP holds.
 5. A same-kind replacement, above.
+6. The FIFO is full when a pair is formed. The port then keeps the newest
+   pair and discards the older one, with no record. This cannot happen while
+   the DSP keeps its pace of 140 cycles against the 144 of the sample rate.
 
 The DSP accepts pairs while it is enabled, not stopping or stopped, not cold
 starting and out of reset. The discards are visible in the ``HALT_COUNT`` and
@@ -194,7 +197,8 @@ and then polls, or sends the next request, to learn the result.
      - Data
    * - 4'h8
      - done
-     - the word read, or the word written as it was stored
+     - the word read; for a write, the word sent to a register or the word
+       stored in a coefficient word
    * - 4'h9
      - refused, with no effect
      - zero
@@ -213,7 +217,9 @@ reported: the pending one for 4'hA, the packet's own for 4'h9 and 4'hB, and
 zero for 4'hC. A write that was refused or had status 4'hB had no effect on
 any register or memory. An access in flight when clk_dsp enters reset is
 answered 4'h9 once the node has seen the reset, while the reset may still be
-held.
+held. Its effect on registers is undone by the reset, and a coefficient write
+may or may not have reached its SRAM, whose contents are untrusted after a
+clk_dsp reset anyway.
 
 The node refuses an access without passing it to clk_dsp while clk_dsp is in
 reset or stopped (``dsp_stop_ack`` high, as seen through a synchronizer). The

@@ -1,0 +1,24 @@
+// Level synchronizer for one signal entering the clk domain.
+module sync_cell #(
+  parameter int   STAGES      = 2,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stages <= {STAGES{RESET_VALUE}};
+    end else begin
+      stages <= {stages[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stages[STAGES-1];
+
+endmodule
