@@ -185,8 +185,15 @@ module ring_node (
         end
       end
 
+      // An access still pending when clk_dsp is seen in reset is answered refused at once,
+      // so that the ring gets its answer while the reset is held.
       if (start) begin
         pending <= 1'b1;
+      end else if (pending && !ready_seen && !answering) begin
+        pending       <= 1'b0;
+        req           <= 1'b0;
+        result_status <= STATUS_REFUSED;
+        result_data   <= '0;
       end else if (pending && !req && !ack_seen) begin
         req <= 1'b1;
       end else if (take) begin
