@@ -1,0 +1,55 @@
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SLOW_SRAM_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+FAST_SRAM_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Clock gates are instantiated by hand only. Scan flops come in by scan_replace after synthesis.
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
+	sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 \
+	sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+
+# RUN
+THREADS ?= 4
+
+# SYNTHESIS
+LANES ?= 3
+ABC_PERIOD_PS = 6782
+
+# FLOORPLAN
+CORE_UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.01
+OUTLINE_ASPECT = 1.5
+CORE_MARGIN = 10.08
+MACRO_HALO = 12
+PIN_EDGE_CHANNEL = 30
+EDGE_BAND_WIDTH = 40
+SITE = CoreSite
+
+# PINS
+PINS_WEST = conv_tx_* conv_rx_* bus_in_*
+PINS_EAST = canc_* bus_out_*
+PINS_NORTH = clk_* rst_* ring_in_* ring_out_* dsp_stop_* scan_* test_mode
+CLOCK_PIN = clk_dsp
+CLOCK_PIN_TOLERANCE = 2.0
+
+# SCAN
+SCAN_CHAINS_STITCHED = 0
+
+# ROUTING LAYERS
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+PLACE_DENSITY = 0.62
+SETUP_MARGIN = 0.0
+REPAIR_TNS = 0
+REPAIR_PASSES = 2
