@@ -1,0 +1,66 @@
+Runs
+====
+
+One line a run that decided something. Timing is clk_dsp at the slow corner
+(setup) and the worst of both corners (hold); before the clock tree it is
+taken with ideal clocks and the pre-tree skew allowance. SRAM timing rests on
+the kit's abstract views, so every figure here is an estimate until sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synthesis, LANES = 4
+     - 130fc51
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 75,110
+     - 885,410 + 679,290
+     - first_synthesis
+   * - synthesis, LANES = 3
+     - 130fc51
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 61,172
+     - 723,548 + 533,532
+     - first_synthesis
+   * - first placement, ripple-carry adders
+     - before 130fc51
+     - placement
+     - -3.775
+     - -378.1
+     - -0.420
+     - not run
+     - not run
+     - 64,074
+     - 823,297 + 533,532
+     - trial_netlist
+   * - placement, Kogge-Stone adders
+     - 130fc51
+     - placement
+     - -2.442
+     - -353.2
+     - -0.265
+     - not run
+     - not run
+     - 65,534
+     - 833,147 + 533,532
+     - trial_netlist
