@@ -91,7 +91,7 @@ module canastero_ec_tb;
   localparam int RESTART_LIMIT = 288;
   localparam int GATE_LIMIT = 6;
   localparam int SLOT_CYCLES = 32;      // clk_conv cycles a pair
-  localparam int FIRST_EDGE = 3;        // first edge after a reset release that accepts
+  localparam int FIRST_EDGE = 4;        // first edge after a reset release that accepts
 
   // RUN SETTINGS
 
@@ -143,6 +143,8 @@ module canastero_ec_tb;
   bit   conv_running = 1'b1;
   longint dsp_cycle = 0;
   longint conv_cycle = 0;
+  longint ring_cycle = 0;
+  longint dsp_reset_ring_cycle = 0;     // clk_ring edges before the latest rst_dsp_n
   int   conv_stops = 0;
   bit   clocks_started = 1'b0;
 
@@ -186,6 +188,7 @@ module canastero_ec_tb;
 
   always @(posedge clk_dsp) dsp_cycle++;
   always @(posedge clk_conv) conv_cycle++;
+  always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
 
   task automatic dsp_cycles(int count);
     repeat (count) @(posedge clk_dsp);
@@ -519,6 +522,25 @@ module canastero_ec_tb;
   real    latency_min = 1.0e9;
   real    latency_max = 0.0;
 
+  // Pairs formed faster than the DSP takes them: a pair is discarded only
+  // when the FIFO is full, so at least 4 pairs ahead of it were still
+  // unprocessed when the next one was formed.
+  int overflow_first = -1;
+  int overflow_last = -2;
+  int overflow_discards = 0;
+
+  function automatic void overflow_discard(int dropped);
+    int ahead;
+    ahead = 0;
+    for (int index = 0; index < dropped; index++) begin
+      if (pairs[index].processed && pairs[index].out_time > pairs[dropped + 1].formed_time) ahead++;
+    end
+    if (ahead < 4)
+      fail($sformatf("pair %0d discarded with %0d pairs ahead of it unprocessed; the FIFO was not full", dropped, ahead));
+    overflow_discards++;
+    discarded_total++;
+  endfunction
+
   function automatic void apply_event(event_t item);
     int index;
     bit [31:0] expected;
@@ -542,6 +564,15 @@ module canastero_ec_tb;
         if (index >= pairs.size()) begin
           fail($sformatf("cancelled sample %08h with no pair left to process (last processed %0d)", item.data, cursor));
           return;
+        end
+        if (index >= overflow_first && index <= overflow_last && model.peek(pairs[index].tx, pairs[index].rx) !== item.data) begin
+          for (int candidate = index + 1; candidate <= overflow_last; candidate++) begin
+            if (model.peek(pairs[candidate].tx, pairs[candidate].rx) === item.data) begin
+              for (int dropped = index; dropped < candidate; dropped++) overflow_discard(dropped);
+              index = candidate;
+              break;
+            end
+          end
         end
         if (pairs[index].formed_time >= item.time_stamp) fail($sformatf("cancelled sample before its pair %0d was formed", index));
         if (halt_open && !halt_restarted && halt_request_time >= 0.0 && item.time_stamp > halt_request_time
@@ -567,7 +598,7 @@ module canastero_ec_tb;
             end
           end
         end
-        if (pairs[index].formed_time > latency_base_time
+        if (pairs[index].formed_time > latency_base_time && (index < overflow_first || index > overflow_last)
             && item.time_stamp - pairs[index].formed_time > 6.0 * SAMPLE_CYCLES * dsp_period)
           fail($sformatf("pair %0d took %0.0f ns from the port to its cancelled sample", index,
                          item.time_stamp - pairs[index].formed_time));
@@ -686,8 +717,6 @@ module canastero_ec_tb;
 
   bit        sys_checks = 1'b0;
   bit        bus_random = 1'b0;
-  bit [72:0] framer_stage1 = '0;
-  bit [72:0] framer_stage2 = '0;
   int        beats_out = 0;
   bit        bus_force_valid = 1'b0;
 
@@ -701,41 +730,41 @@ module canastero_ec_tb;
     end
   end
 
-  // The stages hold nothing while rst_sys_n is low and for the first two
-  // edges after it rises. bus_out_data of a beat lost that way may read
-  // either zero or the plain two-cycle delay of bus_in_data.
+  // Valid beats are cleared by rst_sys_n and not taken before the fourth edge
+  // after its release, while the data follows bus_in_data in every cycle.
+  bit        framer_valid1 = 1'b0;
+  bit        framer_valid2 = 1'b0;
   bit [71:0] framer_delay1 = '0;
   bit [71:0] framer_delay2 = '0;
-  bit        framer_cleared = 1'b1;
+  int        framer_edges = 0;         // clk_sys edges since the clocks started
 
   always @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
-      framer_stage1 = '0;
-      framer_stage2 = '0;
+      framer_valid1 = 1'b0;
+      framer_valid2 = 1'b0;
     end else if (sys_released >= FIRST_EDGE - 1) begin
-      framer_stage2 = framer_stage1;
-      framer_stage1 = {bus_in_valid, bus_in_data};
+      framer_valid2 = framer_valid1;
+      framer_valid1 = bus_in_valid;
     end else begin
-      framer_stage1 = '0;
-      framer_stage2 = '0;
+      framer_valid1 = 1'b0;
+      framer_valid2 = 1'b0;
     end
   end
 
   always @(posedge clk_sys) begin
     framer_delay2 = framer_delay1;
     framer_delay1 = bus_in_data;
-    framer_cleared = !rst_sys_n || sys_released < FIRST_EDGE;
+    if (framer_edges < 3) framer_edges++;
   end
 
   always @(negedge clk_sys) begin
-    if (sys_checks) begin
-      if (!rst_sys_n || framer_cleared) begin
-        if (bus_out_valid !== 1'b0) fail("bus_out_valid high in rst_sys_n or for a beat taken before the third edge");
-        if (bus_out_data !== '0 && bus_out_data !== framer_delay2) fail($sformatf("bus_out_data %018h in reset", bus_out_data));
-      end else if ({bus_out_valid, bus_out_data} !== framer_stage2)
-        fail($sformatf("framer bus: got %0b/%018h, expected %0b/%018h%s", bus_out_valid, bus_out_data,
-                       framer_stage2[72], framer_stage2[71:0],
-                       sys_released <= FIRST_EDGE + 1 ? " (beat taken on the first edge that accepts after rst_sys_n)" : ""));
+    if (sys_checks && framer_edges >= 3) begin
+      if (bus_out_valid !== framer_valid2)
+        fail($sformatf("bus_out_valid %0b, expected %0b%s", bus_out_valid, framer_valid2,
+                       !rst_sys_n ? " in rst_sys_n" :
+                       sys_released <= FIRST_EDGE + 1 ? " (beat near the first edge that accepts after rst_sys_n)" : ""));
+      if (bus_out_data !== framer_delay2)
+        fail($sformatf("bus_out_data %018h, expected %018h%s", bus_out_data, framer_delay2, !rst_sys_n ? " in rst_sys_n" : ""));
       if (bus_out_valid === 1'b1) beats_out++;
     end
   end
@@ -785,6 +814,7 @@ module canastero_ec_tb;
       ring_current.status = '0;
       ring_current.result = '0;
       kind = ring_current.in_bytes[0][3:0];
+      if (!cut && ring_current.length < 7) ring_check_short(ring_current);
       if (!cut && ring_current.length >= 7)
         ring_check_answer(ring_current, kind, {ring_current.in_bytes[1], ring_current.in_bytes[2]},
                           {ring_current.in_bytes[3], ring_current.in_bytes[4], ring_current.in_bytes[5],
@@ -853,8 +883,11 @@ module canastero_ec_tb;
   int        ring_op_length = 7;
   bit [3:0]  ring_op_second_kind = '0;
   bit [15:0] ring_op_second_address = '0;
+  bit [3:0]  ring_op_kinds[$];
   bit [15:0] ring_op_addresses[$];
   bit [31:0] ring_op_values[$];
+  bit [3:0]  ring_op_statuses[$];
+  bit [31:0] ring_op_results[$];
   bit        ring_op_answered = 1'b0;
   bit        ring_op_started = 1'b0;
   bit        ring_op_reported = 1'b0;
@@ -932,6 +965,62 @@ module canastero_ec_tb;
     answered = !answer.cut && answer.length >= 7;
   endtask
 
+  // A done write answers the word sent to a register, or the word as stored
+  // in a coefficient word.
+  function automatic bit [31:0] write_answer(bit [15:0] address, bit [31:0] data);
+    if (is_coef_address(address)) return saturate_word(data);
+    return data;
+  endfunction
+
+  // A short packet is answered as far as it goes and starts nothing. A result
+  // that it shows is held until the next whole answer repeats it.
+  bit        short_final_seen = 1'b0;
+  bit [55:0] short_final = '0;
+  bit [55:0] short_mask = '0;            // answer bits that the short packet showed
+  int        short_answers = 0;
+
+  function automatic void ring_check_short(ring_packet_t answer);
+    bit [3:0]  status;
+    bit [55:0] expected;
+    bit        data_known;
+    status = answer.out_bytes[0][3:0];
+    short_answers++;
+    data_known = 1'b1;
+    expected = '0;
+    case (status)
+      STATUS_FRESH: begin
+        if (!host_fresh || host_outstanding) fail("short packet answered 4'hC after an access");
+        expected = {NODE, STATUS_FRESH, 48'd0};
+      end
+      STATUS_PENDING: begin
+        if (!host_outstanding) fail("short packet answered 4'hA with no access pending");
+        expected = {NODE, STATUS_PENDING, host_address, 32'd0};
+      end
+      STATUS_DONE, STATUS_REFUSED, STATUS_UNKNOWN: begin
+        if (host_fresh && !host_outstanding) fail($sformatf("short packet answered %0h before any access", status));
+        if (!host_outstanding) expected = {NODE, host_last_status, host_last_address, host_last_data};
+        else begin
+          expected = {NODE, status, host_address, 32'd0};
+          if (status == STATUS_DONE && host_kind == KIND_WRITE) expected[31:0] = write_answer(host_address, host_data);
+          data_known = status != STATUS_DONE || host_kind == KIND_WRITE;
+          short_final_seen = 1'b1;
+          short_final = '0;
+          short_mask = '0;
+          for (int position = 0; position < answer.length; position++) begin
+            short_final[55 - 8 * position -: 8] = answer.out_bytes[position];
+            short_mask[55 - 8 * position -: 8] = 8'hFF;
+          end
+        end
+      end
+      default: fail($sformatf("short packet answered with status %0h", status));
+    endcase
+    for (int position = 1; position < answer.length; position++) begin
+      if ((position < 3 || data_known) && answer.out_bytes[position] !== expected[55 - 8 * position -: 8])
+        fail($sformatf("short packet of %0d bytes: answer byte %0d is %02h, expected %02h", answer.length, position,
+                       answer.out_bytes[position], expected[55 - 8 * position -: 8]));
+    end
+  endfunction
+
   // Checks an answer against the host's record of the previous access and
   // returns whether this packet's access was started and whether the answer
   // reported a result.
@@ -962,12 +1051,16 @@ module canastero_ec_tb;
           if (answer_address != host_address)
             fail($sformatf("result for address %04h, access was %04h", answer_address, host_address));
           if (status != STATUS_DONE && result != 0) fail($sformatf("status %0h with data %08h", status, result));
-          if (status == STATUS_DONE && host_kind == KIND_WRITE && result != host_data
-              && !(is_coef_address(host_address) && result == saturate_word(host_data)))
-            fail($sformatf("write to %04h answered with %08h, written %08h", host_address, result, host_data));
+          if (status == STATUS_DONE && host_kind == KIND_WRITE && result != write_answer(host_address, host_data))
+            fail($sformatf("write of %08h to %04h answered with %08h, expected %08h", host_data, host_address, result,
+                           write_answer(host_address, host_data)));
+          if (short_final_seen && ({NODE, status, answer_address, result} & short_mask) != short_final)
+            fail($sformatf("short packet showed result %0h/%04h/%08h, full answer %0h/%04h/%08h", short_final[51:48],
+                           short_final[47:32], short_final[31:0], status, answer_address, result));
           if (host_kind != KIND_READ && host_kind != KIND_WRITE && status != STATUS_UNKNOWN)
             fail($sformatf("type %0h answered %0h, not 4'hB", host_kind, status));
           host_outstanding = 1'b0;
+          short_final_seen = 1'b0;
           host_last_status = status;
           host_last_address = answer_address;
           host_last_data = result;
@@ -1056,8 +1149,10 @@ module canastero_ec_tb;
     ring_poll_body(ring_op_status, ring_op_result);
   endtask
 
-  // Writes many words back to back: each request also collects the result of
-  // the one before, and a request answered 4'hA is sent again.
+  // Accesses back to back: each request also collects the result of the one
+  // before, and a request answered 4'hA is sent again after a longer gap.
+  int ring_stream_gap = 1;
+
   task automatic ring_stream_body();
     bit answered;
     bit started;
@@ -1065,34 +1160,53 @@ module canastero_ec_tb;
     bit [3:0] status;
     bit [31:0] result;
     int index;
-    int gap;
+    int previous;
     int retries;
     index = 0;
-    gap = 1;
+    previous = -1;
     retries = 0;
+    ring_op_statuses = {};
+    ring_op_results = {};
+    foreach (ring_op_addresses[position]) begin
+      ring_op_statuses.push_back(4'h0);
+      ring_op_results.push_back(32'h0);
+    end
     while (index < ring_op_addresses.size()) begin
-      ring_exchange(KIND_WRITE, ring_op_addresses[index], ring_op_values[index], gap, answered, started, reported,
-                    status, result);
+      ring_exchange(ring_op_kinds[index], ring_op_addresses[index], ring_op_values[index], ring_stream_gap, answered,
+                    started, reported, status, result);
       if (!answered) begin
-        fail("write stream cut");
+        fail("access stream cut");
         return;
       end
-      if (reported && status != STATUS_DONE) fail($sformatf("stream write answered %0h", status));
+      if (reported && previous >= 0) begin
+        ring_op_statuses[previous] = status;
+        ring_op_results[previous] = result;
+      end
       if (started) begin
+        previous = index;
         index++;
         retries = 0;
       end else begin
         retries++;
-        if (gap < 12) gap++;
+        if (ring_stream_gap < 12) ring_stream_gap++;
         if (retries > 50) begin
-          fail("stream write never started");
+          fail("stream access never started");
           return;
         end
       end
-      if (chance(3)) ring_foreign_body(random_range(1, 10));
+      if (chance(2)) ring_foreign_body(random_range(1, 10));
     end
     ring_poll_body(status, result);
-    if (status != STATUS_DONE) fail($sformatf("last stream write answered %0h", status));
+    if (previous >= 0) begin
+      ring_op_statuses[previous] = status;
+      ring_op_results[previous] = result;
+    end
+    foreach (ring_op_statuses[position]) begin
+      if (ring_op_kinds[position] == KIND_WRITE && ring_op_statuses[position] != STATUS_DONE)
+        fail($sformatf("stream write to %04h answered %0h", ring_op_addresses[position], ring_op_statuses[position]));
+      if (ring_op_kinds[position] == KIND_READ && ring_op_statuses[position] != STATUS_DONE)
+        fail($sformatf("stream read of %04h answered %0h", ring_op_addresses[position], ring_op_statuses[position]));
+    end
   endtask
 
   // Two requests with one idle cycle between them; the second meets the
@@ -1133,7 +1247,11 @@ module canastero_ec_tb;
           request_bytes(ring_op_kind, ring_op_address, ring_op_data, bytes);
           ring_drive(bytes, ring_op_length, ring_op_gap);
           ring_op_answered = 1'b0;
-          if (ring_op_expect_answer) ring_collect(answer, ring_op_answered);
+          ring_op_status = '0;
+          if (ring_op_expect_answer) begin
+            ring_collect(answer, ring_op_answered);
+            if (answer.length > 0) ring_op_status = answer.out_bytes[0][3:0];
+          end
         end
       endcase
       ring_go = 1'b0;
@@ -1165,9 +1283,35 @@ module canastero_ec_tb;
 
   task automatic ring_write_stream(input bit [15:0] addresses[$], input bit [31:0] values[$]);
     ring_acquire();
+    ring_op_kinds = {};
+    foreach (addresses[position]) ring_op_kinds.push_back(KIND_WRITE);
     ring_op_addresses = addresses;
     ring_op_values = values;
     ring_run(RING_OP_STREAM);
+  endtask
+
+  task automatic ring_mixed_stream(input bit [3:0] kinds[$], input bit [15:0] addresses[$], input bit [31:0] values[$],
+                                   output bit [31:0] results[$]);
+    ring_acquire();
+    ring_op_kinds = kinds;
+    ring_op_addresses = addresses;
+    ring_op_values = values;
+    ring_run(RING_OP_STREAM);
+    results = ring_op_results;
+  endtask
+
+  // Reads back to back; every one must be done.
+  task automatic ring_read_stream(input bit [15:0] addresses[$], output bit [31:0] values[$]);
+    ring_acquire();
+    ring_op_kinds = {};
+    ring_op_values = {};
+    foreach (addresses[position]) begin
+      ring_op_kinds.push_back(KIND_READ);
+      ring_op_values.push_back(random32());
+    end
+    ring_op_addresses = addresses;
+    ring_run(RING_OP_STREAM);
+    values = ring_op_results;
   endtask
 
   task automatic ring_foreign(int length);
@@ -1247,13 +1391,19 @@ module canastero_ec_tb;
   endtask
 
   task automatic check_reset_registers(bit [31:0] step_expected);
-    reg_check(REG_ID, ID_UPPER | 32'(lanes), "ID");
-    reg_check(REG_CTRL, 0, "CTRL after reset");
-    reg_check(REG_STATUS, 0, "STATUS after reset");
-    reg_check(REG_STEP, step_expected, "STEP");
-    reg_check(REG_HALT_COUNT, 0, "HALT_COUNT after reset");
-    reg_check(REG_HALT_SEQ, 32'hFFFF_FFFF, "HALT_SEQ after reset");
-    reg_check(REG_LAST_SEQ, 32'h0000_FFFF, "LAST_SEQ after reset");
+    bit [15:0] addresses[$];
+    bit [31:0] expected[$];
+    bit [31:0] values[$];
+    string     names[$];
+    addresses = {REG_ID, REG_CTRL, REG_STATUS, REG_STEP, REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ};
+    expected = {ID_UPPER | 32'(lanes), 32'd0, 32'd0, step_expected, 32'd0, 32'hFFFF_FFFF, 32'h0000_FFFF};
+    names = {"ID", "CTRL after reset", "STATUS after reset", "STEP", "HALT_COUNT after reset", "HALT_SEQ after reset",
+             "LAST_SEQ after reset"};
+    ring_read_stream(addresses, values);
+    foreach (addresses[position]) begin
+      if (values[position] != expected[position])
+        fail($sformatf("%s reads %08h, expected %08h", names[position], values[position], expected[position]));
+    end
   endtask
 
   // CONTROL SERVER
@@ -1272,6 +1422,8 @@ module canastero_ec_tb;
   real         control_hold = 0.0;
   real         control_pin = 0.0;
   bit          control_check_gate = 1'b1;
+  bit          control_quick = 1'b0;    // release the request on dsp_stop_ack
+  bit          control_stream_start = 1'b0;
   bit [31:0]   control_step_expected = 0;
   int          cold_start_seen = 0;
 
@@ -1285,6 +1437,7 @@ module canastero_ec_tb;
   task automatic resolve_body();
     bit [31:0] count;
     bit [31:0] record;
+    bit [31:0] values[$];
     bit [15:0] seq_before;
     bit [15:0] marked;
     int index_before;
@@ -1292,20 +1445,21 @@ module canastero_ec_tb;
     int lower;
     int upper;
     int queued_before;
+    // HALT_COUNT, HALT_SEQ and LAST_SEQ in one stream, until the count moves
     count = 32'hFFFF_FFFF;
-    for (int attempt = 0; attempt < 400; attempt++) begin
-      reg_read(REG_HALT_COUNT, count);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, values);
+      count = values[0];
       if (count[31:16] != 0) fail("HALT_COUNT unused bits set");
       if (count[15:0] == 16'(halt_count_expected)) break;
       if (count[15:0] != 16'(halt_count_expected - 1))
         fail($sformatf("HALT_COUNT %0d, expected %0d", count, halt_count_expected));
-      ring_cycles(8);
     end
     if (count[15:0] != 16'(halt_count_expected)) begin
       fail("marked pair never taken");
       return;
     end
-    reg_read(REG_HALT_SEQ, record);
+    record = values[1];
     seq_before = record[31:16];
     marked = record[15:0];
 
@@ -1363,7 +1517,7 @@ module canastero_ec_tb;
     end
 
     // the latest pair taken is the marked one or a later one
-    reg_read(REG_LAST_SEQ, record);
+    record = values[2];
     lower = -1;
     for (int index = index_marked; index < pairs.size(); index++) begin
       if (pairs[index].seq == record[15:0]) lower = index;
@@ -1382,18 +1536,23 @@ module canastero_ec_tb;
   endtask
 
   task automatic cold_start_body();
-    bit [31:0] value;
     reg_write(REG_CTRL, 32'h0000_0002, STATUS_DONE);
     post_event(EVENT_COLD_START, 0, 0, 0);
-    value = 32'hFFFF_FFFF;
+    cold_start_wait();
+  endtask
+
+  task automatic cold_start_wait();
+    bit [31:0] values[$];
+    values = {32'hFFFF_FFFF, 32'hFFFF_FFFF};
     for (int attempt = 0; attempt < 40; attempt++) begin
-      read_status(value);
-      if (value == 32'h0000_0006) cold_start_seen++;
-      else if (value == 0) break;
-      else fail($sformatf("STATUS %08h during cold start", value));
+      ring_read_stream({REG_STATUS, REG_CTRL}, values);
+      if (values[0] == 32'h0000_0006) cold_start_seen++;
+      else if (values[0] == 0) break;
+      else fail($sformatf("STATUS %08h during cold start", values[0]));
+      if (values[1] != 0) fail($sformatf("CTRL %08h during cold start", values[1]));
     end
-    if (value != 0) fail("cold start never finished");
-    reg_check(REG_CTRL, 0, "CTRL after cold start");
+    if (values[0] != 0) fail("cold start never finished");
+    if (values[1] != 0) fail($sformatf("CTRL %08h after cold start", values[1]));
   endtask
 
   task automatic wait_idle_body();
@@ -1447,28 +1606,44 @@ module canastero_ec_tb;
         post_event(EVENT_COEF_WORD, word, 0, 192 + 3 * memory + order);
       end
     end
+    if (control_stream_start) begin
+      step_value = {20'd0, 4'(control_model_step), 4'd0, 4'(control_lane_step)};
+      addresses.push_back(REG_STEP);
+      values.push_back(step_value);
+      post_event(EVENT_STEP, 0, control_lane_step, control_model_step);
+      addresses.push_back(REG_CTRL);
+      values.push_back(32'h0000_0002);
+      post_event(EVENT_COLD_START, 0, 0, 0);
+    end
     ring_write_stream(addresses, values);
   endtask
 
   // Compares SRAM words with the model while the DSP is idle.
+  int memory_samples = 24;
+
   task automatic check_memories_body();
-    bit [31:0] value;
+    bit [15:0] addresses[$];
+    bit [31:0] expected[$];
+    bit [31:0] values[$];
     int lane;
     int word;
     settle_events();
     for (int address = 128; address <= 200; address++) begin
       if (model.is_coef_word(address)) begin
-        reg_read(BASIS_BASE + 16'(address), value);
-        if (value != model.read_coef_word(address))
-          fail($sformatf("model coefficient word %0d reads %08h, model %08h", address, value, model.read_coef_word(address)));
+        addresses.push_back(BASIS_BASE + 16'(address));
+        expected.push_back(model.read_coef_word(address));
       end
     end
-    for (int sample = 0; sample < 24; sample++) begin
+    for (int sample = 0; sample < memory_samples; sample++) begin
       lane = (sample < 2 * lanes) ? sample % lanes : random_range(0, lanes - 1);
       word = (sample < lanes) ? 0 : (sample < 2 * lanes) ? 127 : random_range(0, 255);
-      reg_read(lane_address(lane, word), value);
-      if (value != model.read_lane_word(lane, word))
-        fail($sformatf("lane %0d word %0d reads %08h, model %08h", lane, word, value, model.read_lane_word(lane, word)));
+      addresses.push_back(lane_address(lane, word));
+      expected.push_back(model.read_lane_word(lane, word));
+    end
+    ring_read_stream(addresses, values);
+    foreach (addresses[position]) begin
+      if (values[position] != expected[position])
+        fail($sformatf("SRAM word %04h reads %08h, model %08h", addresses[position], values[position], expected[position]));
     end
   endtask
 
@@ -1508,22 +1683,37 @@ module canastero_ec_tb;
   // Stops the source, lets the DSP finish, checks that every pair formed since
   // the last mark gave its cancelled sample, then disables and compares.
   task automatic finish_body();
-    bit [31:0] value;
+    bit [3:0]  kinds[$];
+    bit [15:0] addresses[$];
+    bit [31:0] values[$];
+    bit [31:0] results[$];
     set_source(SOURCE_IDLE);
-    dsp_cycles(3 * SAMPLE_CYCLES + 40);
+    dsp_cycles(2 * SAMPLE_CYCLES);
     settle_events();
+    for (int samples = 0; samples < 8 && (cursor != pairs.size() - 1 || jump_pending); samples++) begin
+      dsp_cycles(SAMPLE_CYCLES);
+      settle_events();
+    end
+    dsp_cycles(40);
     if (halt_open) fail("bench: halt still open at the end");
     if (jump_pending) fail("cancelled samples missing before a marked pair");
     if (cursor != pairs.size() - 1)
       fail($sformatf("%0d pairs formed but not processed at the end", pairs.size() - 1 - cursor));
-    if (cursor >= 0) reg_check(REG_LAST_SEQ, {16'd0, pairs[cursor].seq}, "LAST_SEQ");
-    reg_check(REG_HALT_COUNT, 32'(halt_count_expected), "HALT_COUNT");
-    read_status(value);
-    if (value != 32'h0000_000B) fail($sformatf("STATUS %08h while enabled and idle", value));
-    disable_dsp();
-    wait_idle_body();
-    reg_check(REG_STEP, step_value, "STEP");
-    reg_check(REG_CTRL, 0, "CTRL");
+
+    // records, a disable of the idle DSP, and the registers after it
+    kinds = {KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ, KIND_READ, KIND_READ};
+    addresses = {REG_LAST_SEQ, REG_HALT_COUNT, REG_STATUS, REG_CTRL, REG_STATUS, REG_STEP, REG_CTRL};
+    values = {32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    begin_halt(HALT_DSP);
+    ring_mixed_stream(kinds, addresses, values, results);
+    if (cursor >= 0 && results[0] != {16'd0, pairs[cursor].seq})
+      fail($sformatf("LAST_SEQ reads %08h, expected %08h", results[0], {16'd0, pairs[cursor].seq}));
+    if (results[1] != 32'(halt_count_expected - 1))
+      fail($sformatf("HALT_COUNT reads %08h, expected %08h", results[1], 32'(halt_count_expected - 1)));
+    if (results[2] != 32'h0000_000B) fail($sformatf("STATUS %08h while enabled and idle", results[2]));
+    if (results[4] != 0) fail($sformatf("STATUS %08h after a disable with no pair held", results[4]));
+    if (results[5] != step_value) fail($sformatf("STEP reads %08h, expected %08h", results[5], step_value));
+    if (results[6] != 0) fail($sformatf("CTRL reads %08h after a disable", results[6]));
     check_memories_body();
   endtask
 
@@ -1548,8 +1738,7 @@ module canastero_ec_tb;
     real ack_time;
     real ack_fall;
     int held;
-    int conv_stops_before;
-    int outputs_before;
+    wait (!restart_watch);
     begin_halt(HALT_DSP);
     request_cycle = dsp_cycle;
     request_time = $realtime;
@@ -1583,27 +1772,39 @@ module canastero_ec_tb;
       dsp_cycles(8);
     end
     if (!dsp_stop_ack) fail("dsp_stop_ack fell during the stop");
-    #(random_range(0, 99) * dsp_period / 100.0);
+    if (!control_quick) #(random_range(0, 99) * dsp_period / 100.0);
     dsp_stop_req = 1'b0;
     for (int wait_cycles = 0; wait_cycles < 20 && dsp_stop_ack; wait_cycles++) @(negedge clk_dsp);
     if (dsp_stop_ack) fail("dsp_stop_ack did not fall");
     ack_fall = $realtime;
     end_halt(ack_fall, ack_fall);
 
-    // first cancelled sample when the port held a pair through the stop
+    // first cancelled sample when the port held a pair through the stop,
+    // watched while the records are read
     held = last_formed_before(ack_fall - conv_period);
     if (held >= 0 && pairs[held].formed_time > ack_time) begin
-      conv_stops_before = conv_stops;
-      outputs_before = outputs_seen;
-      for (int wait_cycles = 0; wait_cycles <= RESTART_LIMIT && outputs_seen == outputs_before; wait_cycles++)
-        @(negedge clk_dsp);
-      if (conv_stops == conv_stops_before && conv_running && rst_conv_n) begin
-        restart_checks++;
-        if (outputs_seen == outputs_before) fail($sformatf("no cancelled sample %0d cycles after dsp_stop_ack fell", RESTART_LIMIT));
-      end
+      restart_conv_stops = conv_stops;
+      restart_outputs = outputs_seen;
+      restart_cycle = dsp_cycle;
+      restart_watch = 1'b1;
     end
     resolve_body();
   endtask
+
+  bit     restart_watch = 1'b0;
+  int     restart_conv_stops = 0;
+  int     restart_outputs = 0;
+  longint restart_cycle = 0;
+
+  always @(negedge clk_dsp) begin
+    if (restart_watch && (outputs_seen != restart_outputs || dsp_cycle > restart_cycle + RESTART_LIMIT)) begin
+      if (conv_stops == restart_conv_stops && conv_running && rst_conv_n) begin
+        restart_checks++;
+        if (outputs_seen == restart_outputs) fail($sformatf("no cancelled sample %0d cycles after dsp_stop_ack fell", RESTART_LIMIT));
+      end
+      restart_watch = 1'b0;
+    end
+  end
 
   initial begin
     forever begin
@@ -1613,9 +1814,10 @@ module canastero_ec_tb;
         CONTROL_COLD_START: cold_start_body();
         CONTROL_WAIT_IDLE: wait_idle_body();
         CONTROL_START: begin
+          control_stream_start = 1'b1;
           commission_body();
-          set_step(control_lane_step, control_model_step);
-          cold_start_body();
+          control_stream_start = 1'b0;
+          cold_start_wait();
           enable();
           resolve_body();
         end
@@ -1673,14 +1875,23 @@ module canastero_ec_tb;
   endtask
 
   // Stops and restarts clk_conv a number of times.
+  bit conv_claimed = 1'b0;              // one process at a time stops clk_conv
+
+  task automatic conv_claim();
+    while (conv_claimed) @(posedge clk_dsp);
+    conv_claimed = 1'b1;
+  endtask
+
   task automatic conv_stopper(int count, int spacing_low, int spacing_high, real stop_low, real stop_high);
     for (int stop = 0; stop < count; stop++) begin
       dsp_cycles(random_range(spacing_low, spacing_high));
+      conv_claim();
       @(negedge clk_conv);
       conv_running = 1'b0;
       conv_stops++;
       #(stop_low + (stop_high - stop_low) * random_range(0, 1000) / 1000.0);
       conv_running = 1'b1;
+      conv_claimed = 1'b0;
     end
   endtask
 
@@ -1724,6 +1935,7 @@ module canastero_ec_tb;
   function automatic void ring_node_reset();
     host_fresh = 1'b1;
     host_outstanding = 1'b0;
+    short_final_seen = 1'b0;
   endfunction
 
   // TESTS
@@ -1761,8 +1973,76 @@ module canastero_ec_tb;
     test_done = 1'b1;
   end
 
+  bit conv_stopper_go = 1'b0;
+  int conv_stopper_count = 0;
+
   initial begin
-    longint start_cycle;
+    wait (conv_stopper_go);
+    conv_stopper(conv_stopper_count, 300, 2000, 50.0, 3000.0);
+    conv_stopper_go = 1'b0;
+  end
+
+  // Two halts that the accepting handshake must not miss: a whole clk_dsp
+  // stop inside a clk_conv stop, and a stop of an idle DSP released on
+  // dsp_stop_ack, so that the gate is closed for less than a clk_conv period.
+  // A helper process ends each case once dsp_stop_ack has fallen, while the
+  // stop task waits for the marked pair.
+  bit conv_spans_stop = 1'b0;
+  bit short_stop_open = 1'b0;
+
+  initial begin
+    longint ack_rise;
+    forever begin
+      wait (conv_spans_stop || short_stop_open);
+      wait (dsp_stop_ack);
+      ack_rise = dsp_cycle;
+      wait (!dsp_stop_ack);
+      if (conv_spans_stop) begin
+        dsp_cycles(random_range(10, 40));
+        conv_running = 1'b1;
+        conv_claimed = 1'b0;
+        conv_spans_stop = 1'b0;
+      end else begin
+        $display("stop_restart: short stop, dsp_stop_ack high for %0d clk_dsp cycles", dsp_cycle - ack_rise);
+        if (real'(dsp_cycle - ack_rise) * dsp_period >= conv_period) fail("bench: short stop not shorter than a clk_conv period");
+        set_source(SOURCE_STEADY);
+        short_stop_open = 1'b0;
+      end
+    end
+  end
+
+  // With no pair coming, the DSP has finished what it holds once no
+  // cancelled sample has left for longer than a sample period.
+  task automatic wait_dsp_empty();
+    dsp_cycles(200);
+    while (dsp_cycle - last_canc_cycle <= SAMPLE_CYCLES + 8) @(posedge clk_dsp);
+  endtask
+
+  task automatic stop_inside_conv_stop();
+    conv_claim();
+    @(negedge clk_conv);
+    conv_running = 1'b0;
+    conv_stops++;
+    wait_dsp_empty();
+    conv_spans_stop = 1'b1;
+    dsp_stop(random_range(1, 20) * dsp_period, 0.0, 1'b1);
+    wait (!conv_spans_stop);
+  endtask
+
+  task automatic short_stop();
+    set_source(SOURCE_IDLE);
+    wait_dsp_empty();
+    control_quick = 1'b1;
+    short_stop_open = 1'b1;
+    dsp_stop(0.0, 0.0, 1'b1);
+    control_quick = 1'b0;
+    wait (!short_stop_open);
+  endtask
+
+  // Commissioning, then 20 clk_dsp stops and 10 clk_conv stops from soon
+  // after the enable, so the lanes fill across the stops.
+  initial begin
+    longint enabled_cycle;
     int gap_low;
     int gap_high;
     wait (test == TEST_STOP_RESTART);
@@ -1770,30 +2050,33 @@ module canastero_ec_tb;
     data_kind = DATA_RANDOM;
     source_mode = SOURCE_STEADY;
     start_processing(1200, 400, 5, 9);
-    dsp_cycles(260 * SAMPLE_CYCLES);
+    enabled_cycle = dsp_cycle;
     if (seed == 2) set_source(SOURCE_JITTER);
-    start_cycle = dsp_cycle;
     if (seed == 2) begin
-      gap_low = 1;
-      gap_high = 60;
+      gap_low = 80;
+      gap_high = 220;
     end else begin
-      gap_low = 50;
-      gap_high = 900;
+      gap_low = 20;
+      gap_high = 400;
     end
-    fork
-      conv_stopper(10, 300, 2500, 50.0, 3000.0);
-      begin
-        for (int stop = 0; stop < 20; stop++) begin
-          dsp_cycles(random_range(gap_low, gap_high));
-          dsp_stop(random_range(1, 60) * dsp_period, chance(50) ? random_range(10, 300) * dsp_period : 0.0, 1'b1);
-        end
-      end
-    join
-    $display("stop_restart: %0d clk_dsp stops (%0d with the pin stopped), %0d clk_conv stops, %0d restart checks, %0d gate checks, %0d clk_dsp cycles",
-             stop_count, pin_stops, conv_stops, restart_checks, gate_checks, dsp_cycle - start_cycle);
-    if (dsp_cycle - start_cycle >= 50000) fail("stops and restarts took 50,000 clk_dsp cycles or more");
+    conv_stopper_count = (seed == 2) ? 10 : 9;
+    conv_stopper_go = 1'b1;
+    for (int stop = 0; stop < 20; stop++) begin
+      dsp_cycles(random_range(gap_low, gap_high));
+      if (seed != 2 && stop == 4) stop_inside_conv_stop();
+      else if (seed != 2 && stop == 11) short_stop();
+      else dsp_stop(random_range(1, 60) * dsp_period, chance(50) ? random_range(10, 300) * dsp_period : 0.0, 1'b1);
+    end
+    wait (!conv_stopper_go);
+    $display("stop_restart: %0d clk_dsp stops (%0d with the pin stopped), %0d clk_conv stops, %0d restart checks, %0d gate checks",
+             stop_count, pin_stops, conv_stops, restart_checks, gate_checks);
+    $display("stop_restart: commissioning to the enable %0d clk_dsp cycles, stops %0d", enabled_cycle, dsp_cycle - enabled_cycle);
+    if (stop_count != 20 || conv_stops != 10) fail("stop_restart needs 20 clk_dsp and 10 clk_conv stops");
     if (restart_checks == 0) fail("no restart with a held pair");
+    memory_samples = 2 * lanes;
     finish_run();
+    $display("stop_restart: %0d clk_dsp cycles in the run", dsp_cycle);
+    if (dsp_cycle >= 50000) fail("the stop and restart run took 50,000 clk_dsp cycles or more");
     test_done = 1'b1;
   end
 
@@ -1877,10 +2160,11 @@ module canastero_ec_tb;
     test_done = 1'b1;
   end
 
-  // rst_conv_n at several points of the pass, with a transfer on the second
-  // and on the third edge after the release.
+  // rst_conv_n at several points of the pass, with samples offered on the
+  // first four edges after the release. Only the fourth takes them.
   initial begin
     real released;
+    bit [1:0] offered[4];
     wait (test == TEST_RESET_CONV);
     bring_up();
     data_kind = DATA_RANDOM;
@@ -1902,34 +2186,43 @@ module canastero_ec_tb;
       rst_conv_n = 1'b0;
       conv_cycles(random_range(2, 5));
       #(conv_period / 2.0);
+
+      // {tx, rx} valid on edges 1 to 4; a lone sample on edge 4 waits for
+      // its partner
+      case (pulse)
+        1: offered = '{2'b11, 2'b10, 2'b01, 2'b01};
+        2: offered = '{2'b00, 2'b00, 2'b11, 2'b11};
+        3: offered = '{2'b11, 2'b01, 2'b10, 2'b10};
+        5: offered = '{2'b11, 2'b11, 2'b11, 2'b01};
+        default: offered = '{2'b11, 2'b11, 2'b11, 2'b11};
+      endcase
       rst_conv_n = 1'b1;
       released = $realtime;
-
-      // edges 1, 2 and 3 after the release
-      @(posedge clk_conv);
-      #(conv_drive_delay);
-      conv_tx_valid = 1'b1;
-      conv_tx_data = random32();
-      conv_rx_valid = pulse[0] == 1'b0;
-      conv_rx_data = random32();
-      @(posedge clk_conv);
-      #(conv_drive_delay);
-      conv_tx_valid = pulse[0] == 1'b0;
-      conv_tx_data = random32();
-      conv_rx_valid = 1'b1;
-      conv_rx_data = random32();
+      for (int edge_number = 0; edge_number < 4; edge_number++) begin
+        if (edge_number > 0) begin
+          @(posedge clk_conv);
+          #(conv_drive_delay);
+        end
+        conv_tx_valid = offered[edge_number][1];
+        conv_tx_data = random32();
+        conv_rx_valid = offered[edge_number][0];
+        conv_rx_data = random32();
+      end
       @(posedge clk_conv);
       #(conv_drive_delay);
       conv_tx_valid = 1'b0;
       conv_rx_valid = 1'b0;
-      if (pulse[0] == 1'b1) begin
+      if (offered[3] != 2'b11) begin
         conv_cycles(4);
         #(conv_drive_delay);
-        conv_tx_valid = 1'b1;
+        conv_tx_valid = !offered[3][1];
         conv_tx_data = random32();
+        conv_rx_valid = !offered[3][0];
+        conv_rx_data = random32();
         @(posedge clk_conv);
         #(conv_drive_delay);
         conv_tx_valid = 1'b0;
+        conv_rx_valid = 1'b0;
       end
       conv_cycles(random_range(5, 20));
       #(conv_drive_delay);
@@ -1980,9 +2273,10 @@ module canastero_ec_tb;
       rst_ring_n = 1'b1;
       ring_node_reset();
 
-      // a one-byte frame on the second edge after the release, or a request
-      // from the third edge on
+      // a one-byte frame on the third or second edge after the release, or a
+      // request from the fourth edge on
       if (pulse[0] == 1'b0) begin
+        if (pulse == 0) @(posedge clk_ring);
         ring_acquire();
         ring_op_kind = KIND_READ;
         ring_op_address = REG_CTRL;
@@ -1992,12 +2286,23 @@ module canastero_ec_tb;
         ring_run(RING_OP_SHORT);
         ring_op_expect_answer = 1'b1;
       end else begin
-        @(posedge clk_ring);
+        repeat (FIRST_EDGE - 2) @(posedge clk_ring);
         #1;
+        if (pulse == 3) begin
+          // a short packet answered 4'hC starts nothing
+          ring_acquire();
+          ring_op_kind = KIND_WRITE;
+          ring_op_address = REG_CTRL;
+          ring_op_data = 0;
+          ring_op_length = 4;
+          ring_op_gap = 1;
+          ring_run(RING_OP_SHORT);
+          if (ring_op_status != STATUS_FRESH) fail($sformatf("short packet after rst_ring_n answered %0h", ring_op_status));
+        end
         ring_request_only(KIND_READ, REG_CTRL, 0);
-        if (!ring_op_answered || ring_op_status != STATUS_FRESH) fail("request on the third edge after rst_ring_n not answered 4'hC");
+        if (!ring_op_answered || ring_op_status != STATUS_FRESH) fail("request on the fourth edge after rst_ring_n not answered 4'hC");
         ring_poll(status, result);
-        if (status != STATUS_DONE || result != 1) fail($sformatf("read on the third edge after rst_ring_n: %0h %08h", status, result));
+        if (status != STATUS_DONE || result != 1) fail($sformatf("read on the fourth edge after rst_ring_n: %0h %08h", status, result));
       end
       reg_check(REG_CTRL, 1, "CTRL after rst_ring_n");
       reg_check(REG_STEP, step_value, "STEP after rst_ring_n");
@@ -2062,7 +2367,8 @@ module canastero_ec_tb;
       #(sys_period / 2.0);
       rst_sys_n = 1'b1;
 
-      // beats offered for the second and third edges after the release
+      // beats offered on the second to fourth edges after the release; only
+      // the fourth takes one
       bus_force_valid = 1'b1;
       repeat (FIRST_EDGE) @(posedge clk_sys);
       #1;
@@ -2074,13 +2380,17 @@ module canastero_ec_tb;
     test_done = 1'b1;
   end
 
-  // Register rules, every answer status and a cold start in mid-traffic.
+  // Register rules, every answer status, a cold start in mid-traffic and a
+  // full FIFO.
   initial begin
     bit [3:0] status;
     bit [31:0] result;
     bit [31:0] value;
     bit [31:0] expected;
     bit [15:0] unmapped[$];
+    bit [31:0] records[$];
+    bit [31:0] values[$];
+    int kept;
     wait (test == TEST_COMMISSION);
     bring_up();
     data_kind = DATA_RANDOM;
@@ -2147,6 +2457,21 @@ module canastero_ec_tb;
     end
     ring_poll_once(status, result);
     if (status != STATUS_DONE || result != 1) fail("short packets changed the answer");
+    reg_check(REG_CTRL, 1, "CTRL after short packets");
+
+    // short packets while a read is pending and once it is done
+    ring_request_only(KIND_READ, REG_STEP, 0);
+    for (int length = 3; length < 7; length++) begin
+      ring_acquire();
+      ring_op_kind = KIND_WRITE;
+      ring_op_address = REG_CTRL;
+      ring_op_data = 0;
+      ring_op_length = length;
+      ring_op_gap = 1;
+      ring_run(RING_OP_SHORT);
+    end
+    ring_poll(status, result);
+    if (status != STATUS_DONE || result != step_value) fail("read with short packets behind it");
     reg_check(REG_CTRL, 1, "CTRL after short packets");
     ring_acquire();
     ring_op_kind = KIND_READ;
@@ -2223,6 +2548,45 @@ module canastero_ec_tb;
     enable();
     resolve_halt();
     dsp_cycles(4 * SAMPLE_CYCLES);
+
+    // pairs on consecutive edges fill the FIFO; the port keeps the newest
+    // pair and records nothing
+    set_source(SOURCE_IDLE);
+    wait_dsp_empty();
+    ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, records);
+    @(posedge clk_conv);
+    #(conv_drive_delay);
+    source_manual = 1'b1;
+    overflow_first = pairs.size();
+    for (int burst = 0; burst < 12; burst++) begin
+      conv_tx_valid = 1'b1;
+      conv_tx_data = random32();
+      conv_rx_valid = 1'b1;
+      conv_rx_data = random32();
+      @(posedge clk_conv);
+      #(conv_drive_delay);
+    end
+    conv_tx_valid = 1'b0;
+    conv_rx_valid = 1'b0;
+    overflow_last = pairs.size() - 1;
+    source_manual = 1'b0;
+    for (int samples = 0; samples < 14 && !pairs[overflow_last].processed; samples++) begin
+      dsp_cycles(SAMPLE_CYCLES);
+      settle_events();
+    end
+    kept = 0;
+    for (int index = overflow_first; index <= overflow_last; index++) kept += pairs[index].processed;
+    $display("commission: %0d of %0d pairs kept with the FIFO full", kept, overflow_last - overflow_first + 1);
+    if (!pairs[overflow_last].processed) fail("newest pair formed with the FIFO full was not processed");
+    if (overflow_discards == 0) fail("no pair discarded with 12 pairs on consecutive edges");
+    if (kept > 9) fail($sformatf("%0d pairs of a burst of 12 kept, more than the FIFO and the DSP hold", kept));
+    ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, values);
+    if (values[0] != records[0] || values[1] != records[1]) fail("a discard with the FIFO full changed the halt records");
+    if (values[2] != {16'd0, pairs[overflow_last].seq}) fail($sformatf("LAST_SEQ %08h after the burst", values[2]));
+    overflow_first = -1;
+    overflow_last = -2;
+    set_source(SOURCE_STEADY);
+    dsp_cycles(2 * SAMPLE_CYCLES);
 
     // a transmit sample replaced before its received sample arrives
     set_source(SOURCE_REPLACE);
@@ -2349,13 +2713,24 @@ module canastero_ec_tb;
           wait_packet_edge(7);
           #(random_range(1, 8));
           rst_dsp_n = 1'b0;
+          dsp_reset_ring_cycle = ring_cycle;
         end
       join
-      if (race == 0) begin
-        // the first one is held long enough for the node to answer in reset
-        ring_op_poll_limit = 30;
-        ring_poll(status, result);
-        ring_op_poll_limit = 400;
+      if (race < 2) begin
+        // The reset is held while the node answers. The node sees the reset
+        // through two synchronizer stages, so a poll whose first byte is
+        // taken on the fourth clk_ring edge after it reports the access refused.
+        while (ring_cycle < dsp_reset_ring_cycle + 2) begin
+          @(posedge clk_ring);
+          #1;
+        end
+        ring_poll_once(status, result);
+        if (status != STATUS_REFUSED) begin
+          fail($sformatf("access in flight at rst_dsp_n answered %0h by a poll 3 clk_ring cycles into the held reset", status));
+          ring_op_poll_limit = 30;
+          ring_poll(status, result);
+          ring_op_poll_limit = 400;
+        end
         if (status == 0) begin
           fail("access in flight at rst_dsp_n still pending 30 polls later with the reset held");
           fork
@@ -2499,6 +2874,14 @@ module canastero_ec_tb;
         rst_sys_n = 1'b1;
         repeat (FIRST_EDGE + 1) @(posedge clk_sys);
         bus_random = 1'b1;
+      end
+      if (segment == 3) begin
+        // stops with references in every lane, which the stop runs do not reach
+        shadow_live = 1'b0;
+        for (int stop = 0; stop < 3; stop++) begin
+          dsp_cycles(random_range(50, 300));
+          dsp_stop(random_range(1, 40) * dsp_period, stop == 1 ? random_range(10, 200) * dsp_period : 0.0, 1'b1);
+        end
       end
       if (segment < 3) begin
         shadow_live = 1'b0;
