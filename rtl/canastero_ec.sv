@@ -89,6 +89,7 @@ module canastero_ec #(
   logic [15:0] push_seq;
   logic        push_mark;
   logic        fifo_valid;
+  logic        fifo_flush;
   logic [31:0] fifo_tx;
   logic [31:0] fifo_rx;
   logic [15:0] fifo_seq;
@@ -125,6 +126,7 @@ module canastero_ec #(
     .rd_rst_n   (rst_dsp_copies_n[LANES+2]),
     .pop        (fifo_pop),
     .head_valid (fifo_valid),
+    .head_flush (fifo_flush),
     .head_tx    (fifo_tx),
     .head_rx    (fifo_rx),
     .head_seq   (fifo_seq),
@@ -206,6 +208,7 @@ module canastero_ec #(
     .rst_n      (rst_dsp_copies_n[LANES+1:0]),
     .test_mode  (test_mode),
     .fifo_valid (fifo_valid),
+    .fifo_flush (fifo_flush),
     .fifo_tx    (fifo_tx),
     .fifo_rx    (fifo_rx),
     .fifo_seq   (fifo_seq),

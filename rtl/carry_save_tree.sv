@@ -1,11 +1,11 @@
-// Wallace reduction of a set of words to a sum word and a carry word.
+// Wallace reduction of a set of words to a smaller set with the same sum.
 module carry_save_tree #(
-  parameter int ROWS  = 33,
-  parameter int WIDTH = 32
+  parameter int ROWS    = 33,
+  parameter int WIDTH   = 32,
+  parameter int OUTPUTS = 2        // reduce until no more than this many words are left
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  input  logic [ROWS-1:0][WIDTH-1:0]    rows,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] words
 );
 
   // Each level adds its words three at a time and passes the rest on. The
@@ -24,7 +24,7 @@ module carry_save_tree #(
     int levels;
     count  = ROWS;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUTPUTS && count > 2) begin
       count  = 2 * (count / 3) + count % 3;
       levels = levels + 1;
     end
@@ -32,6 +32,12 @@ module carry_save_tree #(
   endfunction
 
   localparam int LEVELS = level_count();
+  localparam int LEFT   = level_rows(LEVELS);
+
+  // The reduction stops at two words, so fewer outputs would drop one.
+  if (OUTPUTS < 2) begin : g_check
+    $error("carry_save_tree: OUTPUTS must be at least 2");
+  end
 
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = level_rows(level);
@@ -63,7 +69,12 @@ module carry_save_tree #(
     end
   end
 
-  assign sum   = g_level[LEVELS].word[0];
-  assign carry = g_level[LEVELS].word[1];
+  for (genvar index = 0; index < OUTPUTS; index++) begin : g_output
+    if (index < LEFT) begin : g_word
+      assign words[index] = g_level[LEVELS].word[index];
+    end else begin : g_zero
+      assign words[index] = '0;
+    end
+  end
 
 endmodule

@@ -179,7 +179,9 @@ module clock_control #(
   logic [31:0] read_word;
   logic [31:0] status_word;
 
-  assign busy        = enable || holding || cold_busy || cold_start;
+  // accepting covers the cycle after ENABLE falls, in which a pair can still be taken while
+  // holding has not yet risen, so that no coefficient access starts beside that pair.
+  assign busy        = enable || accepting || holding || cold_busy || cold_start;
   assign status_word = {28'd0, accepting, cold_busy, busy, enable};
 
   always_comb begin

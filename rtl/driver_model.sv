@@ -27,7 +27,7 @@ module driver_model (
   // Phases are counted from the cycle that takes the sample (COMPUTE), that
   // starts the update (UPDATE) or that follows the cold start pulse.
   localparam logic [7:0] LAST_COMPUTE = 8'd28;
-  localparam logic [7:0] LAST_UPDATE = 8'd20;
+  localparam logic [7:0] LAST_UPDATE = 8'd21;
   localparam logic [7:0] LAST_COLD = 8'd136;
   localparam logic [7:0] LAST_RING = 8'd2;
   localparam logic [7:0] WORKING = 8'd128;
@@ -314,6 +314,7 @@ module driver_model (
   logic        issue;
   logic        restart;
   logic        accumulate;
+  logic        conjugate;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] b1_next;
@@ -333,13 +334,15 @@ module driver_model (
 
   always_comb begin
     accumulate = 1'b1;
+    conjugate = 1'b0;
     operand_a = ram_read_data;
     operand_b = basis_hold;
     case (phase)
       8'd1: begin
         accumulate = 1'b0;
         operand_a = b1;
-        operand_b = {b1[31:16], -b1[15:0]};
+        operand_b = b1;
+        conjugate = 1'b1;
       end
       8'd3: operand_b = b1;
       8'd5: begin
@@ -363,6 +366,7 @@ module driver_model (
     .rst_n      (rst_n),
     .issue      (issue),
     .accumulate (accumulate),
+    .conjugate  (conjugate),
     .restart    (restart),
     .a          (operand_a),
     .b          (operand_b),
@@ -416,6 +420,7 @@ module driver_model (
   logic signed [15:0] coefficient_re;
   logic signed [15:0] coefficient_im;
   logic [31:0]        updated;
+  logic [31:0]        updated_word;   // updated coefficient, written in the next cycle
 
   assign basis_re = ram_read_data[31:16];
   assign basis_im = ram_read_data[15:0];
@@ -466,6 +471,12 @@ module driver_model (
                     saturate(24'(coefficient_im) + 24'(signed'(held_re_im)) + 24'(signed'(held_im_re)) +
                              24'(held_carry[1]) + 24'(held_carry[0]))};
 
+  // The sum is registered before the write, so each write is scheduled one
+  // cycle after its read data, at the odd phases from 5 to 21.
+  always_ff @(posedge clk) begin
+    updated_word <= updated;
+  end
+
   // WRITE SCHEDULE
   logic       write_next;
   logic [7:0] write_word_next;
@@ -474,7 +485,7 @@ module driver_model (
   always_comb begin
     write_next = 1'b1;
     write_word_next = {4'd0, slot, 2'd0};
-    write_data_next = updated;
+    write_data_next = updated_word;
     if (take) begin
       write_word_next = {4'd0, slot + 2'd1, 2'd0};
       write_data_next = b1_next;
@@ -488,7 +499,7 @@ module driver_model (
     end else if ((state == COMPUTE) && (phase == 8'd16)) begin
       write_word_next = {4'd0, slot, 2'd2};
       write_data_next = b5_next;
-    end else if ((state == UPDATE) && (phase >= 8'd4) && !phase[0]) begin
+    end else if ((state == UPDATE) && (phase >= 8'd5) && phase[0]) begin
       write_word_next = WORKING + {4'd0, update_index} - 8'd2;
     end else if (state == COLD) begin
       write_word_next = phase;

@@ -8,6 +8,7 @@ module dsp_core #(
 
   // pair FIFO read side
   input  logic              fifo_valid,
+  input  logic              fifo_flush,
   input  logic [31:0]       fifo_tx,
   input  logic [31:0]       fifo_rx,
   input  logic [15:0]       fifo_seq,
@@ -47,6 +48,7 @@ module dsp_core #(
   localparam logic [2:0] BASIS_UNIT = 3'd7;
 
   logic                  pair_valid;
+  logic [31:0]           pair_tx;
   logic                  pair_ready;
   logic                  model_valid;
   logic [31:0]           model_y;
@@ -92,6 +94,8 @@ module dsp_core #(
     .rst_n           (rst_n[LANES+1]),
     .lane_rst_n      (rst_n[LANES-1:0]),
     .fifo_valid      (fifo_valid),
+    .fifo_flush      (fifo_flush),
+    .fifo_tx         (fifo_tx),
     .fifo_rx         (fifo_rx),
     .fifo_seq        (fifo_seq),
     .fifo_mark       (fifo_mark),
@@ -99,6 +103,7 @@ module dsp_core #(
     .accepting       (accepting),
     .cold_start      (cold_start),
     .pair_valid      (pair_valid),
+    .pair_tx         (pair_tx),
     .pair_ready      (pair_ready),
     .model_valid     (model_valid),
     .model_take      (model_take),
@@ -134,7 +139,7 @@ module dsp_core #(
     .cold_start (cold_start),
     .cold_busy  (model_cold_busy),
     .in_valid   (pair_valid),
-    .in_tx      (fifo_tx),
+    .in_tx      (pair_tx),
     .in_ready   (pair_ready),
     .out_valid  (model_valid),
     .out_y      (model_y),

@@ -36,17 +36,26 @@ module error_unit #(
   logic [LANES-1:0][39:0]        transport_q;
   logic [ROWS-1:0][41:0]         rows_i;
   logic [ROWS-1:0][41:0]         rows_q;
-  logic [41:0]                   tree_sum_i;
-  logic [41:0]                   tree_carry_i;
-  logic [41:0]                   tree_sum_q;
-  logic [41:0]                   tree_carry_q;
+  logic [1:0][41:0]              tree_i;
+  logic [1:0][41:0]              tree_q;
+  logic [1:0][26:0]              upper_i;        // bits 41:15 of the two tree words
+  logic [1:0][26:0]              upper_q;
+  logic                          low_carry_i;    // carry out of bits 14:0
+  logic                          low_carry_q;
   logic signed [26:0]            difference_i;   // r - asr(S, 15), before saturation
   logic signed [26:0]            difference_q;
   logic signed [15:0]            cancelled_i;
   logic signed [15:0]            cancelled_q;
-  logic [31:0]                   cancelled;
+  logic [15:0]                   magnitude_i;    // v, or ~v for a negative v
+  logic [15:0]                   magnitude_q;
+  logic                          negative_i;
+  logic                          negative_q;
+  logic                          zero_i;
+  logic                          zero_q;
   logic                          transport_valid;
+  logic                          tree_valid;
   logic                          difference_valid;
+  logic                          cancelled_valid;
 
   // RX PASS REGISTER
   // The register holds r + 1, which the subtract below needs, so a cleared
@@ -71,17 +80,21 @@ module error_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transport_valid  <= 1'b0;
+      tree_valid       <= 1'b0;
       difference_valid <= 1'b0;
+      cancelled_valid  <= 1'b0;
       err_valid        <= 1'b0;
     end else begin
       transport_valid  <= capture;
-      difference_valid <= transport_valid;
-      err_valid        <= difference_valid;
+      tree_valid       <= transport_valid;
+      difference_valid <= tree_valid;
+      cancelled_valid  <= difference_valid;
+      err_valid        <= cancelled_valid;
     end
   end
 
   // TRANSPORT
-  // The lane output registers only change at cycle 133, so the transport
+  // The lane output registers only change at cycle 132, so the transport
   // stage loads every cycle.
   always_ff @(posedge clk) begin
     transport_i <= lane_sum_i;
@@ -103,48 +116,43 @@ module error_unit #(
   end
 
   carry_save_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (42)
+    .ROWS    (ROWS),
+    .WIDTH   (42),
+    .OUTPUTS (2)
   ) u_tree_i (
     .rows  (rows_i),
-    .sum   (tree_sum_i),
-    .carry (tree_carry_i)
+    .words (tree_i)
   );
 
   carry_save_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (42)
+    .ROWS    (ROWS),
+    .WIDTH   (42),
+    .OUTPUTS (2)
   ) u_tree_q (
     .rows  (rows_q),
-    .sum   (tree_sum_q),
-    .carry (tree_carry_q)
+    .words (tree_q)
   );
 
-  // Bits 41:15 of the sum of the two words, as a carry-select adder. The
-  // carry out of the low 15 bits and of each 9-bit segment selects between
-  // two precomputed segment sums, so no carry chain is longer than 15 bits.
-  function automatic logic [26:0] upper_sum(input logic [41:0] a, input logic [41:0] b);
-    logic       carry;
-    logic [9:0] segment;
-    logic [9:0] segment_plus_one;
-    carry = 1'(({1'b0, a[14:0]} + {1'b0, b[14:0]}) >> 15);
-    for (int index = 0; index < 3; index++) begin
-      segment          = {1'b0, a[15+9*index +: 9]} + {1'b0, b[15+9*index +: 9]};
-      segment_plus_one = {1'b0, a[15+9*index +: 9]} + {1'b0, b[15+9*index +: 9]} + 10'd1;
-      if (carry) begin
-        segment = segment_plus_one;
-      end
-      upper_sum[9*index +: 9] = segment[8:0];
-      carry                   = segment[9];
-    end
+  // Only bits 41:15 of the sum are kept. The low bits are reduced to their
+  // carry in the tree stage, and the upper bits are added in the next.
+  function automatic logic low_carry(input logic [14:0] a, input logic [14:0] b);
+    low_carry = 1'(({1'b0, a} + {1'b0, b}) >> 15);
   endfunction
 
   always_ff @(posedge clk) begin
-    difference_i <= upper_sum(tree_sum_i, tree_carry_i);
-    difference_q <= upper_sum(tree_sum_q, tree_carry_q);
+    upper_i     <= {tree_i[1][41:15], tree_i[0][41:15]};
+    upper_q     <= {tree_q[1][41:15], tree_q[0][41:15]};
+    low_carry_i <= low_carry(tree_i[0][14:0], tree_i[1][14:0]);
+    low_carry_q <= low_carry(tree_q[0][14:0], tree_q[1][14:0]);
   end
 
-  // SATURATE AND QUANTIZE
+  // DIFFERENCE
+  always_ff @(posedge clk) begin
+    difference_i <= upper_i[0] + upper_i[1] + 27'(low_carry_i);
+    difference_q <= upper_q[0] + upper_q[1] + 27'(low_carry_q);
+  end
+
+  // SATURATE
   function automatic logic signed [15:0] saturate(input logic signed [26:0] value);
     if (value > 27'sd32767) begin
       saturate = 16'sd32767;
@@ -155,15 +163,29 @@ module error_unit #(
     end
   endfunction
 
-  // Zero flag, sign and floor(log2(|v|)). A negative v is inverted rather
-  // than negated: with u = ~v, |v| = u + 1, whose exponent is that of u, or
-  // one more when u is all ones below its leading one. The leading one is
-  // found from u smeared to the right, a thermometer code.
-  function automatic logic [5:0] quantize(input logic signed [15:0] value);
-    logic [15:0] magnitude;
+  // The quantizer takes its own copy of each component, with the zero flag
+  // and the sign apart, so that the sign does not fan out in the quantize
+  // stage and the east port register keeps a source of its own. A negative
+  // v is inverted rather than negated.
+  function automatic logic [17:0] quantizer_input(input logic signed [15:0] value);
+    quantizer_input = {value == 16'sd0, value[15], value[15] ? ~value : value};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    cancelled_i                       <= saturate(difference_i);
+    cancelled_q                       <= saturate(difference_q);
+    {zero_i, negative_i, magnitude_i} <= quantizer_input(saturate(difference_i));
+    {zero_q, negative_q, magnitude_q} <= quantizer_input(saturate(difference_q));
+  end
+
+  // QUANTIZE
+  // Zero flag, sign and floor(log2(|v|)). With u = ~v for a negative v,
+  // |v| = u + 1, whose exponent is that of u, or one more when u is all ones
+  // below its leading one. The leading one is found from u smeared to the
+  // right, a thermometer code.
+  function automatic logic [5:0] quantize(input logic zero, input logic negative, input logic [15:0] magnitude);
     logic [15:0] smeared;
     logic [3:0]  exponent;
-    magnitude = value[15] ? ~value : value;
     smeared   = magnitude | (magnitude >> 1);
     smeared   = smeared | (smeared >> 2);
     smeared   = smeared | (smeared >> 4);
@@ -174,23 +196,20 @@ module error_unit #(
         exponent = 4'(bit_index);
       end
     end
-    if (value[15] && smeared == magnitude && magnitude != 16'd0) begin
+    if (negative && smeared == magnitude && magnitude != 16'd0) begin
       exponent = exponent + 4'd1;
     end
-    quantize = {value == 16'sd0, value[15], exponent};
+    quantize = {zero, negative, exponent};
   endfunction
 
-  assign cancelled_i = saturate(difference_i);
-  assign cancelled_q = saturate(difference_q);
-
   always_ff @(posedge clk) begin
-    cancelled <= {cancelled_i, cancelled_q};
-    err       <= {quantize(cancelled_i), quantize(cancelled_q)};
+    err <= {quantize(zero_i, negative_i, magnitude_i), quantize(zero_q, negative_q, magnitude_q)};
   end
 
   // OUTPUT REGISTERS
-  // The east port and the driver model each get their own copy. The port
-  // returns to zero between samples.
+  // The east port takes the cancelled sample in the cycle that the error
+  // is quantized, and returns to zero between samples. The driver model
+  // gets its own copy of the error.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       canc_valid      <= 1'b0;
@@ -198,8 +217,8 @@ module error_unit #(
       model_err_valid <= 1'b0;
       model_err       <= 12'd0;
     end else begin
-      canc_valid      <= err_valid;
-      canc_data       <= err_valid ? cancelled : 32'd0;
+      canc_valid      <= cancelled_valid;
+      canc_data       <= cancelled_valid ? {cancelled_i, cancelled_q} : 32'd0;
       model_err_valid <= err_valid;
       if (err_valid) begin
         model_err <= err;

@@ -63,21 +63,22 @@ module lane (
   logic [31:0] ring_data;
 
   // tap pipeline
-  logic        valid_1, valid_2, valid_3, valid_4, valid_5, valid_6;
+  logic        valid_1, valid_2, valid_3, valid_4;
   logic [6:0]  tap_1, tap_2, tap_3;
-  logic        first_4, first_5;
-  logic        last_4, last_5, last_6;
+  logic        last_4;
+  logic [3:0]  first_4;             // one copy for each accumulator word
+  logic [1:0]  load_5;              // one copy for each component
   logic [31:0] ref_1, ref_2;
   logic [3:0][16:0]   term;
   logic [3:0]         term_plus;
   logic signed [15:0] tap_i;
   logic signed [15:0] tap_q;
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-  logic [20:0]        acc_low_i;      // bit 20 is the carry still to add
-  logic [20:0]        acc_low_q;
-  logic signed [19:0] acc_high_i;
-  logic signed [19:0] acc_high_q;
+  logic [2:0][33:0]   words_i;
+  logic [2:0][33:0]   words_q;
+  logic [39:0]        acc_sum_i;
+  logic [39:0]        acc_carry_i;
+  logic [39:0]        acc_sum_q;
+  logic [39:0]        acc_carry_q;
 
   // SRAMS
   // Port A reads the pass and serves the ring, port B writes the updated taps.
@@ -166,27 +167,33 @@ module lane (
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
-      valid_6 <= 1'b0;
     end else begin
       valid_1 <= coef_read;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
-      valid_5 <= valid_4;
-      valid_6 <= valid_5;
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_1   <= coef_addr[6:0];
-    tap_2   <= tap_1;
-    tap_3   <= tap_2;
-    first_4 <= tap_3 == 7'd0;
-    first_5 <= first_4;
-    last_4  <= tap_3 == 7'd127;
-    last_5  <= last_4;
-    last_6  <= last_5;
+    tap_1  <= coef_addr[6:0];
+    tap_2  <= tap_1;
+    tap_3  <= tap_2;
+    last_4 <= tap_3 == 7'd127;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_first
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first_4[index] <= tap_3 == 7'd0;
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_5[index] <= valid_4 && last_4;
+    end
   end
 
   // REFERENCE DELAY
@@ -247,41 +254,69 @@ module lane (
 
   // MULTIPLY
   complex_multiplier u_multiplier (
-    .clk       (clk),
-    .tap_i     (tap_i),
-    .tap_q     (tap_q),
-    .ref_i     (ref_2[31:16]),
-    .ref_q     (ref_2[15:0]),
-    .product_i (product_i),
-    .product_q (product_q)
+    .clk     (clk),
+    .tap_i   (tap_i),
+    .tap_q   (tap_q),
+    .ref_i   (ref_2[31:16]),
+    .ref_q   (ref_2[15:0]),
+    .words_i (words_i),
+    .words_q (words_q)
   );
 
   // ACCUMULATE
-  // The accumulator is kept in two halves of 20 bits, and the carry out of
-  // the low half is added into the high half one cycle later, so that no
-  // adder in the loop is wider than 21 bits. The lane output register adds
-  // the last carry.
-  always_ff @(posedge clk) begin
-    if (valid_5) begin
-      if (first_5) begin
-        acc_low_i  <= {1'b0, product_i[19:0]};
-        acc_low_q  <= {1'b0, product_q[19:0]};
-        acc_high_i <= 20'($signed(product_i[31:20]));
-        acc_high_q <= 20'($signed(product_q[31:20]));
-      end else begin
-        acc_low_i  <= {1'b0, acc_low_i[19:0]} + {1'b0, product_i[19:0]};
-        acc_low_q  <= {1'b0, acc_low_q[19:0]} + {1'b0, product_q[19:0]};
-        acc_high_i <= acc_high_i + 20'($signed(product_i[31:20])) + 20'(acc_low_i[20]);
-        acc_high_q <= acc_high_q + 20'($signed(product_q[31:20])) + 20'(acc_low_q[20]);
-      end
+  // The accumulator stays in carry-save form and takes the multiplier's
+  // words directly, so no carry chain runs in the tap loop. It wraps at 40
+  // bits, which the lane sum fits. The words of every product carry the
+  // Booth offset, so the first tap starts from the offset of all 128
+  // products taken off.
+  localparam logic [39:0] PASS_START = 40'h55_5600_0000;   // -128 * 2^18 * (4^8 - 1) / 3 mod 2^40
+
+  logic [4:0][39:0] acc_rows_i;
+  logic [4:0][39:0] acc_rows_q;
+  logic [1:0][39:0] acc_next_i;
+  logic [1:0][39:0] acc_next_q;
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      acc_rows_i[word] = 40'(words_i[word]);
+      acc_rows_q[word] = 40'(words_q[word]);
     end
+    acc_rows_i[3] = first_4[0] ? PASS_START : acc_sum_i;
+    acc_rows_i[4] = first_4[1] ? 40'd0 : acc_carry_i;
+    acc_rows_q[3] = first_4[2] ? PASS_START : acc_sum_q;
+    acc_rows_q[4] = first_4[3] ? 40'd0 : acc_carry_q;
+  end
+
+  carry_save_tree #(
+    .ROWS    (5),
+    .WIDTH   (40),
+    .OUTPUTS (2)
+  ) u_acc_i (
+    .rows  (acc_rows_i),
+    .words (acc_next_i)
+  );
+
+  carry_save_tree #(
+    .ROWS    (5),
+    .WIDTH   (40),
+    .OUTPUTS (2)
+  ) u_acc_q (
+    .rows  (acc_rows_q),
+    .words (acc_next_q)
+  );
+
+  always_ff @(posedge clk) begin
+    {acc_carry_i, acc_sum_i} <= acc_next_i;
+    {acc_carry_q, acc_sum_q} <= acc_next_q;
   end
 
   // LANE OUTPUT
   always_ff @(posedge clk) begin
-    if (valid_6 && last_6) begin
-      sum_i <= {acc_high_i + 20'(acc_low_i[20]), acc_low_i[19:0]};
-      sum_q <= {acc_high_q + 20'(acc_low_q[20]), acc_low_q[19:0]};
+    if (load_5[0]) begin
+      sum_i <= acc_sum_i + acc_carry_i;
+    end
+    if (load_5[1]) begin
+      sum_q <= acc_sum_q + acc_carry_q;
     end
   end
 
@@ -312,6 +347,10 @@ module lane (
   assign ring_rdata = coef_word;
 
   // ASSERTIONS
+  // The error loop, from the read of tap 127 to the error registered here,
+  // is limited to 12 cycles.
+  localparam logic [3:0] LOOP_LIMIT = 4'd12;
+
   logic [3:0] loop_age;
 
   // Cycles since the read of tap 127, zero once the error has returned.
@@ -331,7 +370,7 @@ module lane (
   // use of the reset net. Case comparisons keep them quiet on unknown values.
   // verilator lint_off SYNCASYNCNET
   always @(posedge clk) begin
-    error_loop: assert (!(rst_n === 1'b1 && loop_age === 4'd12));
+    error_loop: assert (!(rst_n === 1'b1 && loop_age === LOOP_LIMIT));
     ring_idle: assert (!(rst_n === 1'b1 && (ring_busy && (coef_read || valid_3 || hist_read || hist_write)) === 1'b1));
   end
   // verilator lint_on SYNCASYNCNET

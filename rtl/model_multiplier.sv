@@ -4,6 +4,7 @@ module model_multiplier (
   input  logic               rst_n,
   input  logic               issue,       // new product a * b, never in the cycle after an issue
   input  logic               accumulate,  // add the product to total_re and total_im
+  input  logic               conjugate,   // multiply by the conjugate of b
   input  logic               restart,     // totals restart from this product
   input  logic [31:0]        a,           // I 31:16, Q 15:0
   input  logic [31:0]        b,
@@ -64,8 +65,10 @@ module model_multiplier (
   // OPERANDS
   // The real part takes y1 = bI and y2 = -bQ, the imaginary part y1 = bQ
   // and y2 = bI, recoded from the held b while the real part is reduced.
+  // The conjugate of b only flips the signs of the digits of bQ.
   logic [31:0] a_held;
   logic [31:0] b_held;
+  logic        conjugate_held;
   logic [23:0] digits_1;
   logic [23:0] digits_2;
   logic        pass_re;
@@ -77,10 +80,11 @@ module model_multiplier (
     if (issue) begin
       a_held <= a;
       b_held <= b;
+      conjugate_held <= conjugate;
       digits_1 <= recode(b[31:16], 1'b0);
-      digits_2 <= recode(b[15:0], 1'b1);
+      digits_2 <= recode(b[15:0], !conjugate);
     end else if (pass_re) begin
-      digits_1 <= recode(b_held[15:0], 1'b0);
+      digits_1 <= recode(b_held[15:0], conjugate_held);
       digits_2 <= recode(b_held[31:16], 1'b0);
     end
   end

@@ -13,6 +13,7 @@ module pair_fifo (
   input  logic        rd_rst_n,
   input  logic        pop,
   output logic        head_valid,
+  output logic        head_flush,    // entries flushed for a write-side reset
   output logic [31:0] head_tx,
   output logic [31:0] head_rx,
   output logic [15:0] head_seq,
@@ -157,6 +158,7 @@ module pair_fifo (
   end
 
   assign rd_blocked = rd_flush_req || wr_flush_ack_seen || wr_flush_req_seen || rd_flush_ack;
+  assign head_flush = wr_flush_req_seen;
 
   // READ POINTER
   for (genvar i = 0; i < 3; i++) begin : g_wr_gray_sync

@@ -8,6 +8,8 @@ module pass_control #(
 
   // pair FIFO and clock control
   input  logic                  fifo_valid,
+  input  logic                  fifo_flush,     // read side flushed for a write-side reset
+  input  logic [31:0]           fifo_tx,
   input  logic [31:0]           fifo_rx,
   input  logic [15:0]           fifo_seq,
   input  logic                  fifo_mark,
@@ -17,6 +19,7 @@ module pass_control #(
 
   // driver model
   output logic                  pair_valid,
+  output logic [31:0]           pair_tx,
   input  logic                  pair_ready,
   input  logic                  model_valid,
   output logic                  model_take,
@@ -49,20 +52,24 @@ module pass_control #(
 
   // Cycle numbers count from the first coefficient read of a pass. The
   // sequencer count is the cycle plus one, so a pass runs from count 0
-  // (cycle -1, first history read) to count 139 (cycle 138, cancelled sample
-  // out), and the next pass may take count 0 in the following cycle.
+  // (cycle -1, first history read) to count 139 (cycle 138), and the next
+  // pass may take count 0 in the following cycle.
   localparam logic [8:0] PASS_LAST    = 9'd139;
   localparam logic [8:0] HIST_WRITE   = 9'd128;
   localparam logic [8:0] COEF_LAST    = 9'd128;
-  localparam logic [8:0] SUM_CAPTURE  = 9'd135;
+  localparam logic [8:0] SUM_CAPTURE  = 9'd134;
   localparam logic [8:0] COLD_LAST    = 9'd255;
 
-  logic       rx_full;
-  logic       seek_mark;
-  logic       running;
-  logic       cold;
-  logic [8:0] count;
-  logic [7:0] write_pointer;
+  logic        intake_valid;
+  logic [31:0] intake_rx;
+  logic [15:0] intake_seq;
+  logic        intake_mark;
+  logic        rx_full;
+  logic        seek_mark;
+  logic        running;
+  logic        cold;
+  logic [8:0]  count;
+  logic [7:0]  write_pointer;
 
   logic       drop;
   logic       take;
@@ -80,13 +87,39 @@ module pass_control #(
   logic [7:0] next_coef_addr;
 
   // PAIR INTAKE
+  // The FIFO head is registered before the driver model sees it, which
+  // keeps the head multiplexer out of the driver model's paths. The register
+  // belongs to the FIFO side: it is emptied whenever the DSP stops
+  // accepting or the FIFO is flushed, so that it never holds a pair that the
+  // FIFO would have dropped.
+  assign fifo_pop = accepting & fifo_valid & ~intake_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+    end else if (!accepting || fifo_flush) begin
+      intake_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      intake_valid <= 1'b1;
+    end else if (take || drop) begin
+      intake_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      pair_tx     <= fifo_tx;
+      intake_rx   <= fifo_rx;
+      intake_seq  <= fifo_seq;
+      intake_mark <= fifo_mark;
+    end
+  end
+
   // A pair is offered to the driver model only while the rx slot is free.
-  // Entries ahead of the restart mark are dropped at the pace the driver
-  // model would take them.
-  assign pair_valid = accepting & fifo_valid & ~rx_full & ~(seek_mark & ~fifo_mark);
+  // Entries ahead of the restart mark are dropped.
+  assign pair_valid = accepting & intake_valid & ~rx_full & ~(seek_mark & ~intake_mark);
   assign take       = pair_valid & pair_ready;
-  assign drop       = accepting & fifo_valid & ~rx_full & pair_ready & seek_mark & ~fifo_mark;
-  assign fifo_pop   = take | drop;
+  assign drop       = accepting & intake_valid & seek_mark & ~intake_mark;
 
   // While seeking, only a marked pair can be taken.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,7 +144,7 @@ module pass_control #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      rx_held <= fifo_rx;
+      rx_held <= intake_rx;
     end
   end
 
@@ -122,10 +155,10 @@ module pass_control #(
       halt_seq   <= 32'hFFFF_FFFF;
       last_seq   <= 16'hFFFF;
     end else if (take) begin
-      last_seq <= fifo_seq;
-      if (fifo_mark) begin
+      last_seq <= intake_seq;
+      if (intake_mark) begin
         halt_count <= halt_count + 16'd1;
-        halt_seq   <= {last_seq, fifo_seq};
+        halt_seq   <= {last_seq, intake_seq};
       end
     end
   end
@@ -246,7 +279,17 @@ module pass_control #(
   end
 
   // STATUS
-  assign holding   = rx_full | running | ~model_idle;
+  // holding is registered to keep the sequencer out of the ring responder's
+  // paths. A pair taken in this cycle sets it at once, so it is never low
+  // while the DSP holds a pair, and it falls one cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+    end else begin
+      holding <= take | rx_full | running | ~model_idle;
+    end
+  end
+
   assign cold_busy = cold | model_cold_busy;
 
   // ASSERTIONS
