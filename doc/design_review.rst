@@ -77,9 +77,10 @@ passed on the design.
        129 and the error loop reached 12 cycles with no margin; the plan's
        table also summed to 10.
      - The newest reference comes from a register and the history write goes
-       last; the loop is 11 cycles.
-     - RTL assertion on the loop length in every bench run; placed timing of
-       the SRAM read stage at the slow corner.
+       last, which gave 11 cycles. Timing closure later spent the spare cycle
+       on a second error-unit stage, so the loop is now 12 cycles, the limit.
+     - RTL assertion on the loop length (12 cycles at most) in every bench
+       run; placed timing of the SRAM read stage at the slow corner (open).
    * - R7
      - medium
      - A cold start left the lane hand-off registers, the driver model's held

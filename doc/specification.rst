@@ -255,7 +255,7 @@ update needs ``y(n-1-127-128L)``), and the newest reference is written last,
 so the single-port history SRAM is busy 129 cycles of the 144.
 
 The loop from the last coefficient read to the error registered in every lane
-is limited to 12 cycles. We plan 11:
+is limited to 12 cycles, and it takes exactly 12:
 
 .. list-table::
    :header-rows: 1
@@ -269,23 +269,33 @@ is limited to 12 cycles. We plan 11:
        pins
    * - 129
      - update add, write back
-   * - 130, 131
-     - complex multiply, two stages
+   * - 130
+     - complex multiply, Booth rows reduced to three carry-save words
+   * - 131
+     - accumulate in carry-save form
    * - 132
-     - product sum and accumulate
+     - final add, lane output register
    * - 133
-     - lane output register
-   * - 134
      - transport to the error unit
+   * - 134
+     - lane sum and subtract in one carry-save tree, low carry
    * - 135
-     - lane sum and subtract, in one carry-save tree
+     - add of bits 41 to 15
    * - 136
-     - saturate, quantize
+     - saturate
    * - 137
-     - return, registered in every lane (cycle 138 is its first use)
+     - quantize; cancelled sample into the east output register
+   * - 138
+     - error registered in every lane
 
-The next pass may start once ``e(n)`` is in every lane, so the DSP takes a
-pair every 140 cycles at best. The 4 cycles of margin against the 144-cycle
+The plan gave 11 cycles. Placed timing at the slow corner asked for a second
+stage in the error unit's add, and the lane's product add and accumulator
+add were folded into one carry-save accumulation to pay for it, so the loop
+stands at the limit with no spare cycle.
+
+The next pass may start once ``e(n)`` is in every lane: its first cycle
+(cycle 139) latches the shift amounts from the error, so the DSP takes a pair
+every 140 cycles at best. The 4 cycles of margin against the 144-cycle
 sample period cover the frequency offset of the asynchronous clk_conv (at
 most 2.8%). The driver model forms ``y(n+1)`` while the lanes work on pass
 ``n``, so two pairs are in flight, and ``r(n)`` waits in the pass register of
@@ -300,17 +310,17 @@ Derived margins:
      - Plan
      - Limit
    * - error loop, last coefficient read to error in every lane
-     - 11 cycles
+     - 12 cycles
      - 12 cycles
    * - pass pace
      - 140 cycles
      - 144 cycles
    * - restart to first cancelled sample
-     - 20 + D + 140, about 260 cycles (D, driver model time, below 100)
+     - about 20 + D + 140 with D = 29, measured 184 to 188 cycles
      - 288 cycles (2 sample periods)
-   * - stop, sample boundary to gate closed
-     - 3 cycles
-     - 6 cycles
+   * - stop, last cancelled sample to gate closed
+     - 4 cycles
+     - 6 cycles after the sample boundary
    * - SRAM read, clock to data at the slow corner
      - 5.39 ns of 6.78 ns, capture flops at the pins
      - 6.58 ns with 0.2 ns uncertainty
