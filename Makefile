@@ -13,12 +13,12 @@ TOOLS = $(OUT_DIR)/tools.txt
 export TOP DESIGN_FILES LANES THREADS FLOW_DIR OUT_DIR PLATFORM_DIR ABC_PERIOD_PS
 export TECH_LEF STDCELL_LEF SRAM_LEFS SLOW_STDCELL_LIB FAST_STDCELL_LIB SLOW_SRAM_LIBS FAST_SRAM_LIBS
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN
-export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
+export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
 export PINS_WEST PINS_EAST PINS_NORTH CLOCK_PIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check check-bad early ci clean-flow function four-state four-state-bad
+.PHONY: all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -28,7 +28,7 @@ all: place
 # laid anew each session while build/ persists. Each stamp holds one hash of the stage's inputs
 # and is rewritten only when that hash differs.
 define stamp
-$(OUT_DIR)/$(1).sha: FORCE $(TOOLS) | $(LOG_DIR)
+$(OUT_DIR)/$(1).sha: FORCE $(TOOLS) $(filter %.sha,$(2)) | $(LOG_DIR)
 	@( cat $$(sort $(2)); printf '%s\n' $(3) ) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -43,7 +43,7 @@ $(TOOLS): FORCE | $(LOG_DIR)
 $(eval $(call stamp,1_synth,$(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc_delay.script $(TOOLS),$(TOP) $(LANES) $(ABC_PERIOD_PS) $(SYNTH_DONT_USE_CELLS) $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)))
 $(eval $(call stamp,2_floorplan,$(OUT_DIR)/1_synth.sha flow/config.mk flow/setup.tcl flow/floorplan.tcl $(SDC_FILES)))
 $(eval $(call stamp,3_pdn,$(OUT_DIR)/2_floorplan.sha flow/config.mk flow/setup.tcl flow/pdn.tcl))
-$(eval $(call stamp,4_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl flow/place.tcl $(SDC_FILES)))
+$(eval $(call stamp,4_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl flow/place.tcl $(SDC_FILES),$(THREADS)))
 
 # STAGES
 synth: $(OUT_DIR)/1_synth.v
@@ -86,10 +86,18 @@ check-bad: $(OUT_DIR)/4_place.odb
 early: $(OUT_DIR)/4_place.odb
 	signoff run signoff/canastero_ec.toml --early $(OUT_DIR)/4_place.odb
 
+# PICTURE
+# The README's picture of the placed design. The file must stay under 300 KB. Below about 560
+# pixels across, the viewer leaves the standard cells out.
+layout: $(OUT_DIR)/4_place.odb scripts/layout_image.tcl
+	IMAGE_DB=$(OUT_DIR)/4_place.odb IMAGE_FILE=doc/layout.png IMAGE_WIDTH=570 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; test $$size -lt 300000
+
 # FUNCTION
 # The bench, coverage and mutants are judged by the sign-off command alone, each in its own folder.
 function:
-	signoff run signoff/canastero_ec.toml --only lock,design,bench,mutants --out build/ci/function -j $(THREADS)
+	signoff run signoff/canastero_ec.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
 
 four-state:
 	bash scripts/four_state.sh
@@ -102,7 +110,19 @@ four-state-bad:
 	then echo "four-state-bad: the check failed without reset, as it must"; \
 	else cat build/four_state_bad.log; echo "four-state-bad: the run did not reach its check"; exit 1; fi
 
-ci: function four-state four-state-bad place check check-bad early
+# Every flop's reset must come from a synchronizer's distribution stage; the damaged copy must fail.
+reset-release: $(OUT_DIR)/4_place.odb
+	RESET_DB=$(OUT_DIR)/4_place.odb $(OPENROAD) scripts/check_reset_release.tcl
+
+reset-release-bad: $(OUT_DIR)/4_place.odb
+	@RESET_DB=$(OUT_DIR)/4_place.odb RESET_BAD_DB=$(OUT_DIR)/reset_bad.odb \
+	    $(OPENROAD) tests/cases/reset_from_data_flop.tcl > $(LOG_DIR)/reset_bad.log 2>&1
+	@RESET_DB=$(OUT_DIR)/reset_bad.odb $(OPENROAD) scripts/check_reset_release.tcl >> $(LOG_DIR)/reset_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "RESET RELEASE FAIL" $(LOG_DIR)/reset_bad.log; \
+	then echo "reset-release-bad: the check failed on the damaged copy, as it must"; \
+	else cat $(LOG_DIR)/reset_bad.log; echo "reset-release-bad: the check did not fail"; exit 1; fi
+
+ci: function four-state four-state-bad place check check-bad reset-release reset-release-bad early
 
 clean-flow:
 	rm -rf $(OUT_DIR)

@@ -50,6 +50,9 @@ MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 PLACE_DENSITY = 0.62
+# Timing-driven placement runs with the scan flops and keeps its repairs, but it left clk_dsp
+# 2.2 ns worse than plain placement and bounded repair on the same netlist.
+PLACE_TIMING_DRIVEN = 0
 SETUP_MARGIN = 0.0
-REPAIR_TNS = 0
-REPAIR_PASSES = 2
+REPAIR_TNS = 20
+REPAIR_PASSES = 10

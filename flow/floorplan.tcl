@@ -75,17 +75,6 @@ odb::dbDoubleProperty_create $block macro_area_um2 $macro_area
 
 # UNITS
 # Logic bands are sized by the synthesized area of the units that they hold.
-proc unit_of {name} {
-    set name [string map {\\ ""} $name]
-    if {[regexp {^u_dsp\.g_lane\[(\d+)\]\.} $name -> lane]} { return lane$lane }
-    if {[string match u_dsp.u_driver.* $name]} { return driver }
-    foreach prefix {u_conv. u_fifo. u_framer_in. u_reset_conv. u_reset_sys.} {
-        if {[string match $prefix* $name]} { return west }
-    }
-    if {[string match u_framer_out.* $name]} { return east }
-    return centre
-}
-
 set lanes [llength [lsearch -all -inline [lmap inst $macros {$inst getName}] *u_coef_ram.u_sram]]
 set unit_area [dict create west 0.0 driver 0.0 centre 0.0 east 0.0]
 for {set lane 0} {$lane < $lanes} {incr lane} { dict set unit_area lane$lane 0.0 }
@@ -216,28 +205,16 @@ foreach inst [concat $basis $coefficient $history] {
     }
 }
 
-# The strip between a column's top and the core edge is too thin for useful logic when it is
-# under two halos: it is kept free of cells, so that nets do not crowd around the column ends.
+# The strip between a column's top and the core edge is blocked, so that every column is a wall
+# from the bottom of the core to its top and no cell sits outside the bands.
 foreach {name column} $columns {
     lassign $column lx ux ly uy
-    if {$core_uy - $uy < 4 * $halo} {
-        create_blockage -region [list [expr {$lx - $halo}] $uy [expr {$ux + $halo}] $core_uy]
-    }
+    create_blockage -region [list [expr {$lx - $halo}] $uy [expr {$ux + $halo}] $core_uy]
 }
 
-# SEEDS
-# Every cell starts at a random spot in its unit's band, and global placement spreads from there.
-# Started from the centre, the placer traded the driver model's band for lane 0's, across the
-# lane 0 column from its pins.
-expr {srand(1)}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [dict get $bands [unit_of [$inst getName]]] lx ux
-    set x [expr {$lx + rand() * ($ux - $lx)}]
-    set y [expr {$core_ly + rand() * $core_height}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-}
+# BANDS
+# Placement keeps each unit's cells inside its band, so the spans go into the database.
+odb::dbStringProperty_create $block bands $bands
 
 # PINS
 # Pins go on their interface's edge, within the band of the logic that they serve, so that no

@@ -87,8 +87,19 @@ foreach column [lsort -real -index 0 [dict values $columns]] {
     set x [expr {$ux + $halo}]
 }
 if {$x < $core_ux} { lappend bands [list $x $core_ux] }
+
+# A band narrower than the pitch takes its own pair, at 30% and 70% of its width, in place of any
+# regular strap: a strap added beside a regular one of the other net can land too close to it.
 foreach band $bands {
     lassign $band lx ux
+    if {$ux - $lx < $pitch} {
+        set kept {}
+        foreach strap $straps {
+            set strap_x [lindex $strap 0]
+            if {$strap_x + $strap_width <= $lx || $strap_x >= $ux} { lappend kept $strap }
+        }
+        set straps $kept
+    }
     foreach {net share} {VDD 0.3 VSS 0.7} {
         set found 0
         foreach strap $straps {
@@ -210,7 +221,7 @@ foreach inst $srams {
         }
     }
 }
-# The cells sit at their placement seeds, off the rows, so only the grid itself is checked here.
+# The cells are not placed yet, so only the grid itself is checked here.
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $::env(OUT_DIR)/3_pdn_$net.errors
 }

@@ -75,24 +75,92 @@ foreach inst $macros {
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Placement starts from the floorplan's seeds in the logic bands.
-global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-estimate_parasitics -placement
+set started [clock seconds]
+proc step_done {report name} {
+    global started
+    report_line $report [format "%s: %d s" $name [expr {[clock seconds] - $started}]]
+    set started [clock seconds]
+}
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
+step_done $report "global placement, free"
+
+# BANDS
+# Region fences stop global placement here (GPL-0305): it counts every fixed instance of the core
+# against each region, so every band gets a negative free area. Without a fence, half of lane 0
+# drifted across its column, because the placer treats a macro as a full bin and not as a wall.
+# So each unit's cells are spread over its band in the order that the free placement gave them,
+# by rank in x and in y, a second placement starts from there, and the few cells that it pushes
+# over a band edge are put back on the edge before legalization.
+set bands [[odb::dbStringProperty_find $block bands] getValue]
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    dict lappend members [unit_of [$inst getName]] $inst
+}
+proc spread {cells axis low high} {
+    set count [llength $cells]
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    set rank 0
+    foreach cell [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] $index]}]] {
+        set inst [lindex $cell 0]
+        set size [expr {$axis eq "x" ? [[$inst getMaster] getWidth] : [[$inst getMaster] getHeight]}]
+        set position [expr {round($low + ($rank + 0.5) / $count * ($high - $low - $size))}]
+        if {$axis eq "x"} {
+            $inst setLocation $position [lindex [$inst getLocation] 1]
+        } else {
+            $inst setLocation [lindex [$inst getLocation] 0] $position
+        }
+        incr rank
+    }
+}
+dict for {unit cells} $members {
+    lassign [dict get $bands $unit] lx ux
+    spread $cells x [expr {round($lx * $dbu)}] [expr {round($ux * $dbu)}]
+    spread $cells y [$core yMin] [$core yMax]
+}
+
+set timing_driven {}
+if {$::env(PLACE_TIMING_DRIVEN)} { set timing_driven {-timing_driven -timing_driven_net_reweight_overflow 30} }
+global_placement -skip_initial_place -init_density_penalty 0.1 -density $::env(PLACE_DENSITY) {*}$timing_driven
+
+set moved 0
+dict for {unit cells} $members {
+    lassign [dict get $bands $unit] lx ux
+    set low [expr {round($lx * $dbu)}]
+    set high [expr {round($ux * $dbu)}]
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set inside [expr {min(max($x, $low), $high - [[$inst getMaster] getWidth])}]
+        if {$inside != $x} {
+            $inst setLocation $inside $y
+            incr moved
+        }
+    }
+}
+report_line $report "cells put back into their band: $moved"
+detailed_placement
+step_done $report "global placement in bands, legalization"
 
 # ELECTRICAL REPAIR
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 report_line $report "after repair_design: [llength [$block getInsts]] instances"
+step_done $report "repair_design"
 
 # TIMING REPAIR
 # Setup is repaired at the slow corner before the tree. Hold is only reported here: it is repaired
 # once the tree gives real clock arrivals.
+# A full repair of every endpoint ran past 15 minutes, and the final sizing sweep over every
+# violating path alone took over six minutes while the worst slack stood still. So only the
+# worst endpoints get a bounded number of passes each, and the sweep is skipped.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-    -max_passes $::env(REPAIR_PASSES)
+    -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 detailed_placement
 check_placement
 estimate_parasitics -placement
+step_done $report "repair_timing"
 
 # SUPPLIES
 # Cells added by repair take their supplies here, and every cell's supply pins must be on a net.
@@ -125,6 +193,9 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 report_line $report [format "standard cells: %d, area %.0f um2" $cells $area]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set macro_area [[odb::dbDoubleProperty_find $block macro_area_um2] getValue]
+report_line $report [format "utilization of placed cells and macros: %.1f%%" [expr {100.0 * ($area + $macro_area) / $core_area}]]
 
 proc worst_slack {clock corner side} {
     set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -sort_by_slack]

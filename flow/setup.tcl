@@ -26,6 +26,19 @@ proc read_constraints {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# UNITS
+# Every cell belongs to the unit whose instance path it carries, and each unit has its band.
+proc unit_of {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^u_dsp\.g_lane\[(\d+)\]\.} $name -> lane]} { return lane$lane }
+    if {[string match u_dsp.u_driver.* $name]} { return driver }
+    foreach prefix {u_conv. u_fifo. u_framer_in. u_reset_conv. u_reset_sys.} {
+        if {[string match $prefix* $name]} { return west }
+    }
+    if {[string match u_framer_out.* $name]} { return east }
+    return centre
+}
+
 # Each stage report opens with its own lines and ends with the figures.
 proc report_line {file text} {
     puts $text
