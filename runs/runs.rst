@@ -64,3 +64,25 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
      - 65,534
      - 833,147 + 533,532
      - trial_netlist
+   * - retimed RTL, seeded placement
+     - 1d05494
+     - placement
+     - -1.35
+     - -86.7
+     - not read
+     - not run
+     - not run
+     - 72,758 (synthesis)
+     - not read
+     - trial_netlist
+   * - retimed RTL, placement in unit bands, worst 20% repaired
+     - 8a261f3
+     - placement
+     - -1.467
+     - -102.7
+     - -0.440
+     - not run
+     - not run
+     - 77,310
+     - 933,841 + 533,532
+     - trial_netlist
