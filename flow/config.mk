@@ -48,11 +48,17 @@ SCAN_CHAINS_STITCHED = 0
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
 
+# REPAIR
+# Fanout trees are built from buf_2 and up. With buf_1 allowed, repair_design strung chains of
+# buf_1 four to six deep across the lane and FIFO bands, at 0.4 to 0.8 ns a stage at the slow
+# corner, and they stayed on the worst paths through timing repair.
+REPAIR_DONT_USE = sg13g2_buf_1
+
 # PLACEMENT
 PLACE_DENSITY = 0.62
 # Timing-driven placement runs with the scan flops and keeps its repairs, but it left clk_dsp
 # 2.2 ns worse than plain placement and bounded repair on the same netlist.
 PLACE_TIMING_DRIVEN = 0
 SETUP_MARGIN = 0.0
-REPAIR_TNS = 20
+REPAIR_TNS = 100
 REPAIR_PASSES = 10

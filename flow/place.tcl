@@ -4,7 +4,7 @@ read_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set report [open $::env(OUT_DIR)/4_place.rpt w]
+set report [open $::env(OUT_DIR)/4_1_place.rpt w]
 set failures {}
 
 # CONSTRAINT CHECKS
@@ -15,8 +15,8 @@ if {[llength $::sdc_warnings]} {
     lappend failures "[llength $::sdc_warnings] constraint warnings"
 }
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
-    > $::env(OUT_DIR)/4_place_check_setup.rpt
-set file [open $::env(OUT_DIR)/4_place_check_setup.rpt]
+    > $::env(OUT_DIR)/4_1_place_check_setup.rpt
+set file [open $::env(OUT_DIR)/4_1_place_check_setup.rpt]
 set setup_findings [split [string trim [read $file]] "\n"]
 close $file
 
@@ -141,26 +141,7 @@ report_line $report "cells put back into their band: $moved"
 detailed_placement
 step_done $report "global placement in bands, legalization"
 
-# ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-estimate_parasitics -placement
-report_line $report "after repair_design: [llength [$block getInsts]] instances"
-step_done $report "repair_design"
-
-# TIMING REPAIR
-# Setup is repaired at the slow corner before the tree. Hold is only reported here: it is repaired
-# once the tree gives real clock arrivals.
-# A full repair of every endpoint ran past 15 minutes, and the final sizing sweep over every
-# violating path alone took over six minutes while the worst slack stood still. So only the
-# worst endpoints get a bounded number of passes each, and the sweep is skipped.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-    -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
-detailed_placement
-check_placement
-estimate_parasitics -placement
-step_done $report "repair_timing"
 
 # SUPPLIES
 # Cells added by repair take their supplies here, and every cell's supply pins must be on a net.
@@ -173,54 +154,19 @@ foreach inst [$block getInsts] {
 }
 if {$unconnected} { lappend failures "$unconnected supply pins on no net" }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $::env(OUT_DIR)/4_place_$net.errors} message]} {
+    if {[catch {check_power_grid -net $net -error_file $::env(OUT_DIR)/4_1_place_$net.errors} message]} {
         lappend failures "grid $net: $message"
     }
 }
 
 # REPORTS
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
-    > $::env(OUT_DIR)/4_place_setup.rpt
-report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $::env(OUT_DIR)/4_place_hold_slow.rpt
-report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $::env(OUT_DIR)/4_place_hold_fast.rpt
-
-set cells 0
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-report_line $report [format "standard cells: %d, area %.0f um2" $cells $area]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set macro_area [[odb::dbDoubleProperty_find $block macro_area_um2] getValue]
-report_line $report [format "utilization of placed cells and macros: %.1f%%" [expr {100.0 * ($area + $macro_area) / $core_area}]]
-
-proc worst_slack {clock corner side} {
-    set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -sort_by_slack]
-    if {![llength $paths]} { return none }
-    return [format %.3f [get_property [lindex $paths 0] slack]]
-}
-proc negative_slack {clock corner} {
-    set total 0.0
-    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner $corner \
-                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-        set total [expr {$total + [get_property $path slack]}]
-    }
-    return [format %.3f $total]
-}
-foreach clock {clk_dsp clk_conv clk_sys clk_ring} {
-    report_line $report [format "%-9s setup WNS %s TNS %s ns (slow), hold WNS %s ns (slow), %s ns (fast)" $clock \
-        [worst_slack $clock slow max] [negative_slack $clock slow] \
-        [worst_slack $clock slow min] [worst_slack $clock fast min]]
-}
+report_stage_timing $report 4_1_place
 
 if {[llength $failures]} {
     foreach failure $failures { report_line $report "FAIL $failure" }
     close $report
-    write_db $::env(OUT_DIR)/4_place_failed.odb
-    error "place: [llength $failures] checks failed"
+    write_db $::env(OUT_DIR)/4_1_place_failed.odb
+    error "global placement: [llength $failures] checks failed"
 }
-write_stage 4_place
+write_stage 4_1_place
 close $report
