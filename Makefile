@@ -1,4 +1,5 @@
 include flow/config.mk
+include flow/route.mk
 
 DESIGN ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
@@ -15,10 +16,12 @@ export TECH_LEF STDCELL_LEF SRAM_LEFS SLOW_STDCELL_LIB FAST_STDCELL_LIB SLOW_SRA
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN
 export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
 export PINS_WEST PINS_EAST PINS_NORTH CLOCK_PIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN HOLD_BUFFER_PERCENT
+export REPAIR_DONT_USE ROUTING_ADJUSTMENT ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff signoff-record run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -43,7 +46,13 @@ $(TOOLS): FORCE | $(LOG_DIR)
 $(eval $(call stamp,1_synth,$(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc_delay.script $(TOOLS),$(TOP) $(LANES) $(ABC_PERIOD_PS) $(SYNTH_DONT_USE_CELLS) $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)))
 $(eval $(call stamp,2_floorplan,$(OUT_DIR)/1_synth.sha flow/config.mk flow/setup.tcl flow/floorplan.tcl $(SDC_FILES)))
 $(eval $(call stamp,3_pdn,$(OUT_DIR)/2_floorplan.sha flow/config.mk flow/setup.tcl flow/pdn.tcl))
-$(eval $(call stamp,4_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl flow/place.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,4_1_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl flow/place.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,4_place,$(OUT_DIR)/4_1_place.sha flow/config.mk flow/setup.tcl flow/resize.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,5_scan,$(OUT_DIR)/4_place.sha flow/config.mk flow/route.mk flow/setup.tcl flow/scan.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/setup.tcl flow/grt.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,9_final,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 
 # STAGES
 synth: $(OUT_DIR)/1_synth.v
@@ -64,27 +73,75 @@ $(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/3_pdn.sha $(OUT_DIR)/2_floorplan.odb
 	( time $(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl ) 2> $(LOG_DIR)/3_pdn.time
 	@cat $(OUT_DIR)/3_pdn.rpt
 
+global-place: $(OUT_DIR)/4_1_place.odb
+$(OUT_DIR)/4_1_place.odb: $(OUT_DIR)/4_1_place.sha $(OUT_DIR)/3_pdn.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/4_1_place.log flow/place.tcl ) 2> $(LOG_DIR)/4_1_place.time
+	@cat $(OUT_DIR)/4_1_place.rpt
+
 place: $(OUT_DIR)/4_place.odb
-$(OUT_DIR)/4_place.odb: $(OUT_DIR)/4_place.sha $(OUT_DIR)/3_pdn.odb
-	( time $(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl ) 2> $(LOG_DIR)/4_place.time
+$(OUT_DIR)/4_place.odb: $(OUT_DIR)/4_place.sha $(OUT_DIR)/4_1_place.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/4_place.log flow/resize.tcl ) 2> $(LOG_DIR)/4_place.time
 	@cat $(OUT_DIR)/4_place.rpt
 
+scan: $(OUT_DIR)/5_scan.odb
+$(OUT_DIR)/5_scan.odb: $(OUT_DIR)/5_scan.sha $(OUT_DIR)/4_place.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/5_scan.log flow/scan.tcl ) 2> $(LOG_DIR)/5_scan.time
+	@cat $(OUT_DIR)/5_scan.rpt
+
+cts: $(OUT_DIR)/6_cts.odb
+$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/6_cts.sha $(OUT_DIR)/5_scan.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl ) 2> $(LOG_DIR)/6_cts.time
+	@cat $(OUT_DIR)/6_cts.rpt
+
+grt: $(OUT_DIR)/7_grt.odb
+$(OUT_DIR)/7_grt.odb: $(OUT_DIR)/7_grt.sha $(OUT_DIR)/6_cts.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/7_grt.log flow/grt.tcl ) 2> $(LOG_DIR)/7_grt.time
+	@cat $(OUT_DIR)/7_grt.rpt
+
+route: $(OUT_DIR)/8_route.odb
+$(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_route.sha $(OUT_DIR)/7_grt.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/8_route.log flow/route.tcl ) 2> $(LOG_DIR)/8_route.time
+	@cat $(OUT_DIR)/8_route.rpt
+
+# FINAL
+# The final database, DEF and netlist, and the GDS streamed by KLayout from the DEF with the
+# kit's cell and SRAM layouts. The layer file names its LEFs from the DEF's folder.
+SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+final: $(OUT_DIR)/9_final.gds
+$(OUT_DIR)/9_final.odb: $(OUT_DIR)/9_final.sha $(OUT_DIR)/8_route.odb
+	( time $(OPENROAD) -log $(LOG_DIR)/9_final.log flow/final.tcl ) 2> $(LOG_DIR)/9_final.time
+$(OUT_DIR)/9_final.gds: $(OUT_DIR)/9_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(OUT_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) \
+	    --reference-dir $(OUT_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	( time env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(OUT_DIR)/9_final.def -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
+	    -rd seal_file="" -rd out_file=$(OUT_DIR)/9_final.gds.tmp -rd tech_file=$(OUT_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py ) > $(LOG_DIR)/9_gds.log 2>&1 || { tail -20 $(LOG_DIR)/9_gds.log; exit 1; }
+	@if grep -q "ERROR" $(LOG_DIR)/9_gds.log; then grep ERROR $(LOG_DIR)/9_gds.log | head; rm -f $(OUT_DIR)/9_final.gds.tmp; exit 1; fi
+	mv $(OUT_DIR)/9_final.gds.tmp $@
+	@ls -l $@
+
 # CHECKS
-check: $(OUT_DIR)/4_place.odb
-	CHECK_DB=$(OUT_DIR)/4_place.odb CHECK_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+# Databases from the scan stage on carry stitched chains.
+CHECK_STAGE ?= 4_1_place
+CHECK_SETTINGS = flow/config.mk $(if $(filter 5_% 6_% 7_% 8_% 9_%,$(CHECK_STAGE)),flow/stitched.mk)
+check: $(OUT_DIR)/$(CHECK_STAGE).odb
+	CHECK_DB=$(OUT_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS="$(CHECK_SETTINGS)" $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must be seen to fail: these settings put the cancelled samples on the west edge, so
 # the check must miss on those pins and exit non-zero.
-check-bad: $(OUT_DIR)/4_place.odb
-	@CHECK_DB=$(OUT_DIR)/4_place.odb CHECK_SETTINGS="flow/config.mk tests/cases/canc_on_west_edge.mk" \
+check-bad: $(OUT_DIR)/$(CHECK_STAGE).odb
+	@CHECK_DB=$(OUT_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS="flow/config.mk tests/cases/canc_on_west_edge.mk" \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_bad.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "MISS pin canc_.* not west" $(LOG_DIR)/check_bad.log; \
 	then echo "check-bad: the check failed on the misplaced pins, as it must"; \
 	else cat $(LOG_DIR)/check_bad.log; echo "check-bad: the check did not fail on the bad settings"; exit 1; fi
 
 # Early sign-off holds the constraints to the limits on the placed database.
-early: $(OUT_DIR)/4_place.odb
-	signoff run signoff/canastero_ec.toml --early $(OUT_DIR)/4_place.odb
+early: $(OUT_DIR)/$(CHECK_STAGE).odb
+	signoff run signoff/canastero_ec.toml --early $(OUT_DIR)/$(CHECK_STAGE).odb
 
 # PICTURE
 # The README's picture of the placed design. The file must stay under 300 KB. Below about 560
@@ -111,18 +168,94 @@ four-state-bad:
 	else cat build/four_state_bad.log; echo "four-state-bad: the run did not reach its check"; exit 1; fi
 
 # Every flop's reset must come from a synchronizer's distribution stage; the damaged copy must fail.
-reset-release: $(OUT_DIR)/4_place.odb
-	RESET_DB=$(OUT_DIR)/4_place.odb $(OPENROAD) scripts/check_reset_release.tcl
+reset-release: $(OUT_DIR)/$(CHECK_STAGE).odb
+	RESET_DB=$(OUT_DIR)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_reset_release.tcl
 
-reset-release-bad: $(OUT_DIR)/4_place.odb
-	@RESET_DB=$(OUT_DIR)/4_place.odb RESET_BAD_DB=$(OUT_DIR)/reset_bad.odb \
+reset-release-bad: $(OUT_DIR)/$(CHECK_STAGE).odb
+	@RESET_DB=$(OUT_DIR)/$(CHECK_STAGE).odb RESET_BAD_DB=$(OUT_DIR)/reset_bad.odb \
 	    $(OPENROAD) tests/cases/reset_from_data_flop.tcl > $(LOG_DIR)/reset_bad.log 2>&1
 	@RESET_DB=$(OUT_DIR)/reset_bad.odb $(OPENROAD) scripts/check_reset_release.tcl >> $(LOG_DIR)/reset_bad.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "RESET RELEASE FAIL" $(LOG_DIR)/reset_bad.log; \
 	then echo "reset-release-bad: the check failed on the damaged copy, as it must"; \
 	else cat $(LOG_DIR)/reset_bad.log; echo "reset-release-bad: the check did not fail"; exit 1; fi
 
-ci: function four-state four-state-bad place check check-bad reset-release reset-release-bad early
+ci: function four-state four-state-bad global-place check check-bad reset-release reset-release-bad early
 
 clean-flow:
 	rm -rf $(OUT_DIR)
+
+# Any script in the flow's environment, for reports and trials: make run-script SCRIPT=file.tcl
+run-script:
+	$(OPENROAD) $(SCRIPT)
+
+# SIGN-OFF
+# Everything from a clean checkout to the GDS, the sign-off command on it, and the project's own
+# checks of what the command does not measure.
+signoff: final
+	signoff run signoff/canastero_ec.toml -j $(THREADS)
+
+signoff-record: final
+	signoff run signoff/canastero_ec.toml -j $(THREADS) --record
+
+# SCAN
+# The shift simulation flushes a random pattern through every chain of the final netlist. Each
+# check must fail once on a damaged input: a chain that ends on a synchronizer's first stage, and
+# a chain whose first flop takes another chain's scan input.
+SCAN_STAGE ?= 9_final
+scan-shift: $(OUT_DIR)/$(SCAN_STAGE).odb
+	SCAN_SHIFT_OUT=build/scan_shift bash scripts/scan_shift.sh $(OUT_DIR)/$(SCAN_STAGE).v $(OUT_DIR)/5_scan.rpt
+
+scan-shift-bad: $(OUT_DIR)/$(SCAN_STAGE).odb
+	@bash tests/cases/scan_link_from_other_input.sh $(OUT_DIR)/$(SCAN_STAGE).v build/scan_bad.v
+	@if SCAN_SHIFT_OUT=build/scan_shift_bad bash scripts/scan_shift.sh build/scan_bad.v $(OUT_DIR)/5_scan.rpt > build/scan_shift_bad.log 2>&1; \
+	then cat build/scan_shift_bad.log; echo "scan-shift-bad: the shift passed on the damaged netlist"; exit 1; \
+	elif grep -q "^chain 7: .* bits lost" build/scan_shift_bad.log && grep -q "^SCAN SHIFT FAIL" build/scan_shift_bad.log; \
+	then echo "scan-shift-bad: the shift failed on the damaged netlist, as it must"; \
+	else cat build/scan_shift_bad.log; echo "scan-shift-bad: the run did not reach its check"; exit 1; fi
+
+scan-check-bad: $(OUT_DIR)/5_scan.odb
+	@SCAN_DB=$(OUT_DIR)/5_scan.odb SCAN_BAD_DB=$(OUT_DIR)/scan_bad.odb \
+	    $(OPENROAD) tests/cases/scan_chain_ends_on_sync.tcl > $(LOG_DIR)/scan_check_bad.log 2>&1
+	@CHECK_DB=$(OUT_DIR)/scan_bad.odb CHECK_SETTINGS="flow/config.mk flow/stitched.mk" \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(LOG_DIR)/scan_check_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "MISS chain .* ends on the synchronizer first stage" $(LOG_DIR)/scan_check_bad.log; \
+	then echo "scan-check-bad: the check failed on the damaged chain, as it must"; \
+	else cat $(LOG_DIR)/scan_check_bad.log; echo "scan-check-bad: the check did not fail"; exit 1; fi
+
+# CLOCK TREE
+# Skew and insertion delay over every sink, SRAM clock pins included, at each corner.
+CLOCK_STAGE ?= 9_final
+clock-tree: $(OUT_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR)
+	CLOCK_DB=$(OUT_DIR)/$(CLOCK_STAGE).odb $(OPENROAD) scripts/check_clock_tree.tcl
+
+# A copy with one clk_ring leaf buffer moved to the far corner: the check must miss on its skew.
+clock-tree-bad: $(OUT_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR)
+	@CLOCK_DB=$(OUT_DIR)/$(CLOCK_STAGE).odb CLOCK_BAD_DB=$(OUT_DIR)/clock_bad.odb \
+	    $(OPENROAD) tests/cases/clock_leaf_moved.tcl > $(LOG_DIR)/clock_bad.log 2>&1
+	@CLOCK_DB=$(OUT_DIR)/clock_bad.odb CLOCK_SPEF_SLOW= CLOCK_SPEF_TYP= CLOCK_SPEF_FAST= \
+	    $(OPENROAD) scripts/check_clock_tree.tcl >> $(LOG_DIR)/clock_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^MISS clk_ring slow: skew" $(LOG_DIR)/clock_bad.log; \
+	then echo "clock-tree-bad: the check failed on the moved leaf buffer, as it must"; \
+	else cat $(LOG_DIR)/clock_bad.log; echo "clock-tree-bad: the check did not fail"; exit 1; fi
+
+# UTILIZATION
+# Synthesized cells and macros over the core, as the requirements define it.
+utilization: $(OUT_DIR)/$(CHECK_STAGE).odb
+	UTIL_DB=$(OUT_DIR)/$(CHECK_STAGE).odb UTIL_STAT=$(OUT_DIR)/1_synth_stat_nobuf.rpt \
+	    $(OPENROAD) scripts/check_utilization.tcl
+
+# A copy whose floorplan is made again 15% lower: the check must miss on the utilization.
+utilization-bad: $(OUT_DIR)/$(CHECK_STAGE).odb | $(LOG_DIR)
+	@UTIL_DB=$(OUT_DIR)/$(CHECK_STAGE).odb UTIL_BAD_DB=$(OUT_DIR)/utilization_bad.odb \
+	    $(OPENROAD) tests/cases/utilization_low_core.tcl > $(LOG_DIR)/utilization_bad.log 2>&1
+	@UTIL_DB=$(OUT_DIR)/utilization_bad.odb UTIL_STAT=$(OUT_DIR)/1_synth_stat_nobuf.rpt \
+	    $(OPENROAD) scripts/check_utilization.tcl >> $(LOG_DIR)/utilization_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^MISS utilization" $(LOG_DIR)/utilization_bad.log; \
+	then echo "utilization-bad: the check failed on the lower core, as it must"; \
+	else cat $(LOG_DIR)/utilization_bad.log; echo "utilization-bad: the check did not fail"; exit 1; fi
+
+# FEED POINTS
+# The sources of the static drop analysis, where the chip's TopMetal2 rails cross the block's
+# TopMetal1 straps. The output is pasted into the sign-off configuration.
+feed-points: $(OUT_DIR)/3_pdn.odb
+	@FEED_DB=$(OUT_DIR)/3_pdn.odb openroad -no_init -no_splash -exit scripts/feed_points.tcl

@@ -15,15 +15,18 @@ proc write_stage {name} {
 }
 
 # Warnings while the constraints are read are kept, since one of them means an object name that
-# matches nothing.
-proc read_constraints {} {
-    set ::clock_tree_built 0
+# matches nothing. Once the tree is built the clocks are propagated and the port budgets follow the
+# mean arrival, and the scan controls are left free so that repair also sees the shift paths.
+proc read_constraints {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    set ::flow_scan_free $tree_built
     utl::teeStringBegin
     read_sdc constraints/func.sdc
     set messages [utl::teeStringEnd]
     set ::sdc_warnings [lsearch -all -inline -regexp [split $messages "\n"] {WARNING STA-}]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use $::env(REPAIR_DONT_USE)
 }
 
 # UNITS
@@ -43,4 +46,50 @@ proc unit_of {name} {
 proc report_line {file text} {
     puts $text
     puts $file $text
+}
+
+# STAGE REPORTS
+# Worst paths by corner, cell count and area, and each clock's worst and total slack.
+proc worst_slack {clock corner side} {
+    set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -sort_by_slack]
+    if {![llength $paths]} { return none }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+proc negative_slack {clock corner} {
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner $corner \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return [format %.3f $total]
+}
+
+proc report_stage_timing {report stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+        > $::env(OUT_DIR)/${stage}_setup.rpt
+    report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $::env(OUT_DIR)/${stage}_hold_slow.rpt
+    report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $::env(OUT_DIR)/${stage}_hold_fast.rpt
+
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    report_line $report [format "standard cells: %d, area %.0f um2" $cells $area]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    set macro_area [[odb::dbDoubleProperty_find $block macro_area_um2] getValue]
+    report_line $report [format "utilization of placed cells and macros: %.1f%%" [expr {100.0 * ($area + $macro_area) / $core_area}]]
+
+    foreach clock {clk_dsp clk_conv clk_sys clk_ring} {
+        report_line $report [format "%-9s setup WNS %s TNS %s ns (slow), hold WNS %s ns (slow), %s ns (fast)" $clock \
+            [worst_slack $clock slow max] [negative_slack $clock slow] \
+            [worst_slack $clock slow min] [worst_slack $clock fast min]]
+    }
 }

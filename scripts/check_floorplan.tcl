@@ -214,34 +214,169 @@ if {[llength $plain_flops]} {
     pass "[llength $scan_flops] flops, all scan flops"
 }
 
-# A flop is on a chain when its scan data input is driven by another flop or a scan input. An
-# unstitched flop holds its own output.
+# Until the chains are stitched, every scan input holds its own flop's output, directly or
+# through a buffer that repair put on that output.
 proc scan_driver {inst} {
     set net [[$inst findITerm SCD] getNet]
     if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            if {$input eq "NULL"} { return "" }
+            set driver ""
+            foreach source [$input getITerms] {
+                if {[$source isOutputSignal]} { set driver [$source getInst] }
+            }
+            if {$driver eq ""} { return "" }
+        }
+        return $driver
+    }
     return ""
 }
-set chained 0
-foreach inst $scan_flops {
-    set driver [scan_driver $inst]
-    if {$driver ne "" && $driver ne $inst && ![string match scan_in* $driver] &&
-        [string match *df* [[$driver getMaster] getName]]} { incr chained }
-    if {[string match scan_in* $driver]} { incr chained }
-}
-if {[setting SCAN_CHAINS_STITCHED]} {
-    if {$chained != [llength $scan_flops]} {
-        miss "only $chained of [llength $scan_flops] scan flops are on a chain"
-    } else {
-        pass "every scan flop is on a chain"
+
+# What a scan path net reaches: the scan flops whose scan input it drives and the scan outputs,
+# through buffers and delay cells, which hold repair puts on these paths.
+proc scan_successors {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [plain [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
     }
-} elseif {$chained} {
-    miss "$chained scan flops are chained, but the settings say the chains are not stitched"
+    return $found
+}
+
+# A clock net is followed back through buffers and the root clock gate to its port.
+proc clock_source {net} {
+    set tree free
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return "[$bterm getName] $tree" }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master] && [plain [$driver getName]] eq "u_clock.u_root_gate.u_cell" && $tree eq "free"} {
+            set tree gated
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+if {![setting SCAN_CHAINS_STITCHED]} {
+    set chained 0
+    foreach inst $scan_flops {
+        set driver [scan_driver $inst]
+        if {$driver ne "" && $driver ne $inst} { incr chained }
+    }
+    if {$chained} {
+        miss "$chained scan flops are chained, but the settings say the chains are not stitched"
+    } else {
+        puts "note chains are not stitched yet (SCAN_CHAINS_STITCHED = 0), so chain order and length are not checked"
+    }
 } else {
-    puts "note chains are not stitched yet (SCAN_CHAINS_STITCHED = 0), so chain order and length are not checked"
+    # Each chain runs from scan_in[k] to scan_out[k], one clock and one tree along its length:
+    # chains 0 to 3 on the gated clk_dsp, 4 on the free-running clk_dsp, then clk_conv, clk_sys
+    # and clk_ring.
+    set expected {{clk_dsp gated} {clk_dsp gated} {clk_dsp gated} {clk_dsp gated} {clk_dsp free} {clk_conv free} {clk_sys free} {clk_ring free}}
+    set on_chain [dict create]
+    set gated_lengths {}
+    set chain_misses 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            miss "chain $chain: no scan_in\[$chain\] net"
+            incr chain_misses
+            continue
+        }
+        set flops {}
+        set next [scan_successors [$input getNet]]
+        set ending ""
+        while {1} {
+            if {[llength $next] != 1} {
+                set ending "scan path after [expr {[llength $flops] ? [plain [[lindex $flops end] getName]] : "scan_in\[$chain\]"}] reaches [llength $next] scan inputs or ports"
+                break
+            }
+            set next [lindex $next 0]
+            if {[string match scan_out* $next]} {
+                if {$next ne "scan_out\[$chain\]"} { set ending "chain ends at $next" }
+                break
+            }
+            if {[dict exists $on_chain $next]} {
+                set ending "[plain [$next getName]] is reached twice"
+                break
+            }
+            dict set on_chain $next $chain
+            lappend flops $next
+            set next [scan_successors [[$next findITerm Q] getNet]]
+        }
+        if {$ending eq "" && ![llength $flops]} { set ending "no flops" }
+        if {$ending ne ""} {
+            miss "chain $chain: $ending"
+            incr chain_misses
+            continue
+        }
+
+        set clocks [dict create]
+        foreach inst $flops {
+            set net [[$inst findITerm CLK] getNet]
+            if {![info exists source($net)]} { set source($net) [clock_source $net] }
+            dict incr clocks $source($net)
+        }
+        set last [plain [[lindex $flops end] getName]]
+        if {[dict keys $clocks] ne [list [lindex $expected $chain]]} {
+            miss "chain $chain: clocks and trees [dict keys $clocks], not [lindex $expected $chain] alone"
+            incr chain_misses
+        } elseif {[string match {*stages\[0\]*} $last]} {
+            miss "chain $chain ends on the synchronizer first stage $last"
+            incr chain_misses
+        } else {
+            pass "chain $chain: [llength $flops] flops on [lindex $expected $chain], ends on $last"
+        }
+        if {$chain < 4} { lappend gated_lengths [llength $flops] }
+    }
+    set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
+    if {$unchained} {
+        miss "$unchained of [llength $scan_flops] scan flops are on no chain"
+    } elseif {!$chain_misses} {
+        pass "every scan flop is on exactly one of the 8 chains"
+    }
+    if {[llength $gated_lengths] == 4} {
+        set gated_lengths [lsort -integer $gated_lengths]
+        if {[lindex $gated_lengths end] - [lindex $gated_lengths 0] > 1} {
+            miss "gated clk_dsp chains hold $gated_lengths flops, more than one apart"
+        } else {
+            pass "gated clk_dsp chains hold $gated_lengths flops"
+        }
+    }
 }
 
 # LAYERS

@@ -2,12 +2,12 @@ include = "signoff/canastero_ec.limits.toml"
 design = "design.json"
 
 [vars]
-final = "6_final"
+final = "9_final"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$final.odb"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/$final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_stage 7_grt
+read_constraints 1
+
+set block [ord::get_db_block]
+set report [open $::env(OUT_DIR)/8_route.rpt w]
+set failures {}
+set started [clock seconds]
+proc step_done {report name} {
+    global started
+    report_line $report [format "%s: %d s" $name [expr {[clock seconds] - $started}]]
+    set started [clock seconds]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# FILL
+# Plain fill cells only: decap cells break Metal1 spacing here. Placed before detailed routing,
+# they route clean.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -drc_report_iter_step 10 -verbose 1
+step_done $report "detailed_route"
+
+# ANTENNAS
+# A repair here costs another detailed route, so it runs only on what the router left.
+set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
+report_line $report "antenna violations after routing: $violations"
+if {$violations} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
+    report_line $report "antenna violations after repair: $violations"
+    step_done $report "antenna repair"
+}
+
+# CHECKS
+set markers 0
+if {[file exists $::env(OUT_DIR)/8_route_drc.rpt]} {
+    set file [open $::env(OUT_DIR)/8_route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+report_line $report "router violations: $markers"
+if {$markers} { lappend failures "$markers router violations" }
+if {$violations} { lappend failures "$violations antenna violations" }
+global_connect
+
+write_stage 8_route
+
+# REPORTS
+# Extraction drops the router's patches, so it comes after the database is written.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage_timing $report 8_route
+foreach failure $failures { report_line $report "OPEN $failure" }
+close $report
