@@ -21,6 +21,9 @@ export REPAIR_DONT_USE ROUTING_ADJUSTMENT ROUTING_ITERATIONS ANTENNA_DIODE ANTEN
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# Detailed routing takes most of the run and has the machine to itself, so it has its own count.
+ROUTE_THREADS ?= 12
+
 .PHONY: clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff signoff-record run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
@@ -51,7 +54,7 @@ $(eval $(call stamp,4_place,$(OUT_DIR)/4_1_place.sha flow/config.mk flow/setup.t
 $(eval $(call stamp,5_scan,$(OUT_DIR)/4_place.sha flow/config.mk flow/route.mk flow/setup.tcl flow/scan.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/setup.tcl flow/grt.tcl $(SDC_FILES),$(THREADS)))
-$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call stamp,9_final,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 
 # STAGES
@@ -100,7 +103,7 @@ $(OUT_DIR)/7_grt.odb: $(OUT_DIR)/7_grt.sha $(OUT_DIR)/6_cts.odb
 
 route: $(OUT_DIR)/8_route.odb
 $(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_route.sha $(OUT_DIR)/7_grt.odb
-	( time $(OPENROAD) -log $(LOG_DIR)/8_route.log flow/route.tcl ) 2> $(LOG_DIR)/8_route.time
+	( time openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG_DIR)/8_route.log flow/route.tcl ) 2> $(LOG_DIR)/8_route.time
 	@cat $(OUT_DIR)/8_route.rpt
 
 # FINAL
@@ -144,10 +147,11 @@ early: $(OUT_DIR)/$(CHECK_STAGE).odb
 	signoff run signoff/canastero_ec.toml --early $(OUT_DIR)/$(CHECK_STAGE).odb
 
 # PICTURE
-# The README's picture of the placed design. The file must stay under 300 KB. Below about 560
+# The README's picture of the routed design. The file must stay under 300 KB. Below about 560
 # pixels across, the viewer leaves the standard cells out.
-layout: $(OUT_DIR)/4_place.odb scripts/layout_image.tcl
-	IMAGE_DB=$(OUT_DIR)/4_place.odb IMAGE_FILE=doc/layout.png IMAGE_WIDTH=570 QT_QPA_PLATFORM=offscreen \
+LAYOUT_STAGE ?= 9_final
+layout: $(OUT_DIR)/$(LAYOUT_STAGE).odb scripts/layout_image.tcl
+	IMAGE_DB=$(OUT_DIR)/$(LAYOUT_STAGE).odb IMAGE_FILE=doc/layout.png IMAGE_WIDTH=570 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_image.tcl
 	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; test $$size -lt 300000
 
