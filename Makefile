@@ -1,3 +1,7 @@
+# Results repeat only at a fixed thread count, which is part of each stage's stamp, so every
+# stage and check runs on 8 threads unless THREADS is given.
+THREADS ?= 8
+
 include flow/config.mk
 include flow/route.mk
 
@@ -24,7 +28,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 12
 
-.PHONY: clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff signoff-record run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -194,12 +198,16 @@ run-script:
 
 # SIGN-OFF
 # Everything from a clean checkout to the GDS, the sign-off command on it, and the project's own
-# checks of what the command does not measure.
+# checks of what the command does not measure. Every step runs, and the target fails at the end
+# if any of them failed.
+OWN_CHECKS = scan-shift clock-tree four-state
+OWN_CHECKS_FINAL = check reset-release utilization
 signoff: final
-	signoff run signoff/canastero_ec.toml -j $(THREADS)
-
-signoff-record: final
-	signoff run signoff/canastero_ec.toml -j $(THREADS) --record
+	@status=0; \
+	signoff run signoff/canastero_ec.toml -j $(THREADS) || status=1; \
+	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step || { echo "FAILED $$step"; status=1; }; done; \
+	for step in $(OWN_CHECKS_FINAL); do $(MAKE) --no-print-directory $$step CHECK_STAGE=9_final || { echo "FAILED $$step"; status=1; }; done; \
+	exit $$status
 
 # SCAN
 # The shift simulation flushes a random pattern through every chain of the final netlist. Each

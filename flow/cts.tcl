@@ -51,12 +51,17 @@ report_line $report "SRAM clock pins moved one stage up: $moved"
 
 # TIMING REPAIR
 # The tree replaces the skew allowance and the port budgets follow the mean arrival, so the
-# constraints are read again. Setup is repaired first, then hold at both corners with a margin.
+# constraints are read again. Reading them again keeps the earlier case analysis, so the scan
+# controls are released first. Setup is repaired first, then hold at both corners with a margin.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 read_constraints 1
 estimate_parasitics -placement
 
 # The scan enable, test mode and scan chain nets were constants or unstitched at placement, so
-# they get their buffers here.
+# they get their buffers here. repair_design leaves a net that a port drives alone, so each input
+# port gets a buffer first (scan_en alone drives every scan flop).
+buffer_ports -inputs
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement

@@ -73,25 +73,15 @@ report_line $report "global route overflow: [overflow_total $::env(OUT_DIR)/7_gr
 step_done $report "global_route"
 
 # ANTENNAS
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-check_antennas -report_file $::env(OUT_DIR)/7_grt_antennas.rpt
-step_done $report "repair_antennas"
+# Repair here reroutes every net that gets a jumper or a diode with the full congestion iterations:
+# one round on 375 violations had not ended after 20 minutes, and a count on the global routes
+# alone ran for more than 9. So antennas are checked and repaired once detailed routing has made
+# the real wires.
 
-# TIMING AND ELECTRICAL REPAIR
-# Parasitics now come from the global routes, so repair runs once more on the routed estimate.
+# PARASITICS
+# No repair runs here: repair_design on the global routes of this design had not finished its
+# first pass after 16 minutes. Timing is repaired after the tree and judged once routed.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-    -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/7_grt_congestion_repaired.rpt
-report_line $report "global route overflow after repair: [overflow_total $::env(OUT_DIR)/7_grt_congestion_repaired.rpt]"
-estimate_parasitics -global_routing
-step_done $report "repair after global route"
 
 # SUPPLIES
 global_connect
@@ -105,7 +95,6 @@ if {$unconnected} { lappend failures "$unconnected supply pins on no net" }
 
 # REPORTS
 report_stage_timing $report 7_grt
-report_line $report "antenna violations after repair: [check_antennas]"
 
 if {[llength $failures]} {
     foreach failure $failures { report_line $report "FAIL $failure" }

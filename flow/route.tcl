@@ -30,7 +30,7 @@ step_done $report "detailed_route"
 set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
 report_line $report "antenna violations after routing: $violations"
 if {$violations} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
     report_line $report "antenna violations after repair: $violations"

@@ -77,17 +77,8 @@ modes = ["func"]
 reason = "reset pins, released through each domain's reset synchronizer"
 
 # SCAN
-# Scan ports stand in the RTL with scan_out tied low; the chains are stitched after placement.
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low in the synthesized netlist; the chains are stitched after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan inputs drive nothing in the synthesized netlist; the chains are stitched after placement"
-
+# Scan ports stand in the RTL with scan_out tied low; the chains are stitched after placement, so
+# the final netlist has no constant output or unread input.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
