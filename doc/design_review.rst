@@ -80,7 +80,8 @@ passed on the design.
        last, which gave 11 cycles. Timing closure later spent the spare cycle
        on a second error-unit stage, so the loop is now 12 cycles, the limit.
      - RTL assertion on the loop length (12 cycles at most) in every bench
-       run; placed timing of the SRAM read stage at the slow corner (open).
+       run; placed timing of the SRAM read stage at the slow corner (met at
+       placement, runs placed timing; routed timing open).
    * - R7
      - medium
      - A cold start left the lane hand-off registers, the driver model's held
@@ -104,15 +105,17 @@ passed on the design.
      - Pin at the north middle, root gate beside it, trunk on upper metal at
        double width and spacing with buf_16 stages about 400 um apart, 2.3 ns
        budget.
-     - The project's insertion-delay and skew script on the routed design at
-       every corner.
+     - The project's insertion-delay and skew script at every corner: 2.57 ns
+       and 0.41 ns at the slow corner before routing, on placement parasitics
+       (runs first full pass); on the routed design open.
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest
        its pin edge, so a core-wide TopMetal1 pitch of 75.6 um missed it in
        about half of the columns.
      - TopMetal1 straps placed for each column from its pin edge.
-     - Sign-off macros and grid checks, LVS and IR drop.
+     - Sign-off macros and grid checks passed before routing (runs first full
+       pass); LVS and IR drop open.
    * - R11
      - low
      - The size table summed wrongly and left out about 1,400 cells of hold

@@ -8,17 +8,19 @@ arithmetic and the floorplan in the specification.
 State of the hand-off
 ---------------------
 
-The block is placed but not yet routed. The GDS, LEF, Liberty at both corners
-and the final netlist and SPEF are not produced yet. The constraints for both
-modes are in ``constraints/`` and are final in form: they hold the
-specification's periods, uncertainties and port budgets.
+The block has been taken through scan stitching, clock trees and global
+routing, and the sign-off checks that need no routed wires pass on that
+database. Detailed routing and the GDS are not finished, so the block is not
+signed off: the open items are in the README and in ``signoff/pending``. The
+GDS, the final database and netlist will be build products of ``make final``;
+Liberty and LEF views of the block are not produced yet. The constraints for both modes are in ``constraints/`` and
+hold the specification's periods, uncertainties and port budgets.
 
 Placement on the chip
 ---------------------
 
-- The die is a 3:2 rectangle with its long edges north and south, about
-  1,981 x 1,320 um at the trial netlist. Its size follows the synthesized
-  area and will move a little until the RTL is frozen.
+- The die is a 3:2 rectangle with its long edges north and south,
+  1,980.96 x 1,320.48 um, fixed at RTL freeze.
 - Converter and framer inputs are on the west edge, cancelled samples and
   framer outputs on the east edge, and the ring, clocks, resets, stop
   handshake and scan on the north edge. clk_dsp is at the middle of the north
@@ -32,8 +34,13 @@ Power
 The block's VDD and VSS pins are its vertical TopMetal1 straps, including the
 straps placed over each SRAM column from its pin edge. The chip feeds them
 where its TopMetal2 crosses them. The static drop is budgeted at 3% a rail
-for the block and its feed together; the feed points that the drop analysis
-will assume are to be written here once the grid analysis is run.
+for the block and its feed together. The drop analysis assumes TopMetal2
+rails every 50 um, VDD and VSS alternating, centred at y = 25 + 50 k um in
+the block's coordinates, and takes each crossing of a rail with a strap of
+its net as a feed point: 351 points on 27 VDD straps and 286 on 22 VSS
+straps (``make feed-points`` writes the list into the sign-off
+configuration). A chip grid of another pitch changes those points, and the
+analysis should be repeated with them.
 
 Clocks and resets
 -----------------
@@ -54,5 +61,9 @@ Modes
 - ``func``: ``scan_en`` and ``test_mode`` held low.
 - ``shift``: every clock at 40 ns, ``scan_en`` and ``test_mode`` high. In test
   mode the root clock gate is open and the reset synchronizers are bypassed,
-  so the reset pins drive the reset nets directly. The scan chains are not
-  stitched yet.
+  so the reset pins drive the reset nets directly. Eight chains run from
+  ``scan_in[k]`` to ``scan_out[k]``: 0 to 3 the gated clk_dsp flops (1,044 or
+  1,045 each), 4 the free-running clk_dsp flops (138), 5 clk_conv (519),
+  6 clk_sys (149) and 7 clk_ring (169). Each chain has one clock, so the
+  tester may shift them with the clocks in phase; no chain has a lockup
+  latch.

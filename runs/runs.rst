@@ -86,3 +86,58 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
      - 77,310
      - 933,841 + 533,532
      - trial_netlist
+   * - third attempt, fanout trees from buf_2, WNS round
+     - 41ccdbf
+     - placement
+     - -0.154
+     - -0.46
+     - -0.440
+     - not run
+     - not run
+     - 77,351
+     - 945,335 + 533,532
+     - placed_timing
+   * - RTL trial: tree levels moved, digit copies, FIFO head (not merged)
+     - not committed
+     - placement
+     - -0.902
+     - -62.1
+     - not read
+     - not run
+     - not run
+     - 77,520 (synthesis)
+     - not read
+     - placed_timing
+   * - first tree, buffers every 100 um, on the trial placement
+     - before 41ccdbf
+     - clock tree
+     - -1.120
+     - -40.2
+     - 0.044
+     - not run
+     - not run
+     - 79,570
+     - 1,007,926 + 533,532
+     - first_full_pass
+   * - first global route, adjustments 0.65 to 0.15
+     - before 41ccdbf
+     - global route, stopped after 50 rounds
+     - 
+     - 
+     - 
+     - 1,479 (trial of 5 rounds)
+     - not run
+     - 
+     - 
+     - first_full_pass
+   * - first full pass: tree, global route (no repair), detailed route not finished
+     - 6f86ef5
+     - global route; detailed route in its first round
+     - -0.492 after the tree, -2.403 at global route
+     - -5.98, -74.0
+     - +0.032 after the tree, -0.456 at global route
+     - 194
+     - 40,429 markers at 70% of round 0
+     - 82,046
+     - 1,022,979 + 533,532
+     - first_full_pass
