@@ -250,10 +250,33 @@ Detailed routing
 
 ``make route`` (12 threads, fill cells placed first, 64 rounds at most)
 started on the global-route database. Pin access took 11 minutes, and the
-first round had reached 40% after 17 minutes with 19,171 markers. It had not
-finished when the session ended, so this pass has no routed database, no GDS
-and no sign-off figures that need routed wires: timing on extracted
-parasitics, routing, antennas, power, IR drop, DRC and LVS were not run.
+first round took 41 minutes and ended with 84,227 markers, most of them on
+Metal2:
+
+::
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Cut Spacing          0      2      0      0      0      0      0      2      0
+   Metal Spacing        0      0  13879      0    527      0    852      0    214
+   NS Metal             0      0      6      0      0      0      0      0      0
+   Off Grid             0      0      7      0      0      0      0      0      0
+   Recheck             89      0   5554      0   2789      0   1307      0    789
+   Short                0    121  38780    195  12852     32   3701     30   2499
+   Total wire length = 4920217 um.
+   Total wire length on LAYER Metal2 = 1638131 um.
+   Total wire length on LAYER Metal3 = 1671804 um.
+   Total wire length on LAYER Metal4 = 1077057 um.
+   Total wire length on LAYER Metal5 = 533224 um.
+
+Metal2 carries a third of the wire, with the global router's adjustment on
+it lowered to 0.2 to clear the Metal5 overflow, and two thirds of the
+markers. The second round was running when the session ended, so this pass
+has no routed database, no GDS and no sign-off figures that need routed
+wires: timing on extracted parasitics, routing, antennas, power, IR drop,
+DRC and LVS were not run. The next pass should give Metal2 back its higher
+adjustment (the sign-off command's notes on closing report under half the
+detailed-routing time at 0.65, 0.5 and 0.15 than at a flat 0.2) and take the Metal5 room over the columns from
+fewer via stacks instead, and judge the layer balance at global route first.
 
 Sign-off before detailed routing
 --------------------------------
@@ -302,10 +325,11 @@ Next fixes
    * - Class
      - Figure
      - Next fix
-   * - detailed routing time
-     - round 0 about 40 minutes on 12 threads
-     - run it first next time; the via stacks on every second SRAM bar
-       halved the global-route overflow over the columns in a trial
+   * - detailed routing
+     - round 0: 41 minutes on 12 threads, 84,227 markers, two thirds on
+       Metal2
+     - Metal2 adjustment back up, via stacks on every second SRAM bar (which
+       halved the global-route overflow over the columns in a trial)
    * - setup, clk_dsp
      - -0.49 ns after the tree, -2.40 ns at global route (estimates)
      - read the extracted paths first; the driver multiplier and lane digit

@@ -132,12 +132,12 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
      - first_full_pass
    * - first full pass: tree, global route (no repair), detailed route not finished
      - 6f86ef5
-     - global route; detailed route in its first round
+     - detailed route, round 1 running at the stop
      - -0.492 after the tree, -2.403 at global route
      - -5.98, -74.0
      - +0.032 after the tree, -0.456 at global route
      - 194
-     - 40,429 markers at 70% of round 0
+     - 84,227 markers after round 0
      - 82,046
      - 1,022,979 + 533,532
      - first_full_pass

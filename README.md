@@ -54,11 +54,11 @@ gave them; those marked pre-route ran with the global-route database
 | error loop, last coefficient read to error in every lane | 12 cycles at most | 12 | RTL assertion in every bench run | met on RTL, no spare cycle |
 | restart to first cancelled sample | 288 cycles at most | 184 to 188 | bench `stop_restart` | met on RTL and gates |
 | clock stop after the sample boundary | 6 cycles at most | 4 after the last cancelled sample | bench `stop_restart` | met on RTL and gates |
-| bench runs | all pass on RTL and netlists | 10 of 10 on RTL; 20 of 20 gate runs on the synthesized and the post-tree netlists | `signoff --only bench`, `--only gatesim` (pre-route) | met; the routed netlist not run |
+| bench runs | all pass on RTL and netlists | 10 of 10 on RTL; 20 of 20 gate runs on the synthesized and the post-tree netlists | `signoff --only bench`; `--only gatesim` in `build/signoff/pre_route_gatesim` | met; the routed netlist not run |
 | coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | `signoff --only coverage`, in CI | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, in CI | met, two survivors listed below |
-| equivalence, structure, crossings | sign-off | pass (equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12) | `signoff --only logic` (pre-route) | met |
-| placement, macros, grid | sign-off | pass (3/3, 11/11, 7/7) | `signoff --only placement,macros,grid` (pre-route) | met |
+| equivalence, structure, crossings | sign-off | pass (equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12) | `signoff --only logic` in `build/signoff/pre_route_logic` | met |
+| placement, macros, grid | sign-off | pass (3/3, 11/11, 7/7) | same run, `build/signoff/pre_route_logic` | met |
 | reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,153 flops checked | `make reset-release` on the global-route database | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), in CI | met |
 | scan shift | every chain flushes | 8 chains, 1,061 bits each, none lost | `scripts/scan_shift.sh` on the netlist of the global-route database | met before routing |
@@ -73,7 +73,7 @@ gave them; those marked pre-route ran with the global-route database
 | clk_dsp setup after the tree | sign-off at 0 ns | -0.492 ns, TNS -5.98 (placement parasitics); -2.403 ns, TNS -74.0 with global-route parasitics | `make cts`, `make grt` | open |
 | hold after the tree | sign-off at 0 ns | +0.032 ns slow, +0.050 ns fast (placement parasitics); -0.325 ns fast on clk_dsp and -0.456 ns on clk_sys with global-route parasitics | `make cts`, `make grt` | open |
 | global route overflow | none | 194 (Metal5 over the SRAM columns) | `make grt` | open, see `runs/first_full_pass.rst` |
-| detailed routing, GDS, routed timing, power, IR drop, DRC, LVS | sign-off | not finished: the first routing round had 40,429 markers at 70% after 23 minutes on 12 threads | `make route`, `make final` | open |
+| detailed routing, GDS, routed timing, power, IR drop, DRC, LVS | sign-off | not finished: the first routing round took 41 minutes on 12 threads and left 84,227 markers, two thirds on Metal2; the second round was running at the stop | `make route`, `make final` | open |
 
 ## What is closed and what is open
 
@@ -98,8 +98,9 @@ Closed:
 Open (`signoff/pending` lists each with its figure):
 - detailed routing, the final database and GDS, and therefore the full
   sign-off run in both modes (timing on extracted parasitics, routing,
-  antennas, power, IR drop, DRC and LVS); the first detailed route was
-  still in its first round when these figures were taken;
+  antennas, power, IR drop, DRC and LVS); the first detailed route left
+  84,227 markers after its first round (41 minutes on 12 threads), mostly
+  Metal2 shorts, and was still running when these figures were taken;
 - clk_dsp setup after the tree: -0.49 ns with placement parasitics and
   -2.40 ns with global-route parasitics; repair at global route did not
   finish its first pass in 16 minutes and was taken out;
