@@ -150,9 +150,11 @@ the later stages in `flow/route.mk`. `THREADS` (default 8) sets the thread
 count and is part of each stage's stamp, since results repeat only at a fixed
 count; detailed routing uses `ROUTE_THREADS` (default 12).
 
-The own checks, each seen to fail on a damaged input (`make X-bad`):
-`check` (floorplan and scan targets), `reset-release`, `four-state`,
-`scan-check-bad`, `scan-shift`, `clock-tree`, `utilization`.
+The own checks are `check` (floorplan and scan targets), `reset-release`,
+`four-state`, `scan-shift`, `clock-tree` and `utilization`. Each has a
+failing case on a damaged input (`check-bad`, `scan-check-bad`,
+`reset-release-bad`, `four-state-bad`, `scan-shift-bad`, `clock-tree-bad`,
+`utilization-bad`), and each was seen to fail on it.
 
 Documents: `doc/specification.rst` (the plan as the block's specification,
 with floorplan and clocking), `doc/interface.rst` (ports, ring protocol,
