@@ -270,7 +270,8 @@ Metal2:
 
 Metal2 carries a third of the wire, with the global router's adjustment on
 it lowered to 0.2 to clear the Metal5 overflow, and two thirds of the
-markers. The second round was running when the session ended, so this pass
+markers. The second round had reached half the die after 20 minutes with
+81,588 markers when the session ended, so this pass
 has no routed database, no GDS and no sign-off figures that need routed
 wires: timing on extracted parasitics, routing, antennas, power, IR drop,
 DRC and LVS were not run. The next pass should give Metal2 back its higher

@@ -73,7 +73,7 @@ gave them; those marked pre-route ran with the global-route database
 | clk_dsp setup after the tree | sign-off at 0 ns | -0.492 ns, TNS -5.98 (placement parasitics); -2.403 ns, TNS -74.0 with global-route parasitics | `make cts`, `make grt` | open |
 | hold after the tree | sign-off at 0 ns | +0.032 ns slow, +0.050 ns fast (placement parasitics); -0.325 ns fast on clk_dsp and -0.456 ns on clk_sys with global-route parasitics | `make cts`, `make grt` | open |
 | global route overflow | none | 194 (Metal5 over the SRAM columns) | `make grt` | open, see `runs/first_full_pass.rst` |
-| detailed routing, GDS, routed timing, power, IR drop, DRC, LVS | sign-off | not finished: the first routing round took 41 minutes on 12 threads and left 84,227 markers, two thirds on Metal2; the second round was running at the stop | `make route`, `make final` | open |
+| detailed routing, GDS, routed timing, power, IR drop, DRC, LVS | sign-off | not finished: the first routing round took 41 minutes on 12 threads and left 84,227 markers, two thirds on Metal2; the second round was at 81,588 markers halfway through at the stop | `make route`, `make final` | open |
 
 ## What is closed and what is open
 
