@@ -4,6 +4,7 @@ THREADS ?= 8
 
 include flow/config.mk
 include flow/route.mk
+include flow/grt.mk
 
 DESIGN ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
@@ -28,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 12
 
-.PHONY: clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -57,9 +58,10 @@ $(eval $(call stamp,4_1_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl
 $(eval $(call stamp,4_place,$(OUT_DIR)/4_1_place.sha flow/config.mk flow/setup.tcl flow/resize.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,5_scan,$(OUT_DIR)/4_place.sha flow/config.mk flow/route.mk flow/setup.tcl flow/scan.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(THREADS)))
-$(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/setup.tcl flow/grt.tcl $(SDC_FILES),$(THREADS)))
-$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call stamp,9_final,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
+$(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call stamp,9_final,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 
 # STAGES
 synth: $(OUT_DIR)/1_synth.v
@@ -110,13 +112,20 @@ $(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_route.sha $(OUT_DIR)/7_grt.odb
 	( time openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG_DIR)/8_route.log flow/route.tcl ) 2> $(LOG_DIR)/8_route.time
 	@cat $(OUT_DIR)/8_route.rpt
 
+# TIMING ECO
+# Repair on the extracted parasitics of the routed design, then an incremental route.
+eco: $(OUT_DIR)/8_1_eco.odb
+$(OUT_DIR)/8_1_eco.odb: $(OUT_DIR)/8_1_eco.sha $(OUT_DIR)/8_route.odb
+	( time openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG_DIR)/8_1_eco.log flow/eco.tcl ) 2> $(LOG_DIR)/8_1_eco.time
+	@cat $(OUT_DIR)/8_1_eco.rpt
+
 # FINAL
 # The final database, DEF and netlist, and the GDS streamed by KLayout from the DEF with the
 # kit's cell and SRAM layouts. The layer file names its LEFs from the DEF's folder.
 SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 final: $(OUT_DIR)/9_final.gds
-$(OUT_DIR)/9_final.odb: $(OUT_DIR)/9_final.sha $(OUT_DIR)/8_route.odb
+$(OUT_DIR)/9_final.odb: $(OUT_DIR)/9_final.sha $(OUT_DIR)/8_1_eco.odb
 	( time $(OPENROAD) -log $(LOG_DIR)/9_final.log flow/final.tcl ) 2> $(LOG_DIR)/9_final.time
 $(OUT_DIR)/9_final.gds: $(OUT_DIR)/9_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

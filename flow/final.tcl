@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 8_route
+read_stage 8_1_eco
 
 # FINAL VIEWS
 # The DEF feeds the GDS stream, and the netlist the gate simulations. Supply pins are left out of

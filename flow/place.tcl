@@ -89,8 +89,8 @@ step_done $report "global placement, free"
 # against each region, so every band gets a negative free area. Without a fence, half of lane 0
 # drifted across its column, because the placer treats a macro as a full bin and not as a wall.
 # So each unit's cells are spread over its band in the order that the free placement gave them,
-# by rank in x and in y, a second placement starts from there, and the few cells that it pushes
-# over a band edge are put back on the edge before legalization.
+# by rank in x and in y, a second placement starts from there, and the cells that it pushes
+# across an SRAM column are put back on their side of it before legalization.
 set bands [[odb::dbStringProperty_find $block bands] getValue]
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -123,9 +123,28 @@ set timing_driven {}
 if {$::env(PLACE_TIMING_DRIVEN)} { set timing_driven {-timing_driven -timing_driven_net_reweight_overflow 30} }
 global_placement -skip_initial_place -init_density_penalty 0.1 -density $::env(PLACE_DENSITY) {*}$timing_driven
 
+# Only an SRAM column is a wall. Bands that abut (the western lane, the centre and the eastern
+# lane) share their span: putting a cell that drifted into a neighbouring logic band back on its
+# own band's edge stacked 12,634 cells in strips along those edges, at 80 to 110% density in 50 um
+# bins over the whole core height, and the first detailed route left most of its Metal2 shorts
+# there.
+proc shared_span {bands unit} {
+    lassign [dict get $bands $unit] lx ux
+    set grown 1
+    while {$grown} {
+        set grown 0
+        dict for {other span} $bands {
+            lassign $span other_lx other_ux
+            if {abs($other_lx - $ux) < 0.01} { set ux $other_ux; set grown 1 }
+            if {abs($other_ux - $lx) < 0.01} { set lx $other_lx; set grown 1 }
+        }
+    }
+    return [list $lx $ux]
+}
 set moved 0
 dict for {unit cells} $members {
-    lassign [dict get $bands $unit] lx ux
+    lassign [shared_span $bands $unit] lx ux
+    report_line $report [format "unit %s: band %.1f to %.1f um, kept within %.1f to %.1f um" $unit {*}[dict get $bands $unit] $lx $ux]
     set low [expr {round($lx * $dbu)}]
     set high [expr {round($ux * $dbu)}]
     foreach inst $cells {
@@ -137,7 +156,7 @@ dict for {unit cells} $members {
         }
     }
 }
-report_line $report "cells put back into their band: $moved"
+report_line $report "cells put back across an SRAM column: $moved"
 detailed_placement
 step_done $report "global placement in bands, legalization"
 
