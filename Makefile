@@ -5,6 +5,7 @@ THREADS ?= 8
 include flow/config.mk
 include flow/route.mk
 include flow/grt.mk
+include flow/drt.mk
 
 DESIGN ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
@@ -22,12 +23,12 @@ export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT 
 export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
 export PINS_WEST PINS_EAST PINS_NORTH CLOCK_PIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN HOLD_BUFFER_PERCENT
-export REPAIR_DONT_USE ROUTING_ADJUSTMENT ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION
+export REPAIR_DONT_USE ROUTING_ADJUSTMENT ECO_REPAIR ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 
 .PHONY: eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
@@ -59,9 +60,9 @@ $(eval $(call stamp,4_place,$(OUT_DIR)/4_1_place.sha flow/config.mk flow/setup.t
 $(eval $(call stamp,5_scan,$(OUT_DIR)/4_place.sha flow/config.mk flow/route.mk flow/setup.tcl flow/scan.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt.tcl $(SDC_FILES),$(THREADS)))
-$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call stamp,9_final,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
+$(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call stamp,9_final,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 
 # STAGES
 synth: $(OUT_DIR)/1_synth.v

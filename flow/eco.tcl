@@ -25,6 +25,13 @@ extract
 report_stage_timing $report 8_1_eco_before
 step_done $report "extraction"
 
+if {!$::env(ECO_REPAIR)} {
+    report_line $report "ECO not run (ECO_REPAIR = 0): the routed database passes on unchanged"
+    write_stage 8_1_eco
+    close $report
+    exit
+}
+
 # Each cell's master and place before the repair.
 remove_fillers
 set before [dict create]

@@ -1,4 +1,4 @@
-# Settings of global and detailed routing. Only the stages from global routing on read them.
+# Settings of global routing. Only the stages from global routing on read them.
 
 # GLOBAL ROUTING
 # Metal5 is the only layer that crosses an SRAM column, and the via stacks from the column straps
@@ -12,7 +12,3 @@ ROUTING_ITERATIONS = 30
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 15
-
-# DETAILED ROUTING
-FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTE_END_ITERATION = 64

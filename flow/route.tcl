@@ -25,19 +25,7 @@ detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::e
     -drc_report_iter_step 10 -verbose 1
 step_done $report "detailed_route"
 
-# ANTENNAS
-# A repair here costs another detailed route, so it runs only on what the router left.
-set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
-report_line $report "antenna violations after routing: $violations"
-if {$violations} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-    set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
-    report_line $report "antenna violations after repair: $violations"
-    step_done $report "antenna repair"
-}
-
-# CHECKS
+# MARKERS
 set markers 0
 if {[file exists $::env(OUT_DIR)/8_route_drc.rpt]} {
     set file [open $::env(OUT_DIR)/8_route_drc.rpt]
@@ -45,6 +33,27 @@ if {[file exists $::env(OUT_DIR)/8_route_drc.rpt]} {
     close $file
 }
 report_line $report "router violations: $markers"
+
+# ANTENNAS
+# A repair here costs another detailed route, so it runs only on what the router left, and only
+# once the route is clean: on a route with markers the wires that it judges are not final.
+set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
+report_line $report "antenna violations after routing: $violations"
+if {$violations && !$markers} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
+    report_line $report "antenna violations after repair: $violations"
+    step_done $report "antenna repair"
+    set file [open $::env(OUT_DIR)/8_route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+    report_line $report "router violations after antenna repair: $markers"
+} elseif {$violations} {
+    report_line $report "antenna repair not run: the route has $markers router violations"
+}
+
+# CHECKS
 if {$markers} { lappend failures "$markers router violations" }
 if {$violations} { lappend failures "$violations antenna violations" }
 global_connect

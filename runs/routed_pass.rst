@@ -109,3 +109,34 @@ wiring up to Metal5, and the nets that have to cross a column detour: the
 worst setup path at 0.65 ran through a ``nand2_1`` driving 0.86 pF. So the
 lower layers keep 0.2 and 0.1, and the Metal2 relief comes from the
 placement.
+
+The same adjustments of 0.65, 0.5 and 0.15 set only over the logic bands,
+as region adjustments clear of every SRAM column by 60 um, with 0.2, 0.1, 0
+and 0 elsewhere, still ended with an overflow of 1,316 (1,030 of it in
+gcells over the basis and lane 0 columns that the router reads as having no
+horizontal room) and clk_dsp at -18.2 ns: the nets that cross a column take
+Metal3 in the bands beside it, and with Metal3 scarce there they too climb
+to Metal5 and detour.
+
+Detailed routing on the kept placement
+--------------------------------------
+
+With the kept placement and adjustments of 0.2 and 0.1, the first round of
+detailed routing (12 threads) took 45 minutes after 5 minutes of pin access
+and left as many markers as in the first pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 83744.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  13652      0    504      0    839      0    220
+   Recheck            105      0   5707      0   2874      0   1231      0    515
+   Short                0    137  38633    174  12518     29   3875     35   2681
+   Total wire length on LAYER Metal2 = 1690007 um.
+   Total wire length on LAYER Metal3 = 1641835 um.
+   Total wire length on LAYER Metal4 = 1045663 um.
+   Total wire length on LAYER Metal5 = 444928 um.
+
+So the density strips were not the cause. The guides put 35% of the wire on
+Metal2 and 34% on Metal3, and only 9% on Metal5; the router's up-vias from
+Metal2 to Metal3 outnumber those from Metal3 to Metal4 seven to one.

@@ -1,0 +1,15 @@
+# Settings of detailed routing and the timing ECO. Only the stages from detailed routing on read
+# them.
+
+# DETAILED ROUTING
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The router does not converge within a working session on this design: its rounds take 40 to 50
+# minutes on 12 threads, and two rounds went from 84,227 to about 77,000 markers. This pass stops
+# after the first round, so that the final database, the GDS and the sign-off run exist; the
+# markers are counted and listed open (runs/routed_pass.rst).
+ROUTE_END_ITERATION = 1
+
+# TIMING ECO
+# Repair on extracted parasitics is only meaningful on a route without shorts, so the stage passes
+# the routed database on unchanged while the router leaves markers.
+ECO_REPAIR = 0
