@@ -134,10 +134,10 @@ $(OUT_DIR)/9_final.gds: $(OUT_DIR)/9_final.odb
 	    --reference-dir $(OUT_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
 	( time env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) \
 	    -rd in_def=$(OUT_DIR)/9_final.def -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
-	    -rd seal_file="" -rd out_file=$(OUT_DIR)/9_final.gds.tmp -rd tech_file=$(OUT_DIR)/klayout.lyt \
+	    -rd seal_file="" -rd out_file=$(OUT_DIR)/9_final.tmp.gds -rd tech_file=$(OUT_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py ) > $(LOG_DIR)/9_gds.log 2>&1 || { tail -20 $(LOG_DIR)/9_gds.log; exit 1; }
-	@if grep -q "ERROR" $(LOG_DIR)/9_gds.log; then grep ERROR $(LOG_DIR)/9_gds.log | head; rm -f $(OUT_DIR)/9_final.gds.tmp; exit 1; fi
-	mv $(OUT_DIR)/9_final.gds.tmp $@
+	@if grep -q "ERROR" $(LOG_DIR)/9_gds.log; then grep ERROR $(LOG_DIR)/9_gds.log | head; rm -f $(OUT_DIR)/9_final.tmp.gds; exit 1; fi
+	mv $(OUT_DIR)/9_final.tmp.gds $@
 	@ls -l $@
 
 # CHECKS
@@ -165,7 +165,7 @@ early: $(OUT_DIR)/$(CHECK_STAGE).odb
 # pixels across, the viewer leaves the standard cells out.
 LAYOUT_STAGE ?= 9_final
 layout: $(OUT_DIR)/$(LAYOUT_STAGE).odb scripts/layout_image.tcl
-	IMAGE_DB=$(OUT_DIR)/$(LAYOUT_STAGE).odb IMAGE_FILE=doc/layout.png IMAGE_WIDTH=570 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(OUT_DIR)/$(LAYOUT_STAGE).odb IMAGE_WIRES=$(if $(filter 8_% 9_%,$(LAYOUT_STAGE)),1,0) IMAGE_FILE=doc/layout.png IMAGE_WIDTH=570 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_image.tcl
 	@size=$$(stat -c %s doc/layout.png); echo "doc/layout.png: $$size bytes"; test $$size -lt 300000
 

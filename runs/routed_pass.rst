@@ -118,6 +118,25 @@ horizontal room) and clk_dsp at -18.2 ns: the nets that cross a column take
 Metal3 in the bands beside it, and with Metal3 scarce there they too climb
 to Metal5 and detour.
 
+Two more trials on the same database: region adjustments of 0.5 and 0.3 on
+Metal2 and Metal3 clear of the columns by 150 um (which leaves only the
+middle of the lane 0 to lane 1 span, x 746 to 1,187 um) moved 30,000 gcell
+edges of demand from Metal2 up and ended with the same overflow of 260, but
+clk_dsp at -2.69 ns; 0.55 on Metal2 everywhere, with band regions of 0.55 on
+Metal2 and 0.1 on Metal3 clear of the columns by 60 um on top (the two
+compound: Metal2 kept 24% of its tracks), ended with 1,747 and -13.7 ns. So
+making Metal2 scarce, with Metal3 nearly as before, detours too.
+
+The first full pass put the gcells without horizontal room down to the SRAM
+abstracts' Metal4 obstruction strip. A trial that deleted every Metal4
+obstruction of both SRAM masters from the database before global routing
+(218 rectangles, adjustments 0.65, 0.5, 0.15 and 0) gave the same overflow
+over the same columns, so that explanation was wrong. One such gcell, x 540
+to 547.2 um and y 648 to 655.2 um over lane 0's coefficient SRAM, holds no
+supply shape and no obstruction above Metal4; the SRAM and its halo's
+placement blockage are all that the database has there. Why the global
+router reads no horizontal room in it is not found.
+
 Detailed routing on the kept placement
 --------------------------------------
 

@@ -1,5 +1,7 @@
 include = "signoff/canastero_ec.limits.toml"
 design = "design.json"
+# 82,000 cells and seven SRAMs: every tool gets three times its default time-out.
+patience = 3
 
 [vars]
 final = "9_final"
