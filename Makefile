@@ -211,11 +211,15 @@ run-script:
 # checks of what the command does not measure. Every step runs, and the target fails at the end
 # if any of them failed.
 OWN_CHECKS = scan-shift clock-tree four-state
+# The clock check reads the parasitics that the sign-off run extracted from the final layout.
+SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+SIGNOFF_SPEF = CLOCK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	CLOCK_SPEF_TYP=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef CLOCK_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 OWN_CHECKS_FINAL = check reset-release utilization
 signoff: final
 	@status=0; \
 	signoff run signoff/canastero_ec.toml -j $(THREADS) || status=1; \
-	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step || { echo "FAILED $$step"; status=1; }; done; \
+	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step $(SIGNOFF_SPEF) || { echo "FAILED $$step"; status=1; }; done; \
 	for step in $(OWN_CHECKS_FINAL); do $(MAKE) --no-print-directory $$step CHECK_STAGE=9_final || { echo "FAILED $$step"; status=1; }; done; \
 	exit $$status
 

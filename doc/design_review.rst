@@ -81,7 +81,9 @@ passed on the design.
        on a second error-unit stage, so the loop is now 12 cycles, the limit.
      - RTL assertion on the loop length (12 cycles at most) in every bench
        run; placed timing of the SRAM read stage at the slow corner (met at
-       placement, runs placed timing; routed timing open).
+       placement, runs placed timing). On the routed pass's unfinished route
+       sign-off's worst setup paths are in the multipliers, not the SRAM
+       read stage (runs routed pass); routed timing open.
    * - R7
      - medium
      - A cold start left the lane hand-off registers, the driver model's held
@@ -107,15 +109,18 @@ passed on the design.
        budget.
      - The project's insertion-delay and skew script at every corner: 2.57 ns
        and 0.41 ns at the slow corner before routing, on placement parasitics
-       (runs first full pass); on the routed design open.
+       (runs first full pass); 2.876 ns and 0.598 ns on the sign-off
+       parasitics of the routed pass, so insertion is missed; the trunk is
+       not built (runs routed pass).
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest
        its pin edge, so a core-wide TopMetal1 pitch of 75.6 um missed it in
        about half of the columns.
      - TopMetal1 straps placed for each column from its pin edge.
-     - Sign-off macros and grid checks passed before routing (runs first full
-       pass); LVS and IR drop open.
+     - Sign-off macros, grid and IR drop checks pass on the routed pass's GDS
+       (0.17% and 0.37% static drop); LVS ran and fails only on the shorts of
+       the unfinished route (runs routed pass).
    * - R11
      - low
      - The size table summed wrongly and left out about 1,400 cells of hold

@@ -8,13 +8,14 @@ arithmetic and the floorplan in the specification.
 State of the hand-off
 ---------------------
 
-The block has been taken through scan stitching, clock trees and global
-routing, and the sign-off checks that need no routed wires pass on that
-database. Detailed routing and the GDS are not finished, so the block is not
-signed off: the open items are in the README and in ``signoff/pending``. The
-GDS, the final database and netlist will be build products of ``make final``;
-Liberty and LEF views of the block are not produced yet. The constraints for both modes are in ``constraints/`` and
-hold the specification's periods, uncertainties and port budgets.
+The block has been taken to a GDS (``make final``) and the sign-off command
+has run on it in both modes. Detailed routing is not finished: the router is
+stopped after two rounds with about 73,500 markers, so the GDS is not clean,
+timing on its wires is a first reading, and the block is not signed off. The
+open items are in the README and in ``signoff/pending``. Liberty and LEF
+views of the block are not produced yet. The constraints for both modes are
+in ``constraints/`` and hold the specification's periods, uncertainties and
+port budgets.
 
 Placement on the chip
 ---------------------

@@ -462,7 +462,11 @@ synthesized cells take 818,048 um2 and the seven SRAMs 533,532 um2, so the
 core needs 2.55 mm2. With a 10 um margin that gives a die of 1,981 x 1,320 um
 and a core of 1,960.8 x 1,296.5 um (53.2%). The stacked lane column is
 1,143.5 um high, so it fits the core height with 150 um to spare and the
-history SRAM stays under its coefficient SRAM. The SRAMs are rotated into columns so that their
+history SRAM stays under its coefficient SRAM. The history SRAM stands at the
+bottom of the core and the coefficient SRAM at its top, so that the spare
+height is one channel, about 130 um between the halos, in the middle of
+each lane column, free of cells, for the wires that cross the column (runs,
+routed pass). The SRAMs are rotated into columns so that their
 pin edge, which carries every signal pin on Metal2, faces the logic band of
 their unit. Each lane is one column, the coefficient SRAM (137 x 703 um
 rotated) above the history SRAM (119 x 417 um), with its logic band beside

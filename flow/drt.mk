@@ -4,9 +4,9 @@
 # DETAILED ROUTING
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The router does not converge within a working session on this design: its rounds take 40 to 50
-# minutes on 12 threads, and two rounds went from 84,227 to about 77,000 markers. This pass stops
-# after the first round, so that the final database, the GDS and the sign-off run exist; the
-# markers are counted and listed open (runs/routed_pass.rst).
+# minutes on 12 to 14 threads, and two rounds went from 83,744 to 73,505 markers. This pass stops
+# it after two rounds (it counts them from 0), so that the final database, the GDS and the sign-off
+# run exist; the markers are counted and listed open (runs/routed_pass.rst).
 ROUTE_END_ITERATION = 1
 
 # TIMING ECO

@@ -18,12 +18,16 @@ proc step_done {report name} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The timer takes extracted parasitics only from SPEF, and extraction drops the router's patches
+# from the database in memory. So the repair reads the SPEF that the routing stage extracted from
+# its database after writing it, and this stage extracts again only after writing its own.
 proc extract {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(OUT_DIR)/8_1_eco.spef
+    read_spef $::env(OUT_DIR)/8_1_eco.spef
 }
-extract
+read_spef $::env(OUT_DIR)/8_route.spef
 report_stage_timing $report 8_1_eco_before
-step_done $report "extraction"
 
 if {!$::env(ECO_REPAIR)} {
     report_line $report "ECO not run (ECO_REPAIR = 0): the routed database passes on unchanged"
@@ -85,14 +89,23 @@ global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/8_1_eco_co
 step_done $report "legalization and incremental global route"
 
 # DETAILED ROUTE
+proc router_markers {text} {
+    set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+    if {![llength $counts]} { error "the router printed no count of violations" }
+    return [lindex $counts end]
+}
+utl::teeStringBegin
 detailed_route -output_drc $::env(OUT_DIR)/8_1_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+set markers [router_markers [utl::teeStringEnd]]
 step_done $report "detailed route"
 
 set violations [check_antennas -report_file $::env(OUT_DIR)/8_1_eco_antennas.rpt]
 report_line $report "antenna violations after the ECO route: $violations"
 if {$violations} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    utl::teeStringBegin
     detailed_route -output_drc $::env(OUT_DIR)/8_1_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set markers [router_markers [utl::teeStringEnd]]
     set violations [check_antennas -report_file $::env(OUT_DIR)/8_1_eco_antennas.rpt]
     report_line $report "antenna violations after repair: $violations"
     step_done $report "antenna repair"
@@ -102,12 +115,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-set markers 0
-if {[file exists $::env(OUT_DIR)/8_1_eco_drc.rpt]} {
-    set file [open $::env(OUT_DIR)/8_1_eco_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
 report_line $report "router violations: $markers"
 if {$markers} { lappend failures "$markers router violations" }
 if {$violations} { lappend failures "$violations antenna violations" }

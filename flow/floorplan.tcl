@@ -128,6 +128,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 lappend order [list band east]
 
 set column_width 0.0
+set channels {}
 set band_area 0.0
 foreach item $order {
     lassign $item kind name
@@ -168,10 +169,21 @@ foreach item $order {
     }
     # The pin edges of a stack line up, so that one set of supply straps serves both SRAMs.
     set width [tcl::mathfunc::max {*}[lmap inst $stack {rotated_width $inst}]]
+    set index 0
     foreach inst $stack {
         set origin_x [expr {$orient eq "R90" ? $x + $width - [rotated_width $inst] : $x}]
         set origin_x [snap $origin_x 0.48]
         set origin_y [snap $y 0.42]
+        # The coefficient SRAM of a stacked column stands flush with the top of the core, so that
+        # the core height that the stack leaves over becomes one channel between the two SRAMs.
+        # With the two stacked at the bottom, the global router read no horizontal room over
+        # parts of the columns and squeezed the nets that cross them into the 24 um gap and the
+        # strip above (runs/routed_pass.rst).
+        if {$index == 1} {
+            set origin_y [expr {floor(($core_uy - $halo - [rotated_height $inst]) / 0.42) * 0.42}]
+            set y $origin_y
+        }
+        incr index
         $inst setOrient $orient
         $inst setLocation [expr {round($origin_x * $dbu)}] [expr {round($origin_y * $dbu)}]
         $inst setPlacementStatus FIRM
@@ -179,6 +191,11 @@ foreach item $order {
         set y [expr {$y + [rotated_height $inst] + 2 * $halo}]
     }
     dict set columns $name [list $x [expr {$x + $width}] $core_ly [expr {$y - $halo}] $orient]
+    if {[llength $stack] == 2} {
+        set low_top [expr {[[[lindex $stack 0] getBBox] yMax] / double($dbu) + $halo}]
+        set high_bottom [expr {[[[lindex $stack 1] getBBox] yMin] / double($dbu) - $halo}]
+        lappend channels [list [expr {$x - $halo}] $low_top [expr {$x + $width + $halo}] $high_bottom]
+    }
     set x [expr {$x + $width + $halo}]
 }
 foreach {name span} $bands {
@@ -211,6 +228,9 @@ foreach {name column} $columns {
     lassign $column lx ux ly uy
     create_blockage -region [list [expr {$lx - $halo}] $uy [expr {$ux + $halo}] $core_uy]
 }
+# The channel between a column's two SRAMs is for the wires that cross the column, and keeps no
+# cells, so that the column stays a wall between bands.
+foreach channel $channels { create_blockage -region $channel }
 
 # BANDS
 # Placement keeps each unit's cells inside its band, so the spans go into the database.

@@ -21,17 +21,18 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+# The router's report file lists at most 10,000 markers of a kind, so the count is the router's
+# own last 'Number of violations' line.
+proc router_markers {text} {
+    set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+    if {![llength $counts]} { error "the router printed no count of violations" }
+    return [lindex $counts end]
+}
+utl::teeStringBegin
 detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -drc_report_iter_step 10 -verbose 1
+set markers [router_markers [utl::teeStringEnd]]
 step_done $report "detailed_route"
-
-# MARKERS
-set markers 0
-if {[file exists $::env(OUT_DIR)/8_route_drc.rpt]} {
-    set file [open $::env(OUT_DIR)/8_route_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
 report_line $report "router violations: $markers"
 
 # ANTENNAS
@@ -41,13 +42,12 @@ set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt
 report_line $report "antenna violations after routing: $violations"
 if {$violations && !$markers} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    utl::teeStringBegin
     detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set markers [router_markers [utl::teeStringEnd]]
     set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
     report_line $report "antenna violations after repair: $violations"
     step_done $report "antenna repair"
-    set file [open $::env(OUT_DIR)/8_route_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $file]]
-    close $file
     report_line $report "router violations after antenna repair: $markers"
 } elseif {$violations} {
     report_line $report "antenna repair not run: the route has $markers router violations"
@@ -62,7 +62,10 @@ write_stage 8_route
 
 # REPORTS
 # Extraction drops the router's patches, so it comes after the database is written.
+# The timer takes extracted parasitics only from SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/8_route.spef
+read_spef $::env(OUT_DIR)/8_route.spef
 report_stage_timing $report 8_route
 foreach failure $failures { report_line $report "OPEN $failure" }
 close $report

@@ -141,3 +141,36 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
      - 82,046
      - 1,022,979 + 533,532
      - first_full_pass
+   * - placement walls off only the SRAM columns, tree, global route at 0.2, 0.1, 0, 0
+     - e0ec331
+     - global route
+     - -0.496 at placement, -0.511 after the tree, -1.940 at global route
+     - -3.18, -8.88, -85.5
+     - +0.050 after the tree, -0.383 at global route
+     - 260
+     - not run
+     - 82,022
+     - 1,021,944 + 533,532
+     - routed_pass
+   * - global-route trials on that tree: 0.65, 0.5, 0.15, 0; 0.4, 0.2, 0, 0; band regions
+     - e0ec331 (settings on the command line)
+     - global route
+     - -15.104; -7.505; -18.196 and -2.690
+     - 
+     - -1.972; -0.941; -0.899 and -0.366
+     - 3,946; 686; 1,316 and 260
+     - not run
+     - 82,022
+     - 
+     - routed_pass
+   * - routed pass: two rounds of detailed routing, GDS, full sign-off run
+     - e8a1f28
+     - GDS and sign-off, router stopped after two rounds
+     - -4.880 (sign-off, func, slow)
+     - -333.1
+     - -0.272 (func, slow), -0.041 (shift, fast)
+     - 260
+     - 73,505 router markers; LVS 2,138 shorts; DRC see record
+     - 82,022
+     - 1,021,944 + 533,532
+     - routed_pass

@@ -11,18 +11,21 @@ DSP runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 `canastero_ec`, in IHP SG13G2, with four clocks, seven SRAMs and two modes
 (`func`, `shift`).
 
-![Design after global routing](doc/layout.png)
+![Routed design](doc/layout.png)
 
-The picture is the design after the clock trees and global routing
-(`make layout LAYOUT_STAGE=7_grt`): from west to east the basis SRAM column
-with the driver model, lane 0's column (coefficient SRAM above history SRAM)
-with its logic band to the east, the centre band, and lanes 1 and 2 with
-their columns mirrored to face the centre.
+The picture is the final database (`make layout`, signal wires on Metal2 to
+Metal5, supply grid hidden): from west to east the basis SRAM column with the
+driver model, lane 0's column (coefficient SRAM above history SRAM) with its
+logic band to the east, the centre band, and lanes 1 and 2 with their columns
+mirrored to face the centre. The horizontal bands of wiring across the die,
+in the gap between each column's two SRAMs and above the columns, are the
+nets that cross the columns (see `runs/routed_pass.rst`).
 
-The block has been taken from RTL through scan stitching, clock trees and
-global routing; detailed routing of the full design had not finished when
-these figures were taken, so there is no GDS yet. It is not signed off: the
-open items are listed below and in `signoff/pending`.
+The block has been taken from RTL to a GDS, and the sign-off command has run
+on it in both modes. Detailed routing is not finished: this pass stops the
+router after two rounds, which leave 73,505 markers, so the GDS is not clean
+and the block is not signed off. The open items are listed below and in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -40,40 +43,50 @@ of 2.55 mm2. The 3:2 outline with a 10.08 um margin is a die of
 
 ## Targets and results
 
-Figures come from commit `6f86ef5`, built with `make` on 8 threads, unless a
-row says otherwise. Flow figures are at the slow corner with estimated
-parasitics; placement timing is before the tree (ideal clocks with a skew
-allowance). SRAM figures rest on the kit's abstract Liberty views of the
-macros and are estimates. Sign-off rows name the run in `build/signoff/` that
-gave them; those marked pre-route ran with the global-route database
-(`-D final=7_grt`), since detailed routing had not finished (see below).
+Figures come from commit `e8a1f28`, built with `make final` (8 threads, 14
+for detailed routing), and from the sign-off command's full run on its GDS
+and database in both modes (`signoff run signoff/canastero_ec.toml`, kept in
+`build/signoff/canastero_ec`), unless a row says otherwise. Flow figures
+before routing are at the slow corner with the flow's estimated parasitics;
+placement timing is before the tree. Figures on the routed design rest on a
+route that still has 73,505 router markers (2,138 shorts in LVS), so they
+are first readings, not sign-off values. SRAM figures rest on the kit's
+abstract Liberty views of the macros and are estimates.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
 | cancelled-sample spacing while pairs are queued | 144 cycles at most | 140 | bench `workload`, `FIGURE cycles_per_sample` | met on RTL |
 | error loop, last coefficient read to error in every lane | 12 cycles at most | 12 | RTL assertion in every bench run | met on RTL, no spare cycle |
-| restart to first cancelled sample | 288 cycles at most | 184 to 188 | bench `stop_restart` | met on RTL and gates |
-| clock stop after the sample boundary | 6 cycles at most | 4 after the last cancelled sample | bench `stop_restart` | met on RTL and gates |
-| bench runs | all pass on RTL and netlists | 10 of 10 on RTL; 20 of 20 gate runs on the synthesized and the post-tree netlists | `signoff --only bench`; `--only gatesim` in `build/signoff/pre_route_gatesim` | met; the routed netlist not run |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | `signoff --only coverage`, in CI | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, in CI | met, two survivors listed below |
-| equivalence, structure, crossings | sign-off | pass (equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12) | `signoff --only logic` in `build/signoff/pre_route_logic` | met |
-| placement, macros, grid | sign-off | pass (3/3, 11/11, 7/7) | same run, `build/signoff/pre_route_logic` | met |
-| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,153 flops checked | `make reset-release` on the global-route database | met |
-| four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), in CI | met |
-| scan shift | every chain flushes | 8 chains, 1,061 bits each, none lost | `scripts/scan_shift.sh` on the netlist of the global-route database | met before routing |
-| cells | about 32,000 (`LANES` nearest) | 72,758 synthesized with 3 lanes; 82,046 after the tree and repairs | `make synth`, `make grt` | open |
-| starting utilization | 53% | 53.16% | `make utilization` | met |
+| restart to first cancelled sample | 288 cycles at most | 184 to 188 | bench `stop_restart` | met on RTL and on the final netlist |
+| clock stop after the sample boundary | 6 cycles at most | 4 after the last cancelled sample | bench `stop_restart` | met on RTL and on the final netlist |
+| bench runs | all pass on RTL and netlists | bench 16 of 16 items; gate simulation 20 of 20 on the synthesized and the final netlists | sign-off `bench`, `gatesim` | met |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | sign-off `coverage`, also in CI | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
+| equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
+| placement, macros, grid, parasitics, corners, SDC, constraints, exceptions | sign-off | 3/3, 11/11, 7/7, 3/3, 12/12, 23/23, 19/19, 3/3 | sign-off | met |
+| power | reported | 93.6 mW on the bench workload, typical corner | sign-off `power` | reported (estimate: SRAM power from the abstract views) |
+| static IR drop | 3% a rail | VDD 0.17% (2.1 mV), VSS 0.37% (4.4 mV), fed at the 637 feed points | sign-off `ir` (bar 3%) | met (estimate, as above) |
+| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,153 flops checked | `make reset-release CHECK_STAGE=9_final` | met |
+| four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
+| scan shift | every chain flushes | 8 chains, 1,061 bits each, none lost, on the final netlist | `make scan-shift` | met |
+| floorplan and scan targets | the CI script's | all pass on the final database | `make check CHECK_STAGE=9_final` | met |
+| cells | about 32,000 (`LANES` nearest) | 72,758 synthesized with 3 lanes; 82,022 in the final database | `make synth`, `make final` | open |
+| starting utilization | 53% | 53.16% (61.18% placed) | `make utilization CHECK_STAGE=9_final` | met |
 | outline | 3:2, long edges north and south | die 1,980.96 x 1,320.48 um | floorplan | met |
-| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.154 ns, TNS -0.46 ns | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.574 ns slow, 1.790 typ, 1.312 fast | `make clock-tree`, placement parasitics | met before routing (estimate) |
-| clk_dsp skew | 0.6 ns at most | 0.405 ns slow, SRAM pins included | `make clock-tree` | met before routing (estimate) |
-| other clocks' skew | 0.8 ns at most | 0.171 ns at most (clk_sys, slow) | `make clock-tree` | met before routing (estimate) |
-| SRAM clock pins early | 0.2 to 0.3 ns | 0.177 ns slow, 0.153 ns fast | `make clock-tree` | short by 0.02 to 0.05 ns |
-| clk_dsp setup after the tree | sign-off at 0 ns | -0.492 ns, TNS -5.98 (placement parasitics); -2.403 ns, TNS -74.0 with global-route parasitics | `make cts`, `make grt` | open |
-| hold after the tree | sign-off at 0 ns | +0.032 ns slow, +0.050 ns fast (placement parasitics); -0.325 ns fast on clk_dsp and -0.456 ns on clk_sys with global-route parasitics | `make cts`, `make grt` | open |
-| global route overflow | none | 194 (Metal5 over the SRAM columns) | `make grt` | open, see `runs/first_full_pass.rst` |
-| detailed routing, GDS, routed timing, power, IR drop, DRC, LVS | sign-off | not finished: the first routing round took 41 minutes on 12 threads and left 84,227 markers, two thirds on Metal2; the second round was at 81,588 markers halfway through at the stop | `make route`, `make final` | open |
+| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.496 ns, TNS -3.18 ns; the first pass's placement gave -0.154 ns | `make place` | missed since the placement change for routing (see below) |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.876 ns slow, 1.854 typ, 1.249 fast | `make clock-tree` with the sign-off run's SPEF | missed at the slow corner |
+| clk_dsp skew | 0.6 ns at most | 0.598 ns slow, SRAM pins included | same | met, 2 ps to spare |
+| other clocks' skew | 0.8 ns at most | 0.308 ns at most (clk_sys, slow) | same | met |
+| SRAM clock pins early | 0.2 to 0.3 ns | 0.134 ns slow, 0.064 ns fast | same | short |
+| clock slew | sign-off's 150 ps | 538 ps at the typical corner on 70 clk_sys pins (framer stage 1) | sign-off `clocks`, 26 of 28 | open |
+| setup | 0 ns at every corner | func, slow: -4.880 ns, 476 of 10,653 endpoints, TNS -333.1 ns (lane Booth digit to the multiplier's `words_q`); all other modes and corners met | sign-off `slack` | open |
+| hold | 0 ns at every corner | func: -0.272 ns slow, -0.252 typ, -0.229 fast (5, 18 and 36 endpoints, SRAM addresses from pass control); shift: -0.041 ns fast, -0.002 typ (`bus_in_data[9]`) | sign-off `slack` | open |
+| slew, capacitance, fanout | Liberty's and the SDC's | 327 pins over the slew limit at the slow corner (worst 5.26 ns), 141 over the capacitance limit (worst 1,046 fF), 2 clock roots over the fanout of 8 (clk_ring 32, clk_conv 16) | sign-off `electrical`, 0 of 19 | open |
+| global route overflow | none | 260, over the SRAM columns | `make grt` | open |
+| detailed routing | no marker | 73,505 markers after two rounds (39,628 Metal2 shorts); the router was stopped there by setting | `make route` | open |
+| routing, antennas | sign-off | routing 4 of 20 rules; 252 nets over the antenna ratio | sign-off `routing`, `antenna` | open |
+| LVS | sign-off | 10 of 11 items; 2,138 shorts, all from the unfinished route | sign-off `lvs` | open |
+| DRC | sign-off | 3 of 16 rules pass: Metal2 minimum area 56,918 markers (the final database lost the router's patches, see `runs/routed_pass.rst`), Metal2 spacing 10,326, Metal3 area 8,414, and the shorts' spacing | sign-off `drc` | open |
 
 ## What is closed and what is open
 
@@ -81,37 +94,50 @@ Closed:
 - the specification, the interface document, the design review table and
   the integration notes in `doc/`;
 - the full-size RTL with `LANES` = 3, frozen, with the reference model and
-  the self-checking bench (all runs pass on RTL and on the gate netlists
-  before routing), coverage and mutants in CI;
-- the flow from synthesis through scan stitching, clock trees and global
-  routing, each stage a make target with its checkpoint;
-- clk_dsp timing at placement (-0.154 ns against -0.34 ns), after three
-  attempts (`runs/placed_timing.rst`);
+  the self-checking bench (all runs pass on RTL, on the synthesized netlist
+  and on the final netlist, stop-and-restart runs among them), coverage and
+  mutants in CI;
+- the flow from synthesis to the GDS, each stage a make target with its
+  checkpoint, including a timing ECO stage on the routed database (run
+  once on a global-route database; on the routed one it waits for a route
+  without markers);
 - scan: eight chains stitched by location, one clock each, none ending on a
   synchronizer's first stage, checked by `make check` and flushed by the
-  shift simulation;
-- the clock trees within the skew and insertion-delay limits at every corner
-  before routing (placement parasitics);
-- the sign-off command's logic group, and its placement, macros, grid and
-  gate-simulation checks, on the database before detailed routing.
+  shift simulation on the final netlist;
+- clock skew within its limits on every clock at every corner, on the
+  sign-off run's parasitics;
+- a full sign-off run on the GDS in both modes: the function, logic,
+  placement, macros, grid, power, IR drop, parasitics, corners, SDC,
+  constraint and exception checks pass (the open ones are below);
+- the static IR drop, 0.37% at most, with the feed points written down for
+  the chip integrator (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each with its figure):
-- detailed routing, the final database and GDS, and therefore the full
-  sign-off run in both modes (timing on extracted parasitics, routing,
-  antennas, power, IR drop, DRC and LVS); the first detailed route left
-  84,227 markers after its first round (41 minutes on 12 threads), mostly
-  Metal2 shorts, and was still running when these figures were taken;
-- clk_dsp setup after the tree: -0.49 ns with placement parasitics and
-  -2.40 ns with global-route parasitics; repair at global route did not
-  finish its first pass in 16 minutes and was taken out;
-- hold with global-route parasitics: -0.33 ns (clk_dsp) and -0.46 ns
-  (clk_sys) at the fast corner, to be repaired by an ECO stage on the routed
-  database;
-- global-route overflow of 194 over the SRAM columns (`runs/first_full_pass.rst`
-  traces most of it to the SRAM abstracts and the via stacks of the column
-  straps);
-- the SRAM clock pins arrive 0.15 to 0.18 ns early, short of the planned 0.2
-  to 0.3 ns;
+- detailed routing: the router leaves about 75,000 markers after each of its
+  first rounds (40 to 50 minutes each on 12 to 14 threads), two thirds of
+  them Metal2 shorts, and this pass stops it after two. So the routing,
+  antenna, DRC and LVS checks fail, and every routed figure is a first
+  reading. `runs/routed_pass.rst` traces the crowding to the nets that cross
+  the SRAM columns: the global router reads no horizontal room over parts of
+  each column and sends them through the gap between a column's two SRAMs
+  and over the columns' ends, and giving Metal2 and Metal3 higher
+  adjustments makes them detour (clk_dsp -7.5 to -19.7 ns at global route).
+  Why the router reads no room there is not found;
+- setup: -4.880 ns at the slow corner in `func`, on the multiplier trees of
+  the lanes and the driver model, after a repair that the routed database
+  has not had yet;
+- hold: -0.27 ns on SRAM address paths in `func` and -0.04 ns on one
+  framer input in `shift`, for the ECO stage once the route is clean;
+- electrical limits: long wires without repeaters on the unfinished route,
+  and the clk_ring and clk_conv tree roots, which drive 32 and 16 buffers;
+- clk_dsp insertion delay 2.876 ns against 2.7 ns at the slow corner, the
+  SRAM clock pins 0.13 ns early against the planned 0.2 to 0.3 ns, clock
+  slew on the clk_sys pins of framer stage 1, and the plan's clk_dsp trunk
+  on upper metal at double width and spacing, which is not built;
+- clk_dsp setup at placement: -0.496 ns against -0.34 ns, since placement
+  walls off only the SRAM columns (the first pass's placement met it at
+  -0.154 ns but routed no better);
+- global-route overflow of 260 over the SRAM columns;
 - the cell count, more than twice the requirements' 32,000;
 - two mutants survive: the reset hold of one lane's SRAM enable (the lane is
   in reset at the same time, so nothing reaches a port) and the pass-start
@@ -140,15 +166,19 @@ placed database. A cold run with 8 threads took 11 minutes at commit
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/canastero_ec.toml` and the project's own checks on the
-final database: scan shift, clock skew and insertion delay, four-state reset,
-the floorplan and scan targets, reset release and utilization. Each stage of
-the flow is a target of its own: `synth`, `floorplan`, `pdn`, `global-place`,
-`place`, `scan`, `cts`, `grt`, `route`, `final`. Each writes
-`build/flow/N_stage.odb` and is redone when the content of its inputs
-changes. Settings through placement are in `flow/config.mk`, and those of
-the later stages in `flow/route.mk`. `THREADS` (default 8) sets the thread
-count and is part of each stage's stamp, since results repeat only at a fixed
-count; detailed routing uses `ROUTE_THREADS` (default 12).
+final database: scan shift, clock skew and insertion delay (on the sign-off
+run's extracted parasitics), four-state reset, the floorplan and scan
+targets, reset release and utilization. Each stage of the flow is a target of
+its own: `synth`, `floorplan`, `pdn`, `global-place`, `place`, `scan`, `cts`,
+`grt`, `route`, `eco`, `final`. Each writes `build/flow/N_stage.odb` and is
+redone when the content of its inputs changes. Settings through placement
+are in `flow/config.mk`, those of scan and the clock trees in
+`flow/route.mk`, of global routing in `flow/grt.mk`, and of detailed routing
+and the ECO in `flow/drt.mk`. `THREADS` (default 8) sets the thread count and
+is part of each stage's stamp, since results repeat only at a fixed count;
+detailed routing and the ECO use `ROUTE_THREADS` (default 14). On this machine the
+stages to the GDS took about two hours in this pass, 89 minutes of it in
+detailed routing, and the sign-off run 40 minutes, most of it in DRC.
 
 The own checks are `check` (floorplan and scan targets), `reset-release`,
 `four-state`, `scan-shift`, `clock-tree` and `utilization`. Each has a
