@@ -245,7 +245,9 @@ Sign-off on the GDS, both modes
 
 The verdict is FAIL and not OPEN because the pending list at the time still
 held the first pass's rows; it now names each failing check with its figure.
-``record`` failed since ``runs/signoff.csv`` did not exist yet. DRC found
+``record`` failed since ``runs/signoff.csv`` did not exist yet; a second
+run with ``--record``, limited to the checks that give the recorded figures,
+wrote it from the same database and GDS. DRC found
 56,918 Metal2 minimum-area markers, 10,326 Metal2 spacing markers, 8,414
 Metal3 and 2,292 Metal4 area markers, and the spacing and width markers of
 the router's shorts; density was not checked. LVS found 2,138 shorts and
@@ -395,3 +397,10 @@ have differed from the extracted figures by several nanoseconds in both
 directions in this pass, so the routed and extracted timing will decide. The
 floorplan stage now builds the columns this way (``make check`` passes on the
 trial's placement). Detailed routing of this floorplan has not been run.
+
+With adjustments of 0.65, 0.5, 0.15 and 0 the channel floorplan still ended
+global routing with an overflow of 2,151 (1,574 of it in gcells with no
+horizontal room over the basis and lane 0 columns) and clk_dsp at -9.24 ns.
+So the channel helps only while the lower layers keep 0.2 and 0.1; the
+router's reading of the columns still has to be understood before Metal2 can
+be relieved by adjustment.

@@ -6,6 +6,12 @@ One line a run that decided something. Timing is clk_dsp at the slow corner
 taken with ideal clocks and the pre-tree skew allowance. SRAM timing rests on
 the kit's abstract views, so every figure here is an estimate until sign-off.
 
+``runs/signoff.csv`` is generated: the sign-off command writes it with
+``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
+compares later runs with it. It holds the routed pass's figures (commit
+``e8a1f28``), written by a run limited to the checks that give them
+(``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
+
 .. list-table::
    :header-rows: 1
 
@@ -173,4 +179,15 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
      - 73,505 router markers; LVS 2,138 shorts; DRC see record
      - 82,022
      - 1,021,944 + 533,532
+     - routed_pass
+   * - channel through each lane column (coefficient SRAM at the core's top), to global route
+     - f22af3d (trial before it)
+     - global route
+     - -0.080 at placement, -0.314 after the tree, -3.842 at global route
+     - -0.09, -3.83, -535.3
+     - +0.044 after the tree, -1.034 at global route
+     - 0 (2,151 with 0.65, 0.5, 0.15, 0)
+     - not run
+     - 82,074
+     - 1,022,652 + 533,532
      - routed_pass

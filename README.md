@@ -46,12 +46,17 @@ of 2.55 mm2. The 3:2 outline with a 10.08 um margin is a die of
 Figures come from commit `e8a1f28`, built with `make final` (8 threads, 14
 for detailed routing), and from the sign-off command's full run on its GDS
 and database in both modes (`signoff run signoff/canastero_ec.toml`, kept in
-`build/signoff/canastero_ec`), unless a row says otherwise. Flow figures
-before routing are at the slow corner with the flow's estimated parasitics;
-placement timing is before the tree. Figures on the routed design rest on a
-route that still has 73,505 router markers (2,138 shorts in LVS), so they
-are first readings, not sign-off values. SRAM figures rest on the kit's
-abstract Liberty views of the macros and are estimates.
+`build/signoff/canastero_ec`), unless a row says otherwise. The commits after
+it change the floorplan (each lane's coefficient SRAM at the top of the core,
+leaving a channel through the column), the routing and ECO stages' handling
+of parasitics, patches and marker counts, and the documents; the new
+floorplan has been taken through global routing in a trial only
+(`runs/routed_pass.rst`), so the routed figures below are of the older one.
+Flow figures before routing are at the slow corner with the flow's estimated
+parasitics; placement timing is before the tree. Figures on the routed design
+rest on a route that still has 73,505 router markers (2,138 shorts in LVS),
+so they are first readings, not sign-off values. SRAM figures rest on the
+kit's abstract Liberty views of the macros and are estimates.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
@@ -73,7 +78,7 @@ abstract Liberty views of the macros and are estimates.
 | cells | about 32,000 (`LANES` nearest) | 72,758 synthesized with 3 lanes; 82,022 in the final database | `make synth`, `make final` | open |
 | starting utilization | 53% | 53.16% (61.18% placed) | `make utilization CHECK_STAGE=9_final` | met |
 | outline | 3:2, long edges north and south | die 1,980.96 x 1,320.48 um | floorplan | met |
-| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.496 ns, TNS -3.18 ns; the first pass's placement gave -0.154 ns | `make place` | missed since the placement change for routing (see below) |
+| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.496 ns, TNS -3.18 ns; -0.080 ns with the channel floorplan of the later commit (trial) | `make place` | missed at `e8a1f28`; met in the trial of the current floorplan |
 | clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.876 ns slow, 1.854 typ, 1.249 fast | `make clock-tree` with the sign-off run's SPEF | missed at the slow corner |
 | clk_dsp skew | 0.6 ns at most | 0.598 ns slow, SRAM pins included | same | met, 2 ps to spare |
 | other clocks' skew | 0.8 ns at most | 0.308 ns at most (clk_sys, slow) | same | met |
@@ -82,7 +87,7 @@ abstract Liberty views of the macros and are estimates.
 | setup | 0 ns at every corner | func, slow: -4.880 ns, 476 of 10,653 endpoints, TNS -333.1 ns (lane Booth digit to the multiplier's `words_q`); all other modes and corners met | sign-off `slack` | open |
 | hold | 0 ns at every corner | func: -0.272 ns slow, -0.252 typ, -0.229 fast (5, 18 and 36 endpoints, SRAM addresses from pass control); shift: -0.041 ns fast, -0.002 typ (`bus_in_data[9]`) | sign-off `slack` | open |
 | slew, capacitance, fanout | Liberty's and the SDC's | 327 pins over the slew limit at the slow corner (worst 5.26 ns), 141 over the capacitance limit (worst 1,046 fF), 2 clock roots over the fanout of 8 (clk_ring 32, clk_conv 16) | sign-off `electrical`, 0 of 19 | open |
-| global route overflow | none | 260, over the SRAM columns | `make grt` | open |
+| global route overflow | none | 260, over the SRAM columns; 0 with the channel floorplan (trial) | `make grt` | open at `e8a1f28`; met in the trial of the current floorplan |
 | detailed routing | no marker | 73,505 markers after two rounds (39,628 Metal2 shorts); the router was stopped there by setting | `make route` | open |
 | routing, antennas | sign-off | routing 4 of 20 rules; 252 nets over the antenna ratio | sign-off `routing`, `antenna` | open |
 | LVS | sign-off | 10 of 11 items; 2,138 shorts, all from the unfinished route | sign-off `lvs` | open |
@@ -122,7 +127,8 @@ Open (`signoff/pending` lists each with its figure):
   each column and sends them through the gap between a column's two SRAMs
   and over the columns' ends, and giving Metal2 and Metal3 higher
   adjustments makes them detour (clk_dsp -7.5 to -19.7 ns at global route).
-  Why the router reads no room there is not found;
+  Why the router reads no room there is not found; the floorplan now gives
+  the crossings a channel through each lane column instead;
 - setup: -4.880 ns at the slow corner in `func`, on the multiplier trees of
   the lanes and the driver model, after a repair that the routed database
   has not had yet;
@@ -134,10 +140,10 @@ Open (`signoff/pending` lists each with its figure):
   SRAM clock pins 0.13 ns early against the planned 0.2 to 0.3 ns, clock
   slew on the clk_sys pins of framer stage 1, and the plan's clk_dsp trunk
   on upper metal at double width and spacing, which is not built;
-- clk_dsp setup at placement: -0.496 ns against -0.34 ns, since placement
-  walls off only the SRAM columns (the first pass's placement met it at
-  -0.154 ns but routed no better);
-- global-route overflow of 260 over the SRAM columns;
+- clk_dsp setup at placement: -0.496 ns against -0.34 ns on the routed
+  pass's floorplan; the channel floorplan now committed gave -0.080 ns in a
+  trial, and its global route had no overflow (against 260), but it has not
+  been routed in detail yet;
 - the cell count, more than twice the requirements' 32,000;
 - two mutants survive: the reset hold of one lane's SRAM enable (the lane is
   in reset at the same time, so nothing reaches a port) and the pass-start
