@@ -258,8 +258,11 @@ drops them, so write the database and the DEF before it". The routing stage
 wrote its database before extracting, but the ECO stage, passing the database
 on, extracted first and wrote after, so the final database and the GDS lost
 the router's patches; the Min_Area markers of the routing check (16,287 on
-Metal2, 2,242 on Metal3, 636 on Metal4) are most likely from that; this is
-not yet confirmed by a run with the patches kept. The ECO stage now
+Metal2, 2,242 on Metal3, 636 on Metal4) come from that. A GDS streamed from
+the routing stage's own database, which kept its patches, gave 3 Metal2
+minimum-area markers and none on Metal3 or Metal4 in a sign-off routing
+check (``--only routing -D final=../gds_test2/9_final``, its own ``--out``);
+its other rules read as before. The ECO stage now
 reads the SPEF that the routing stage writes after its database, and extracts
 again only after writing its own.
 

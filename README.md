@@ -91,7 +91,7 @@ kit's abstract Liberty views of the macros and are estimates.
 | detailed routing | no marker | 73,505 markers after two rounds (39,628 Metal2 shorts); the router was stopped there by setting | `make route` | open |
 | routing, antennas | sign-off | routing 4 of 20 rules; 252 nets over the antenna ratio | sign-off `routing`, `antenna` | open |
 | LVS | sign-off | 10 of 11 items; 2,138 shorts, all from the unfinished route | sign-off `lvs` | open |
-| DRC | sign-off | 3 of 16 rules pass: Metal2 minimum area 56,918 markers (the final database lost the router's patches, see `runs/routed_pass.rst`), Metal2 spacing 10,326, Metal3 area 8,414, and the shorts' spacing | sign-off `drc` | open |
+| DRC | sign-off | 3 of 16 rules pass: Metal2 minimum area 56,918 markers (the final database lost the router's patches; with them kept, the routing check's Metal2 area markers fell from 16,287 to 3, `runs/routed_pass.rst`), Metal2 spacing 10,326, Metal3 area 8,414, and the shorts' spacing | sign-off `drc` | open |
 
 ## What is closed and what is open
 
