@@ -167,8 +167,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run with 8 threads took 11 minutes at commit
-`6f86ef5`.
+placed database. A cold run with 8 threads took about 8 minutes at commit
+`f22af3d`.
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/canastero_ec.toml` and the project's own checks on the
