@@ -44,7 +44,10 @@ of 2.55 mm2. The 3:2 outline with a 10.08 um margin is a die of
 ## Targets and results
 
 Figures come from commit `e8a1f28`, built with `make final` (8 threads, 14
-for detailed routing), and from the sign-off command's full run on its GDS
+for detailed routing; the stages through global routing ran by make in a
+trial folder with the same scripts and settings and were moved into
+`build/flow`, so the whole chain has not yet run as one `make` from an empty
+folder), and from the sign-off command's full run on its GDS
 and database in both modes (`signoff run signoff/canastero_ec.toml`, kept in
 `build/signoff/canastero_ec`), unless a row says otherwise. The commits after
 it change the floorplan (each lane's coefficient SRAM at the top of the core,
