@@ -49,6 +49,82 @@ foreach inst [$block getInsts] {
 }
 report_line $report "SRAM clock pins moved one stage up: $moved"
 
+# A leaf buffer whose every load moved up drives nothing and goes, so that it does not count as a
+# load of the net above it.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    if {[llength [$net getITerms]] > 1} continue
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+}
+report_line $report "leaf buffers left without loads and removed: $removed"
+
+# FANOUT OF THE TREE NETS
+# The kit limits every net to a fanout of 8, and the tree builder keeps it at the leaves. At the
+# buffer distance set for clk_dsp, the root buffers of the small clocks drove 32 (clk_ring) and 16
+# (clk_conv) buffers. A clock net with more loads than a leaf cluster has its loads split in two
+# along the longer side of their box until each group fits, and each group gets a buffer of the
+# net's driver's kind at its centre. Every load of the net gains the same one stage.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} { return [list $loads] }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+set limit $::env(CTS_CLUSTER_SIZE)
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {([$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]) || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    set master [$driver getMaster]
+    foreach group [split_loads $loads $limit] {
+        set name "clkbuf_split_${split_buffers}"
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block "clknet_split_${split_buffers}"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $branch
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+    report_line $report "[$net getName]: [llength $loads] loads split behind [llength [split_loads $loads $limit]] buffers"
+    incr split_nets
+}
+report_line $report "tree nets over the fanout limit split: $split_nets, with $split_buffers buffers"
+global_connect
+detailed_placement
+
 # TIMING REPAIR
 # The tree replaces the skew allowance and the port budgets follow the mean arrival, so the
 # constraints are read again. Reading them again keeps the earlier case analysis, so the scan
@@ -60,8 +136,10 @@ estimate_parasitics -placement
 
 # The scan enable, test mode and scan chain nets were constants or unstitched at placement, so
 # they get their buffers here. repair_design leaves a net that a port drives alone, so each input
-# port gets a buffer first (scan_en alone drives every scan flop).
+# port gets a buffer first (scan_en alone drives every scan flop). Each output port gets one too, so
+# that no port meets logic directly: the first sign-off run found 115 that did.
 buffer_ports -inputs
+buffer_ports -outputs
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
