@@ -30,7 +30,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 14
 
-.PHONY: eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: views eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -59,7 +59,7 @@ $(eval $(call stamp,4_1_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl
 $(eval $(call stamp,4_place,$(OUT_DIR)/4_1_place.sha flow/config.mk flow/setup.tcl flow/resize.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,5_scan,$(OUT_DIR)/4_place.sha flow/config.mk flow/route.mk flow/setup.tcl flow/scan.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(THREADS)))
-$(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt.tcl $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt_route.tcl flow/grt.tcl flow/sram_routing_view.py $(SRAM_LEFS) $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call stamp,9_final,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
@@ -103,8 +103,13 @@ $(OUT_DIR)/6_cts.odb: $(OUT_DIR)/6_cts.sha $(OUT_DIR)/5_scan.odb
 	( time $(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl ) 2> $(LOG_DIR)/6_cts.time
 	@cat $(OUT_DIR)/6_cts.rpt
 
+# Global routing runs in two sessions: the first routes on the SRAMs' routing views, written here
+# from the kit's abstracts, and reads no Liberty; the second times the routes.
 grt: $(OUT_DIR)/7_grt.odb
 $(OUT_DIR)/7_grt.odb: $(OUT_DIR)/7_grt.sha $(OUT_DIR)/6_cts.odb
+	rm -rf $(OUT_DIR)/grt_views && mkdir -p $(OUT_DIR)/grt_views
+	for lef in $(SRAM_LEFS); do python3 flow/sram_routing_view.py $$lef $(OUT_DIR)/grt_views/$$(basename $$lef .lef)_GRT.lef || exit 1; done
+	( time $(OPENROAD) -log $(LOG_DIR)/7_1_grt_route.log flow/grt_route.tcl ) 2> $(LOG_DIR)/7_1_grt_route.time
 	( time $(OPENROAD) -log $(LOG_DIR)/7_grt.log flow/grt.tcl ) 2> $(LOG_DIR)/7_grt.time
 	@cat $(OUT_DIR)/7_grt.rpt
 
@@ -221,7 +226,21 @@ signoff: final
 	signoff run signoff/canastero_ec.toml -j $(THREADS) || status=1; \
 	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step $(SIGNOFF_SPEF) || { echo "FAILED $$step"; status=1; }; done; \
 	for step in $(OWN_CHECKS_FINAL); do $(MAKE) --no-print-directory $$step CHECK_STAGE=9_final || { echo "FAILED $$step"; status=1; }; done; \
+	$(MAKE) --no-print-directory views || { echo "FAILED views"; status=1; }; \
 	exit $$status
+
+# VIEWS
+# The block's abstract LEF and a Liberty timing model for each corner, written from the final
+# database with the sign-off run's parasitics, one corner a session (scripts/write_views.tcl).
+VIEW_DIR = $(OUT_DIR)/views
+views: $(OUT_DIR)/9_final.odb
+	@for corner in slow typ fast; do \
+	    case $$corner in slow) name=slow_1p08V_125C;; typ) name=typ_1p20V_25C;; fast) name=fast_1p32V_m40C;; esac; \
+	    VIEW_CORNER=$$corner VIEW_DB=$(OUT_DIR)/9_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/$$name.spef \
+	        $(OPENROAD) -log $(LOG_DIR)/views_$$corner.log scripts/write_views.tcl > /dev/null \
+	        || { tail -5 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	    grep "^VIEW " $(LOG_DIR)/views_$$corner.log; \
+	done
 
 # SCAN
 # The shift simulation flushes a random pattern through every chain of the final netlist. Each

@@ -5,10 +5,10 @@
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The router does not converge within a working session on this design: on the first floorplan its
 # rounds took 40 to 50 minutes on 12 to 14 threads, and two rounds went from 83,744 to 73,505
-# markers (runs/routed_pass.rst). This pass stops it after four rounds (it counts them from 0), so
+# markers (runs/routed_pass.rst). This pass stops it after six rounds (it counts them from 0), so
 # that the final database, the GDS and the sign-off run come from one make run within the session;
 # the markers are counted and listed open.
-ROUTE_END_ITERATION = 3
+ROUTE_END_ITERATION = 5
 
 # TIMING ECO
 # Repair on extracted parasitics is only meaningful on a route without shorts, so the stage passes

@@ -1,0 +1,193 @@
+Channel pass: the channel floorplan from an empty build folder to sign-off
+========================================================================
+
+The routed pass (``routed_pass``) ended with the channel floorplan tried
+only through global routing, with the tree's fanout and the ports' buffers
+as sign-off found them, and with a build folder put together from trial
+folders. This pass changes the tree and the ports, tries the global-route
+layer adjustments once more on the channel floorplan, and then runs
+``make signoff`` once from a clean checkout into an empty build folder. The
+RTL is that of commit ``1d05494``, unchanged. Flow figures are at the slow
+corner with the flow's estimated parasitics unless a line says otherwise.
+
+Global-route adjustments on the channel floorplan
+-------------------------------------------------
+
+The routed pass's first detailed-route round left 83,744 markers, 38,633 of
+them Metal2 shorts, spread over every logic band with the most in the driver
+band (x 285 to 447 um). Global routing had put 51% of its Metal2 capacity to
+use at adjustments of 0.2 and 0.1, with the driver band's gcells full on
+Metal2 and in part on Metal3, while Metal4 (23%) and Metal5 (9%) stayed
+light. Higher adjustments on the lower layers are the way to hand the
+router less crowded Metal2, so two more were tried on the channel
+floorplan's tree (the trial database of ``routed_pass``), with the settings
+on the command line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2, Metal3, Metal4, Metal5
+     - Overflow (Metal2, 3, 4, 5)
+     - Wire length
+     - clk_dsp setup
+     - Hold, worst corner
+     - Run time
+   * - 0.2, 0.1, 0, 0 (committed)
+     - 0
+     - 5.78 m
+     - -3.842 ns
+     - -1.034 ns
+     - 239 s
+   * - 0.5, 0.3, 0, 0
+     - 619 (9, 258, 217, 135)
+     - 6.09 m
+     - -8.873 ns
+     - -0.348 ns
+     - 524 s
+   * - 0.45, 0.35, 0.1, 0
+     - 924 (6, 477, 259, 182)
+     - 6.22 m
+     - -11.481 ns
+     - -1.482 ns
+     - 575 s
+   * - 0.65, 0.5, 0.15, 0 (``routed_pass``)
+     - 2,151
+     - 
+     - -9.243 ns
+     - -1.964 ns
+     - 
+
+Every setting above 0.2 and 0.1 overflows and detours, so 0.2 and 0.1 stay.
+
+The global router's own gcell map (``dbGCellGrid`` capacity and usage, read
+back after ``global_route``) shows where the room runs out. Over every SRAM
+column Metal2, Metal3 and Metal4 read full (the SRAM's obstructions and its
+Metal4 supply bars), so Metal5 is the only layer that crosses a column. On
+the placed database of this pass with every signal net but 20 deleted, so
+that usage shows only what is blocked before routing, Metal5 read 9 to 18 of
+its 17 or 18 tracks taken in each gcell sampled over lane 0's and lane 1's
+columns (every third gcell row, at x = 530 and 1,400 um), in the same
+pattern along y over both, and 8 to 18 over the basis column; over a logic
+band the Metal5 straps take 2 to 7. The same scratch run (``/tmp`` scripts, not part of the flow) with
+
+- the 16,373 Metal4-to-Metal5 and Metal5-to-TopMetal1 vias of the column
+  straps deleted: unchanged;
+- the SRAMs' supply pins disconnected from VDD and VSS: unchanged;
+- the seven SRAM instances deleted: Metal5 free over the columns;
+- ``global_route -use_cugr`` (the other global router in OpenROAD): Metal5
+  free over the columns, Metal4 blocked, as the layout has them.
+
+So the global router (FastRoute) takes Metal5 room over the SRAMs from the
+SRAM master itself; the SRAM abstract has no Metal5 shape, and its Metal4
+supply bars lie under the blocked tracks, so the likeliest reading is that
+it reserves the layer above a macro's pins. Detailed routing sees the real
+layout, where Metal5 is free over the columns apart from the strap vias, but
+it follows the guides, so the nets that cross a column arrive already
+detoured and crowded beside it. This is the cause that the routed pass did
+not find.
+
+CUGR on the full design of this pass (same tree, 0.2 and 0.1) routed in
+17 s, with 16,954 nets over capacity and a wire overflow of 3,432 (the stage
+report's overflow line reads 0, since CUGR writes no congestion report),
+pins of the basis SRAM reported hard to access, clk_dsp -3.531 ns (TNS
+-142.9 ns) against FastRoute's -2.922 ns (TNS -222.8 ns), and hold -0.123 ns
+against -0.780 ns. It is not taken up.
+
+Two more scratch runs found the rule. With the SRAM abstracts' supply pins
+turned into Metal4 obstructions, FastRoute read Metal5 full over every
+column; with every Metal4 shape taken out of the abstracts, Metal5 was free.
+So FastRoute reserves Metal5 above each Metal4 shape of a macro, pin or
+obstruction, while a Metal4 obstruction of the block itself
+(``dbObstruction``) blocks Metal4 only.
+
+Routing views of the SRAMs
+--------------------------
+
+The global-route step now routes on a routing view of each SRAM, written at
+build time from the kit's abstract by ``flow/sram_routing_view.py`` (a build
+product, not committed): the same outline, signal pins and obstructions below
+Metal4, the supply pins kept by name on a small Metal1 port inside the
+Metal1 obstruction, and no Metal4 shape. Each SRAM instance takes its view
+(``swapMaster``) and a block obstruction on Metal4 over its outline for the
+route, and both are undone before the database is written, so detailed
+routing and every later step see the kit's abstracts. OpenROAD stops when
+an instance is swapped to a master without a Liberty cell while Liberty is
+loaded, so the step runs in two sessions: ``flow/grt_route.tcl`` reads no
+Liberty, places the SRAM antenna diodes, routes and writes the routes with
+``write_global_route_segments``; ``flow/grt.tcl`` reads them back with the
+timer loaded and reports. With no timer in the first session the router
+finds no clock nets, so the tree's nets are routed with the others and
+without their priority; that is a difference from the step before.
+
+On the same tree (the database of this pass after the tree), with the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2, Metal3, Metal4, Metal5
+     - Overflow
+     - Metal2 demand
+     - Wire length
+     - clk_dsp setup
+     - Hold, slow and fast
+   * - 0.2, 0.1, 0, 0, kit abstracts (for comparison)
+     - 0
+     - 222,569
+     - 5.77 m
+     - -2.922 ns, TNS -222.8
+     - -0.620, -0.780 ns
+   * - 0.65, 0.5, 0.15, 0
+     - 47 (lane 0's coefficient SRAM, top of the core)
+     - 106,668
+     - 
+     - -5.533 ns, TNS -182.6
+     - -0.007, -0.193 ns
+   * - same, 100 congestion iterations
+     - 42
+     - 107,348
+     - 6.16 m
+     - 
+     - 
+   * - 0.6, 0.45, 0.15, 0
+     - 31
+     - 111,111
+     - 6.09 m
+     - -5.417 ns, TNS -170.6
+     - -0.004, -0.178 ns
+   * - 0.55, 0.4, 0.1, 0 (taken)
+     - 0
+     - 128,182
+     - 5.83 m
+     - -2.445 ns, TNS -90.5
+     - +0.065, +0.030 ns
+
+The worst path at 0.65 and 0.6 runs through a lane 0 multiplier net of 442 fF
+next to the overflow at the top of lane 0's coefficient column, where nets
+that cannot leave the core northwards pile up. At 0.55, 0.4 and 0.1 the
+overflow is gone, Metal2 carries 43% less than before, and setup and hold
+are both better than with the kit's abstracts.
+
+Clock trees and ports
+---------------------
+
+Sign-off's electrical check on the routed pass found the roots of clk_ring
+and clk_conv driving 32 and 16 buffers (the buffer distance is set for
+clk_dsp's long trunk, so the small clocks get a single root), and 115 ports
+that meet logic without a buffer. The tree stage now splits every clock-tree
+net with more loads than a leaf cluster (8) in two along the longer side of
+its loads' box until each group fits, with one buffer of the driver's kind at
+each group's centre, so every load of the net gains the same stage; it
+removes leaf buffers that the early SRAM clocks leave without loads (a
+macro-tree net had 9 loads); and every output port gets a buffer, as the
+inputs already did.
+
+On the channel floorplan's scan database (same trial tree as above):
+
+- ``clknet_0_clk_conv``: 16 loads behind 2 buffers; ``clknet_0_clk_ring``:
+  32 loads behind 4 buffers; 2 leaf buffers removed;
+- clk_dsp after the tree -0.309 ns (TNS -2.41), hold +0.043 ns slow and
+  +0.053 ns fast;
+- ``make clock-tree`` on that database, placement parasitics: clk_dsp
+  insertion 2.534 ns slow (2.7 ns limit), skew 0.296 ns; clk_conv 0.065 ns,
+  clk_sys 0.170 ns, clk_ring 0.050 ns; SRAM clock pins early by 0.177 ns
+  slow, 0.172 ns typical, 0.158 ns fast (planned 0.2 to 0.3 ns).
