@@ -128,6 +128,15 @@ global_placement -skip_initial_place -init_density_penalty 0.1 -density $::env(P
 # own band's edge stacked 12,634 cells in strips along those edges, at 80 to 110% density in 50 um
 # bins over the whole core height, and the first detailed route left most of its Metal2 shorts
 # there.
+#
+# The second placement still pushes cells through the columns: 7,642 of 72,751, most of them 150
+# to 200 um and more (the multipliers of lane 0 and of the driver model west, lane 2's east, lane
+# 1's east into lane 2's band). Put back on the edge of their span, they stood in a line in front
+# of the SRAM pin edges, which legalization spread into strips of 84 to 94% density in 50 um bins;
+# the global router then read those mouths as full and took 247 nets around them at more than
+# three times their length, up to ten (clk_dsp -2.445 ns at global route). So a cell that crossed
+# an edge is mirrored about it, as far inside as it was outside, which keeps its spread and keeps
+# the mouths free (runs/placement_mirror.rst).
 proc shared_span {bands unit} {
     lassign [dict get $bands $unit] lx ux
     set grown 1
@@ -149,14 +158,21 @@ dict for {unit cells} $members {
     set high [expr {round($ux * $dbu)}]
     foreach inst $cells {
         lassign [$inst getLocation] x y
-        set inside [expr {min(max($x, $low), $high - [[$inst getMaster] getWidth])}]
+        set width [[$inst getMaster] getWidth]
+        if {$x < $low} {
+            set inside [expr {min(2 * $low - $x, $high - $width)}]
+        } elseif {$x + $width > $high} {
+            set inside [expr {max(2 * ($high - $width) - $x, $low)}]
+        } else {
+            set inside $x
+        }
         if {$inside != $x} {
             $inst setLocation $inside $y
             incr moved
         }
     }
 }
-report_line $report "cells put back across an SRAM column: $moved"
+report_line $report "cells mirrored back across an SRAM column: $moved"
 detailed_placement
 step_done $report "global placement in bands, legalization"
 
