@@ -30,7 +30,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 14
 
-.PHONY: views eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: wire-check-bad views eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -160,6 +160,17 @@ check-bad: $(OUT_DIR)/$(CHECK_STAGE).odb
 	if [ $$status -ne 0 ] && grep -q "MISS pin canc_.* not west" $(LOG_DIR)/check_bad.log; \
 	then echo "check-bad: the check failed on the misplaced pins, as it must"; \
 	else cat $(LOG_DIR)/check_bad.log; echo "check-bad: the check did not fail on the bad settings"; exit 1; fi
+
+# On a routed database (CHECK_STAGE=9_final), a copy with one net's wire moved to TopMetal1: the
+# check must miss on the wire above Metal5.
+wire-check-bad: $(OUT_DIR)/$(CHECK_STAGE).odb
+	@CHECK_DB=$(OUT_DIR)/$(CHECK_STAGE).odb CHECK_BAD_DB=$(OUT_DIR)/wire_bad.odb \
+	    $(OPENROAD) tests/cases/wire_on_topmetal1.tcl > $(LOG_DIR)/wire_check_bad.log 2>&1
+	@CHECK_DB=$(OUT_DIR)/wire_bad.odb CHECK_SETTINGS="$(CHECK_SETTINGS)" \
+	    $(OPENROAD) scripts/check_floorplan.tcl >> $(LOG_DIR)/wire_check_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "MISS .*signal wire shapes or vias above" $(LOG_DIR)/wire_check_bad.log; \
+	then echo "wire-check-bad: the check failed on the wire above Metal5, as it must"; \
+	else cat $(LOG_DIR)/wire_check_bad.log; echo "wire-check-bad: the check did not fail"; exit 1; fi
 
 # Early sign-off holds the constraints to the limits on the placed database.
 early: $(OUT_DIR)/$(CHECK_STAGE).odb

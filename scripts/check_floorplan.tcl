@@ -406,7 +406,30 @@ if {$top_metal2} { miss "$top_metal2 grid shapes on TopMetal2" }
 if {$top_signal eq "Metal5" && !$high && !$top_metal2} {
     pass "signal layers up to Metal5 and pins below it, nothing on TopMetal2"
 }
-puts "note signal wires are judged by the router's layer setting only, since the database is not routed"
+# On a routed database every signal wire is read back: each path, junction and via end names the
+# layer that it lies on.
+set routed 0
+set high_wires 0
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $layer_ops && [[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_wires }
+    }
+}
+if {!$routed} {
+    puts "note signal wires are judged by the router's layer setting only, since the database is not routed"
+} elseif {$high_wires} {
+    miss "$high_wires signal wire shapes or vias above $top_signal"
+} else {
+    pass "signal wires of $routed routed nets on $top_signal and below"
+}
 
 if {$misses} {
     puts "check_floorplan: $misses misses"
