@@ -8,13 +8,17 @@ arithmetic and the floorplan in the specification.
 State of the hand-off
 ---------------------
 
-The block has been taken to a GDS (``make final``) and the sign-off command
-has run on it in both modes. Detailed routing is not finished: the router is
-stopped after two rounds with about 73,500 markers, so the GDS is not clean,
-timing on its wires is a first reading, and the block is not signed off. The
-open items are in the README and in ``signoff/pending``. Liberty and LEF
-views of the block are not produced yet. The constraints for both modes are
-in ``constraints/`` and hold the specification's periods, uncertainties and
+The block has been taken to a GDS by ``make signoff`` from a clean checkout,
+and the sign-off command has run on it in both modes. Detailed routing is
+not finished: the run of commit ``7127ad1`` stopped the router after six
+rounds with 2,319 markers, so the GDS is not clean, timing on its wires is a
+reading of an unfinished route, and the block is not signed off. The open
+items are in the README and in ``signoff/pending``. ``make views`` writes the
+block's abstract LEF and one Liberty timing model a corner (slow, typical,
+fast) from the final database and the sign-off run's parasitics, each corner
+in a session of its own, into ``build/flow/views``; the models are only as
+good as the route under them. The constraints for both modes are in
+``constraints/`` and hold the specification's periods, uncertainties and
 port budgets.
 
 Placement on the chip

@@ -191,3 +191,96 @@ On the channel floorplan's scan database (same trial tree as above):
   insertion 2.534 ns slow (2.7 ns limit), skew 0.296 ns; clk_conv 0.065 ns,
   clk_sys 0.170 ns, clk_ring 0.050 ns; SRAM clock pins early by 0.177 ns
   slow, 0.172 ns typical, 0.158 ns fast (planned 0.2 to 0.3 ns).
+
+Full run from an empty build folder
+-----------------------------------
+
+``make signoff`` ran once at commit ``7127ad1`` in a clean clone with an
+empty build folder (8 threads, 14 for detailed routing). Stage times:
+synthesis 1:37, floorplan 0:11, grid 0:08, placement 3:52 and 5:40, scan
+0:08, tree 4:18, global route 0:34 and 2:50 (routing views, then timing),
+detailed routing 77:23, ECO stage 3:07 (passes the database on), final 0:10;
+the sign-off command 51 minutes, most of it DRC (3,067 s).
+
+Detailed routing ran its six rounds in 13 to 9 minutes each, against 40 to
+50 on the first floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Markers
+     - 28,967
+     - 12,702
+     - 11,553
+     - 4,177
+     - 2,780
+     - 2,319
+
+The flow's own check counted 175 antenna violations; the repair waits for a
+route without markers and did not run. On the flow's extraction of the
+routed database clk_dsp reads -4.757 ns (TNS -194.4 ns) at the slow corner,
+hold -0.018 ns slow and -0.077 ns fast.
+
+The sign-off command on its GDS and database (``SIGNOFF FAIL``, 21 checks
+passed; ``record`` failed since the figures moved from the recorded ones;
+routing, antenna, DRC, LVS, slack, clocks and electrical open):
+
+- slack: func setup -5.687 ns at the slow corner (361 of 10,653 endpoints,
+  lane 0's multiplier ``one_q[7]`` to ``words_q[32]``), -0.390 ns typical (3
+  endpoints); hold -0.082 ns fast in both modes (``scan_in[4]`` to the stop
+  synchronizer's first stage, scan data pin);
+- electrical, 9 of 19: at the slow corner 13 slew misses (lane 2's history
+  SRAM ``A_MEN`` 1.033 ns against 0.595 ns) and 16 capacitance misses (SRAM
+  read data pins, ``A_DOUT[21]`` 123.1 fF against 64 fF);
+- clocks, 26 of 28: clock slew 271 ps on 6 clk_sys pins of framer stage 1 at
+  the typical corner (150 ps);
+- routing, 4 of 14 (2,218 router markers, 865 shorts), LVS 10 of 11 (191
+  shorts), DRC 3 of 11 rules (327 markers; Metal2 spacing 220; density not
+  checked), antenna 175 nets (worst ratio 368 against 200);
+- IR drop 0.257% (3.08 mV), power 90.85 mW on the bench workload (typical
+  corner; SRAM figures from the kit's abstract views, so estimates), wire
+  4.58 m, 82,060 placed cells.
+
+The own checks on the final database all passed: scan shift (8 chains),
+four-state reset, floorplan and scan targets, reset release (3 cycles),
+utilization 53.16%, and the clock tree on the sign-off run's SPEF: clk_dsp
+insertion 2.571 ns slow (2.7 ns limit), skew 0.363 ns slow (0.6 ns); SRAM
+clock pins early by 0.158 ns slow, 0.123 ns typical and 0.094 ns fast
+(planned 0.2 to 0.3 ns, open). ``make views`` wrote the abstract and the
+three timing models.
+
+The setup loss from -0.309 ns after the tree to -2.445 ns at global route and
+-5.687 ns at sign-off sits in front of lane 0's coefficient SRAM, where the
+router's markers cluster too (x 624 to 690 um, y 1,050 to 1,290 um in the
+routing and DRC lists). ``placement_mirror`` finds the cause in the placement
+and carries the change to the next run.
+
+Antenna repair on the routed database (trial)
+---------------------------------------------
+
+The routing stage repairs antennas only on a route without markers. To see
+what a repair costs on this design, a scratch session (``/tmp`` script, 8
+threads, not part of the flow) read the routed database of the run above,
+removed the fill cells (the routing stage places them before detailed
+routing, so a diode needs the room back), and ran ``repair_antennas`` with
+the flow's settings, then ``detailed_route`` for six rounds:
+
+- ``check_antennas`` before: 175 nets, 189 pins (11 s);
+- ``repair_antennas``: 235 diodes and 7 jumpers over its iterations, and the
+  global router's own count went 175, 5, 2, 1, 0 (28 s);
+- the incremental detailed route: 6,215 markers after round 0, then 2,844,
+  2,734 and 2,028, about 7 minutes a round; stopped there to leave the
+  machine to the second full run.
+
+So a repair reroutes far more than the nets it touches while the route has
+markers, which is why it waits for a clean route. The routing stage as it
+stands places its fill before the repair; with fill in place the diodes
+would have no room, which the repair branch of ``flow/route.tcl`` has not
+met yet since no route has been clean.

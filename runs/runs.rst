@@ -191,3 +191,36 @@ compares later runs with it. It holds the routed pass's figures (commit
      - 82,074
      - 1,022,652 + 533,532
      - routed_pass
+   * - channel pass: ``make signoff`` from an empty build folder, six rounds of detailed routing
+     - 7127ad1
+     - GDS and sign-off, router stopped after six rounds
+     - -0.080 at placement, -0.309 after the tree, -2.445 at global route, -5.687 at sign-off (func, slow)
+     - -0.09, -2.41, -90.5; sign-off 361 endpoints
+     - sign-off -0.082 (fast, both modes)
+     - 0
+     - 2,319 router markers; LVS 191 shorts; DRC 327
+     - 82,060
+     - 1,021,640 + 533,532
+     - channel_pass
+   * - cells that cross a column mirrored back, to global route (trial)
+     - af11a48 (trial before it, 4 threads)
+     - global route
+     - -0.046 at placement, -0.026 after the tree, -0.923 at global route
+     - -0.09, -0.03, -31.2
+     - +0.043 after the tree, -0.068 at global route
+     - 0
+     - not run
+     - 82,252
+     - 1,027,622 + 533,532
+     - placement_mirror
+   * - second full run with the mirrored placement, up to twenty rounds of detailed routing
+     - af11a48
+     - detailed route, round 13 running when these records were written
+     - same as the trial through global route
+     - 
+     - 
+     - 0
+     - 86 router markers after round 12 (25,804 after round 0)
+     - 
+     - 
+     - channel_pass
