@@ -41,7 +41,13 @@ report_line $report "router violations: $markers"
 set violations [check_antennas -report_file $::env(OUT_DIR)/8_route_antennas.rpt]
 report_line $report "antenna violations after routing: $violations"
 if {$violations && !$markers} {
+    # The fill placed above leaves no room for diodes, so it comes out for the repair and goes
+    # back in after it.
+    remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
     utl::teeStringBegin
     detailed_route -output_drc $::env(OUT_DIR)/8_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set markers [router_markers [utl::teeStringEnd]]

@@ -280,7 +280,8 @@ the flow's settings, then ``detailed_route`` for six rounds:
   machine to the second full run.
 
 So a repair reroutes far more than the nets it touches while the route has
-markers, which is why it waits for a clean route. The routing stage as it
-stands places its fill before the repair; with fill in place the diodes
-would have no room, which the repair branch of ``flow/route.tcl`` has not
-met yet since no route has been clean.
+markers, which is why it waits for a clean route. The routing stage places
+its fill before detailed routing, and its repair branch, which no run has
+reached yet since no route has been clean, would have run with the fill in
+place; it now takes the fill out for the repair and puts it back after, as
+the trial did. That branch is still untried in the flow.
