@@ -285,3 +285,18 @@ its fill before detailed routing, and its repair branch, which no run has
 reached yet since no route has been clean, would have run with the fill in
 place; it now takes the fill out for the repair and puts it back after, as
 the trial did. That branch is still untried in the flow.
+
+SRAM clock pins two stages up (trial)
+-------------------------------------
+
+The SRAM clock pins arrive 0.16 ns early (slow, sign-off parasitics) against
+the planned 0.2 to 0.3 ns. A trial of the tree stage (4 threads, on the
+mirrored placement's scan database) moved each SRAM clock pin two buffer
+stages up in place of one. The net two stages up is the root net of the
+SRAMs' gated tree, which then had 13 loads, so the fanout split put a buffer
+back in front of them: on placement parasitics the pins came 0.195 ns early
+slow, 0.160 ns typical and 0.133 ns fast (against 0.177, 0.172 and 0.158 ns
+with one stage, ``make clock-tree`` on ``6_cts``), with clk_dsp skew 0.402 ns
+slow and insertion 2.592 ns. Not taken: the gain at the slow corner is 18 ps
+and the fast corner loses. Reaching the window needs its own branch for the
+SRAMs off the gated root, tuned to the 0.25 ns between; not tried yet.
