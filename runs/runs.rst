@@ -8,8 +8,8 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the routed pass's figures (commit
-``e8a1f28``), written by a run limited to the checks that give them
+compares later runs with it. It holds the channel pass's figures (commit
+``7127ad1``), written by a run limited to the checks that give them
 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
 
 .. list-table::
