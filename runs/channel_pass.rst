@@ -300,3 +300,77 @@ with one stage, ``make clock-tree`` on ``6_cts``), with clk_dsp skew 0.402 ns
 slow and insertion 2.592 ns. Not taken: the gain at the slow corner is 18 ps
 and the fast corner loses. Reaching the window needs its own branch for the
 SRAMs off the gated root, tuned to the 0.25 ns between; not tried yet.
+
+Second full run, with the mirrored placement (in progress)
+----------------------------------------------------------
+
+``make signoff`` ran again in a clean clone of commit ``af11a48`` with an
+empty build folder (8 threads, 14 for detailed routing). Through global
+routing its stage reports equal the trial of ``placement_mirror`` (clk_dsp
+-0.046 ns after placement, -0.026 ns after the tree, -0.923 ns at global
+route, no overflow). Detailed routing, with the bound of twenty rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Markers
+     - 25,804
+     - 9,560
+     - 8,713
+     - 1,261
+     - 811
+     - 596
+     - 437
+     - 337
+     - 261
+     - 238
+     - 168
+     - 106
+     - 86
+   * - Minutes
+     - 15.8
+     - 11.3
+     - 8.7
+     - 11.9
+     - 8.2
+     - 5.0
+     - 4.7
+     - 3.6
+     - 7.6
+     - 6.8
+     - 4.2
+     - 3.4
+     - 1.2
+
+Rounds 0 to 4 shared the machine with the first run's sign-off. Against the
+first run, every round ends with fewer markers (2,319 against 596 after
+round 5). The router's own report after round 10 (168 markers) places 95 on
+Metal5, most of them shorts between signal nets over lane 0's column (x 500
+to 600 um, y about 780 um: coefficient write data, FIFO pairs and a clk_sys
+leaf), where Metal5 is the only layer across the column and the strap vias
+take part of it, and 59 in one spot of the driver band (x 350 to 400 um,
+y 950 um) on Metal2. Round 13 is the router's first "guides tiles" round;
+it had run for more than 50 minutes at 86 markers, on one or two threads,
+when this record was written.
+
+During this run's global-route stage a stage target was called by hand in
+the same folder with another thread count, which rewrote the placement
+stage's stamp and database while detailed routing ran. The stamps were
+restored from the committed files, the placement database was rebuilt at 8
+threads in a scratch folder (its report equals the run's log, and the
+stage after it, rebuilt from it, gave a byte-identical database), and copied
+back; the README warns against it.
