@@ -374,3 +374,14 @@ restored from the committed files, the placement database was rebuilt at 8
 threads in a scratch folder (its report equals the run's log, and the
 stage after it, rebuilt from it, gave a byte-identical database), and copied
 back; the README warns against it.
+
+A trial against the Metal5 markers over lane 0's column: on the second run's
+tree database (8 threads, a trial folder), the global route with Metal5's
+capacity cut by 30% over every SRAM (``set_global_routing_region_adjustment``)
+had no overflow, clk_dsp -1.061 ns (TNS -27.6 ns) against -0.923 ns (TNS
+-31.2 ns), hold -0.044 and -0.096 ns against -0.006 and -0.068 ns, and
+about as many Metal5 guides over the columns (311 against 316 over lane 0's
+coefficient SRAM). So the global router was not short of Metal5 there; the
+markers sit beside a line of supply via stacks (VDD at x 573.84 um) through
+which the crossing wires pass, which the global route's capacity does not
+show. Not taken; the strap vias over the columns are the next thing to read.
