@@ -110,8 +110,10 @@ passed on the design.
      - The project's insertion-delay and skew script at every corner: 2.57 ns
        and 0.41 ns at the slow corner before routing, on placement parasitics
        (runs first full pass); 2.876 ns and 0.598 ns on the sign-off
-       parasitics of the routed pass, so insertion is missed; the trunk is
-       not built (runs routed pass).
+       parasitics of the routed pass (runs routed pass); 2.571 ns and
+       0.363 ns on the sign-off parasitics of the channel pass, within the
+       limits, with the tree's nets split to the fanout of 8 (runs channel
+       pass). The trunk on upper metal is not built.
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest
@@ -119,8 +121,9 @@ passed on the design.
        about half of the columns.
      - TopMetal1 straps placed for each column from its pin edge.
      - Sign-off macros, grid and IR drop checks pass on the routed pass's GDS
-       (0.17% and 0.37% static drop); LVS ran and fails only on the shorts of
-       the unfinished route (runs routed pass).
+       (0.17% and 0.37% static drop) and on the channel pass's (0.160% and
+       0.257%); LVS ran and fails only on the shorts of the unfinished route
+       (runs routed pass, channel pass).
    * - R11
      - low
      - The size table summed wrongly and left out about 1,400 cells of hold
