@@ -134,8 +134,8 @@ Open (`signoff/pending` lists each with its figure):
   cluster to the placement, which had stood 7,642 cells that crossed a
   column in lines in front of the SRAM pin edges; with them mirrored back
   (`af11a48`), the next run reached 86 markers after thirteen rounds, 75 of
-  them Metal5 shorts over lane 0's column and in the driver band, and had
-  not finished;
+  them Metal5 shorts (over lane 0's column, by the router's report after
+  round 10), and had not finished;
 - antennas: 175 nets; the repair runs only on a route without markers. A
   trial on the routed database of `7127ad1` repaired all 175 in the global
   router's count in 28 s (235 diodes, 7 jumpers), and the incremental detailed
@@ -149,7 +149,8 @@ Open (`signoff/pending` lists each with its figure):
 - electrical limits: SRAM read data pins over their 64 fF and one SRAM enable
   over its slew limit, with long routes and the antenna diodes on them;
 - the SRAM clock pins 0.16 ns early against the planned 0.2 to 0.3 ns (one
-  buffer stage up is not enough; more has not been tried),
+  buffer stage up is not enough; two, in a trial, gained 18 ps at the slow
+  corner and lost at the fast one),
   clock slew on 6 clk_sys pins of framer stage 1, and the plan's clk_dsp
   trunk on upper metal at double width and spacing, which is not built;
 - the cell count, more than twice the requirements' 32,000;
