@@ -224,3 +224,47 @@ compares later runs with it. It holds the channel pass's figures (commit
      - 
      - 
      - channel_pass
+   * - tree stage hold margin 0.1 ns in place of 0.05 (trial, not taken)
+     - af11a48 (trial before it, 4 threads)
+     - global route
+     - -0.021 after the tree, -1.123 at global route
+     - -0.02, -35.2
+     - +0.100 after the tree, -0.093 at global route
+     - 0
+     - not run
+     - 
+     - 
+     - placement_mirror
+   * - antenna repair and six rounds of incremental detailed route on the routed database (trial, stopped)
+     - 7127ad1 (scratch session, 8 threads)
+     - detailed route, round 3
+     - 
+     - 
+     - 
+     - 
+     - 175 antenna nets to 0 (global router's count); 2,319 markers to 6,215, then 2,028 after round 3
+     - 
+     - 
+     - channel_pass
+   * - SRAM clock pins two tree stages up (trial, not taken)
+     - af11a48 (trial before it, 4 threads)
+     - tree
+     - -0.026 after the tree
+     - -0.03
+     - +0.051 after the tree
+     - 
+     - not run
+     - 
+     - 
+     - channel_pass
+   * - Metal5 capacity cut by 30% over the SRAMs at global route (trial, not taken)
+     - af11a48 (trial folder, 8 threads)
+     - global route
+     - -1.061 at global route
+     - -27.6
+     - -0.096 at global route
+     - 0
+     - not run
+     - 
+     - 
+     - channel_pass
