@@ -364,8 +364,10 @@ to 600 um, y about 780 um: coefficient write data, FIFO pairs and a clk_sys
 leaf), where Metal5 is the only layer across the column and the strap vias
 take part of it, and 59 in one spot of the driver band (x 350 to 400 um,
 y 950 um) on Metal2. Round 13 is the router's first "guides tiles" round;
-it had run for more than 50 minutes at 86 markers, on one or two threads,
-when this record was written.
+it had run for more than 70 minutes at 86 markers, on one or two threads,
+without ending, when this record was written, and ended with the session.
+The routing settings now stop the router after round 12, so that a run
+ends in about 100 minutes of detailed routing with the markers of round 12.
 
 During this run's global-route stage a stage target was called by hand in
 the same folder with another thread count, which rewrote the placement
