@@ -135,7 +135,9 @@ Open (`signoff/pending` lists each with its figure):
   column in lines in front of the SRAM pin edges; with them mirrored back
   (`af11a48`), the next run reached 86 markers after thirteen rounds, 75 of
   them Metal5 shorts (over lane 0's column, by the router's report after
-  round 10), and had not finished;
+  round 10), and had not finished: its round 13, the router's first
+  "guides tiles" round, ran for more than 70 minutes on one or two threads.
+  The routing settings now stop the router after round 12;
 - antennas: 175 nets; the repair runs only on a route without markers. A
   trial on the routed database of `7127ad1` repaired all 175 in the global
   router's count in 28 s (235 diodes, 7 jumpers), and the incremental detailed
