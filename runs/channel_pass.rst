@@ -284,7 +284,10 @@ markers, which is why it waits for a clean route. The routing stage places
 its fill before detailed routing, and its repair branch, which no run has
 reached yet since no route has been clean, would have run with the fill in
 place; it now takes the fill out for the repair and puts it back after, as
-the trial did. That branch is still untried in the flow.
+the trial did. Its commands up to the detailed route (fill out, repair, fill
+back, supplies, placement check) ran without error in a scratch session on
+the same routed database; the branch as a whole is still untried in the
+flow.
 
 SRAM clock pins two stages up (trial)
 -------------------------------------
