@@ -179,7 +179,7 @@ four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
 placed database. A cold run with 8 threads (a clean clone, empty `HOME`)
-took 9.5 minutes at commit `7127ad1`.
+took 9 minutes at commit `aebfa75`.
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/canastero_ec.toml` and the project's own checks on the
