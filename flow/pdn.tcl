@@ -160,7 +160,11 @@ add_pdn_connect -grid band_straps -layers {Metal5 TopMetal1}
 # The SRAMs take only the vias from the TopMetal1 straps down to their Metal4 bars.
 define_pdn_grid -macro -name sram -cells [lsort -unique [lmap inst $srams {[$inst getMaster] getName}]] \
     -halo {2 2} -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+# The vias stand on the SRAMs' Metal4 bars (4.42 um wide) under the TopMetal1 straps, each with a
+# Metal5 pad; at the bars' full width the pads of the three straps over a column left fewer than
+# half of the Metal5 tracks free to cross it, and the detailed router's last shorts sat on them.
+# Two rows of cuts keep the pads to about a third of the bar.
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 2
 
 pdngen
 
