@@ -137,6 +137,21 @@ global_placement -skip_initial_place -init_density_penalty 0.1 -density $::env(P
 # three times their length, up to ten (clk_dsp -2.445 ns at global route). So a cell that crossed
 # an edge is mirrored about it, as far inside as it was outside, which keeps its spread and keeps
 # the mouths free (runs/placement_mirror.rst).
+#
+# Only a cell that an SRAM, with its halo, separates from its span is mirrored. The basis column
+# ends at y 726 um, and above it lies free core between the west band and the driver model:
+# mirrored from there, the driver model's cells that the placer had put in that free core stood
+# at over 100% density in 50 um bins in the driver band, where the detailed router's Metal2
+# shorts clustered, and the free core stayed empty (runs/sram_via_rows.rst).
+proc walled {macros halo lx ux ly uy} {
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$box xMin] - $halo < $ux && [$box xMax] + $halo > $lx &&
+            [$box yMin] - $halo < $uy && [$box yMax] + $halo > $ly} { return 1 }
+    }
+    return 0
+}
+set halo_dbu [expr {round($::env(MACRO_HALO) * $dbu)}]
 proc shared_span {bands unit} {
     lassign [dict get $bands $unit] lx ux
     set grown 1
@@ -151,6 +166,7 @@ proc shared_span {bands unit} {
     return [list $lx $ux]
 }
 set moved 0
+set free 0
 dict for {unit cells} $members {
     lassign [shared_span $bands $unit] lx ux
     report_line $report [format "unit %s: band %.1f to %.1f um, kept within %.1f to %.1f um" $unit {*}[dict get $bands $unit] $lx $ux]
@@ -159,7 +175,14 @@ dict for {unit cells} $members {
     foreach inst $cells {
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
-        if {$x < $low} {
+        set top [expr {$y + [[$inst getMaster] getHeight]}]
+        if {$x < $low && ![walled $macros $halo_dbu $x $low $y $top]} {
+            incr free
+            set inside $x
+        } elseif {$x + $width > $high && ![walled $macros $halo_dbu $high [expr {$x + $width}] $y $top]} {
+            incr free
+            set inside $x
+        } elseif {$x < $low} {
             set inside [expr {min(2 * $low - $x, $high - $width)}]
         } elseif {$x + $width > $high} {
             set inside [expr {max(2 * ($high - $width) - $x, $low)}]
@@ -173,6 +196,7 @@ dict for {unit cells} $members {
     }
 }
 report_line $report "cells mirrored back across an SRAM column: $moved"
+report_line $report "cells outside their span with no SRAM in between, left in place: $free"
 detailed_placement
 step_done $report "global placement in bands, legalization"
 
