@@ -12,6 +12,7 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_END_ITERATION = 12
 
 # TIMING ECO
-# Repair on extracted parasitics is only meaningful on a route without shorts, so the stage passes
-# the routed database on unchanged while the router leaves markers.
-ECO_REPAIR = 0
+# Setup, hold and the SRAM pins' slew and capacitance are repaired on the parasitics extracted from
+# the routed database (0 passes the database on unchanged). On a route that still has markers the
+# repair reads the shorted wires as they stand, so its figures are only as good as that route.
+ECO_REPAIR = 1
