@@ -65,6 +65,73 @@ foreach inst [$block getInsts] {
 }
 report_line $report "leaf buffers left without loads and removed: $removed"
 
+# STRAY LEAF SINKS
+# clk_sys has registers only at the west and east edges, and the tree builder's leaf clusters
+# mixed them: one leaf net drove a framer stage 1 register at x 119 um and four stage 2 registers
+# at x 1,940 um (271 ps of clock slew at the typical corner, sign-off's limit 150). A sink that
+# lies more than STRAY_DISTANCE from the median of its leaf's other registers moves to the leaf net of
+# the same clock whose registers lie nearest, where that net has room. Both nets are at the same depth.
+# Only registers move: the buffers below a leaf net and the builder's dummy loads keep their place
+# in its balance, and the shallow trees of the clock gates are left alone.
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+set stray_limit [expr {round($::env(STRAY_DISTANCE) * [$block getDefUnits])}]
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {![regexp {^clknet_(\d+)_\d+__leaf_(.*)$} [$net getName] -> depth root] || $depth < 3} continue
+    dict lappend leaves $root $net
+}
+set strays 0
+dict for {root nets} $leaves {
+    foreach net $nets {
+        set sinks [leaf_sinks $net]
+        if {[llength $sinks] < 2} continue
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set others [lsearch -all -inline -not -exact $sinks $sink]
+            set center_x [median [lmap other $others {lindex $other 1}]]
+            set center_y [median [lmap other $others {lindex $other 2}]]
+            if {abs($x - $center_x) + abs($y - $center_y) <= $stray_limit} continue
+            set best ""
+            set best_distance $stray_limit
+            foreach candidate $nets {
+                if {$candidate eq $net} continue
+                set candidate_sinks [leaf_sinks $candidate]
+                if {![llength $candidate_sinks] || [llength [$candidate getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+                set distance [expr {abs($x - [median [lmap other $candidate_sinks {lindex $other 1}]]) +
+                    abs($y - [median [lmap other $candidate_sinks {lindex $other 2}]])}]
+                if {$distance < $best_distance} {
+                    set best $candidate
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                report_line $report "stray sink [[$iterm getInst] getName] on [$net getName]: no leaf of $root nearby with room"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            set sinks [leaf_sinks $net]
+            report_line $report [format "stray sink %s moved from %s to %s (%.0f um from its sinks)" \
+                [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+            incr strays
+        }
+    }
+}
+report_line $report "stray leaf sinks moved: $strays"
+
 # FANOUT OF THE TREE NETS
 # The kit limits every net to a fanout of 8, and the tree builder keeps it at the leaves. At the
 # buffer distance set for clk_dsp, the root buffers of the small clocks drove 32 (clk_ring) and 16

@@ -1,0 +1,63 @@
+Stray sinks on clk_sys leaf nets
+================================
+
+The sign-off run at commit ``7127ad1`` failed its clock slew check at the
+typical corner: 271 ps against 150 ps on 6 clk_sys pins, the worst at
+``u_framer_in.out_valid``. clk_sys clocks only framer stage 1 at the west
+edge and framer stage 2 at the east edge.
+
+Cause
+-----
+
+A read of the global-route database of the trial with the via rows and the
+placement change (``sram_via_rows``, trial W, 7 threads) found the pin on
+``clknet_5_18__leaf_clk_sys``, whose buffer stands at x 1,318 um and which
+drove that one stage 1 register at x 119 um and four stage 2 registers at x
+1,937 to 1,954 um: 0.18 pF of wire. The tree builder's leaf clusters had
+mixed the two edges on this net and on ``clknet_5_10__leaf_clk_sys``. Most
+other clk_sys leaf nets span 650 to 860 um with their buffer, since the
+tree's leaf points lie on a grid over the core and the registers only at its
+edges, but each serves one edge and was within the limit.
+
+Change
+------
+
+After the tree, a register that lies more than 300 um (``STRAY_DISTANCE``)
+from the median of the other registers on its leaf net moves to the leaf net
+of the same clock, at the same depth, whose registers lie nearest, where
+that net is below the fanout of 8. Buffers, the builder's dummy loads and
+the clock gates' shallow trees stay as built.
+
+A trial of the tree stage and global route (2 threads, from trial W's scan
+database, not a full run) moved 5 registers:
+
+.. code-block:: text
+
+   stray sink u_clock.u_halt_sync.q$_DFF_PN0_ moved from clknet_5_14__leaf_clk_dsp_regs to clknet_5_13__leaf_clk_dsp_regs (118 um from its sinks)
+   stray sink u_clock.u_halt_sync.stages\[0\]$_DFF_PN0_ moved from clknet_5_15__leaf_clk_dsp_regs to clknet_5_13__leaf_clk_dsp_regs (73 um from its sinks)
+   stray sink u_framer_in.out_data\[57\]$_DFF_P_ moved from clknet_5_10__leaf_clk_sys to clknet_5_11__leaf_clk_sys (10 um from its sinks)
+   stray sink u_framer_in.out_data\[71\]$_DFF_P_ moved from clknet_5_10__leaf_clk_sys to clknet_5_11__leaf_clk_sys (16 um from its sinks)
+   stray sink u_framer_in.out_valid$_DFF_PN0_ moved from clknet_5_18__leaf_clk_sys to clknet_5_11__leaf_clk_sys (50 um from its sinks)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, slow corner
+     - Trial W
+     - With the change
+   * - ``u_framer_in.out_valid`` clock net
+     - 5 loads, 0.18 pF of wire, 1,926 um across
+     - 8 loads, 0.05 pF of wire, all of stage 1
+   * - clk_dsp
+     - -0.587 ns, TNS -19.6 ns; hold -0.023 / -0.000 ns
+     - -0.589 ns, TNS -19.4 ns; hold -0.023 / +0.004 ns
+   * - clk_sys hold, slow / fast
+     - +0.279 / +0.093 ns
+     - +0.246 / +0.075 ns
+   * - overflow
+     - 0
+     - 0
+
+The change came after the full run at commit ``0d953f4`` had started, so
+that run's figures do not include it. The clock slew at sign-off and the
+skew of the new tree were not measured.
