@@ -156,10 +156,21 @@ Open (`signoff/pending` lists each with its figure):
   clock slew on 6 clk_sys pins of framer stage 1, and the plan's clk_dsp
   trunk on upper metal at double width and spacing, which is not built;
 - the cell count, more than twice the requirements' 32,000;
-- two mutants survive: the reset hold of one lane's SRAM enable (the lane is
-  in reset at the same time, so nothing reaches a port) and the pass-start
-  copy of lane 2, whose register loads are redundant outside the pass start;
-  no port-level test can tell them apart, and the proofs did not finish.
+- two mutants survive, and the sign-off command's proofs of them did not
+  finish. The first holds lane 2's local reset inactive. The second inverts
+  the pass-start copy of lane 2's shift amounts, so that the lane latches
+  them one cycle late and goes on following their source. A scratch copy of
+  the bench on the command's mutated netlist compared every port event of the
+  ten bench runs and of further runs (reset at 14 points of a pass and during
+  a cold start, ENABLE cleared at 16 points of a pass with STEP changed before
+  re-enabling, ring writes to lane 2 racing the reset) and found none that
+  differed. The shift amounts cannot change while a pass runs (STEP and cold
+  start are refused while busy), and the reset mutant shows only where the
+  interface document leaves the result open (a write racing a clk_dsp reset,
+  SRAM contents at power-on). The SRAM enables' hold in reset is internal,
+  and the bench does not reach inside the block, so no test was added;
+- the bench never sets `test_mode`, so the test-mode branch of the reset
+  multiplexers is not reached (coverage lists it as missed).
 
 The block is one flat level, so timing across a hierarchy of levels does not
 apply.
