@@ -13,6 +13,30 @@ proc step_done {report name} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# ROOT GATE
+# The kit's clock gates come in one size. Left to the tree builder, the root gate drove 0.16 pF of
+# wire to the first buffers of its tree, with 1.0 ns of slew, and made 1.2 ns of the 2.79 ns of
+# clk_dsp insertion at the slow corner. A buf_16 beside the gate takes over its loads before the
+# tree is built, so that the builder balances the free branch against the faster gated one.
+set root_gate [$block findInst u_clock.u_root_gate.u_cell]
+if {$root_gate eq "NULL"} { error "no root clock gate u_clock.u_root_gate.u_cell" }
+set gated [[$root_gate findITerm GCLK] getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_root_gate]
+set root_net [odb::dbNet_create $block clk_root_gate]
+$root_net setSigType CLOCK
+foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $gated
+[$root_buffer findITerm X] connect $root_net
+lassign [$root_gate getLocation] gate_x gate_y
+$root_buffer setLocation $gate_x $gate_y
+$root_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+
 # CLOCK TREES
 # The kit limits every net to a fanout of 8, the clock nets too, so leaf clusters hold 8 sinks.
 # The root buffers carry the trunk across the die at the set distance.

@@ -215,7 +215,7 @@ compares later runs with it. It holds the channel pass's figures (commit
      - placement_mirror
    * - second full run with the mirrored placement, up to twenty rounds of detailed routing
      - af11a48
-     - detailed route, round 13 running when these records were written
+     - detailed route, stopped during round 13 (more than 70 minutes on one or two threads)
      - same as the trial through global route
      - 
      - 
@@ -268,3 +268,36 @@ compares later runs with it. It holds the channel pass's figures (commit
      - 
      - 
      - channel_pass
+   * - SRAM strap vias with two rows of cuts, to global route; detailed route stopped after round 0 (trial V)
+     - 7fd078d (trial before it, 7 threads)
+     - detailed route, round 0
+     - -0.046 at placement, -0.026 after the tree, -0.897 at global route
+     - -0.09, -0.03, -34.6
+     - +0.043 after the tree, -0.099 at global route
+     - 0
+     - 24,832 router markers after round 0
+     - 82,252
+     - 1,027,622 + 533,532
+     - sram_via_rows
+   * - via rows and cells above the basis column left in place, to global route (trial W)
+     - e6b6b8e (trial before it, 7 threads)
+     - global route
+     - -0.034 at placement, -0.088 after the tree, -0.587 at global route
+     - -0.04, -0.24, -19.6
+     - +0.050 after the tree, -0.023 at global route
+     - 0
+     - not run
+     - 82,321
+     - 1,029,523 + 533,532
+     - sram_via_rows
+   * - stray registers on clock leaf nets moved, tree and global route (trial S, from trial W's scan database)
+     - 9f9900b (trial before it, 2 threads)
+     - global route
+     - -0.088 after the tree, -0.589 at global route
+     - -0.24, -19.4
+     - +0.050 after the tree, -0.023 at global route
+     - 0
+     - not run
+     - 82,321
+     - 1,029,523 + 533,532
+     - clock_tree_fixes

@@ -1,5 +1,8 @@
+Clock tree: stray leaf sinks and the root gate
+==============================================
+
 Stray sinks on clk_sys leaf nets
-================================
+--------------------------------
 
 The sign-off run at commit ``7127ad1`` failed its clock slew check at the
 typical corner: 271 ps against 150 ps on 6 clk_sys pins, the worst at
@@ -7,7 +10,7 @@ typical corner: 271 ps against 150 ps on 6 clk_sys pins, the worst at
 edge and framer stage 2 at the east edge.
 
 Cause
------
+~~~~~
 
 A read of the global-route database of the trial with the via rows and the
 placement change (``sram_via_rows``, trial W, 7 threads) found the pin on
@@ -20,7 +23,7 @@ tree's leaf points lie on a grid over the core and the registers only at its
 edges, but each serves one edge and was within the limit.
 
 Change
-------
+~~~~~~
 
 After the tree, a register that lies more than 300 um (``STRAY_DISTANCE``)
 from the median of the other registers on its leaf net moves to the leaf net
@@ -61,3 +64,58 @@ database, not a full run) moved 5 registers:
 The change came after the full run at commit ``0d953f4`` had started, so
 that run's figures do not include it. The clock slew at sign-off and the
 skew of the new tree were not measured.
+
+The root gate
+-------------
+
+The project's clock-tree check on the final database of the full run at
+``0d953f4`` (``via_rows_pass``, sign-off parasitics) read clk_dsp's
+insertion delay at 2.786 ns at the slow corner, over the limit of 2.7 ns
+(2.571 ns at ``7127ad1``). The latest register's clock path, read at the slow
+corner on the same parasitics:
+
+.. code-block:: text
+
+     2    0.16    1.00    0.79    7.91 ^ u_clock.u_root_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     1    0.02    0.07    0.39    8.30 ^ clkbuf_regs_1_clk_dsp/X (sg13g2_buf_16)
+
+The kit's clock gates come in one size, and the tree builder had left the
+root gate driving 0.16 pF of wire to the first buffers of its tree: 1.0 ns
+of slew, 0.79 ns in the gate and 0.39 ns in the buffer after it. The free
+branch is balanced to the gated one, so the whole tree carried that delay.
+The same check on trial W's tree database, with placement parasitics, gave
+2.788 ns, so the miss was there before routing; the tree stage's own report
+does not measure insertion.
+
+Change: before the tree is built, a buf_16 at the root gate takes over the
+gate's loads, so that the gate drives only that buffer and the builder
+balances against the faster gated branch. A trial of the tree stage (4
+threads, from trial W's scan database, with the stray-sink change), judged
+by ``scripts/check_clock_tree.tcl`` on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_dsp, placement parasitics
+     - Trial W
+     - With the root buffer
+   * - insertion, slow / typical / fast
+     - 2.788 / 1.947 / 1.438 ns (miss at slow)
+     - 2.341 / 1.691 / 1.300 ns
+   * - skew, slow / typical / fast
+     - 0.494 / 0.446 / 0.402 ns
+     - 0.522 / 0.466 / 0.415 ns
+   * - SRAM clock pins early, slow / typical / fast
+     - 0.220 / 0.190 / 0.159 ns
+     - 0.247 / 0.209 / 0.171 ns
+   * - setup after the tree
+     - -0.088 ns, TNS -0.238 ns
+     - -0.059 ns, TNS -0.140 ns
+   * - hold after the tree, slow / fast
+     - +0.059 / +0.050 ns
+     - +0.061 / +0.050 ns
+
+The skew rises by 28 ps at the slow corner and stays within 0.6 ns. The
+SRAM clock pins now come within the planned 0.2 to 0.3 ns early at the slow
+and typical corners on these parasitics; the fast corner stays short. No
+full run has this change yet, and routed figures were not measured.
