@@ -113,7 +113,10 @@ passed on the design.
        parasitics of the routed pass (runs routed pass); 2.571 ns and
        0.363 ns on the sign-off parasitics of the channel pass, within the
        limits, with the tree's nets split to the fanout of 8 (runs channel
-       pass). The trunk on upper metal is not built.
+       pass); 2.786 ns and 0.382 ns on those of the via rows pass, over the
+       insertion limit, with the root gate driving 0.16 pF; a buffer beside
+       the gate gave 2.341 ns on placement parasitics in a trial (runs clock
+       tree fixes). The trunk on upper metal is not built.
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest
@@ -122,8 +125,10 @@ passed on the design.
      - TopMetal1 straps placed for each column from its pin edge.
      - Sign-off macros, grid and IR drop checks pass on the routed pass's GDS
        (0.17% and 0.37% static drop) and on the channel pass's (0.160% and
-       0.257%); LVS ran and fails only on the shorts of the unfinished route
-       (runs routed pass, channel pass).
+       0.257%) and on the via rows pass's (0.158% and 0.231%, with the strap
+       vias over the columns cut to two rows); LVS ran and fails only on the
+       shorts of the unfinished route (runs routed pass, channel pass, via
+       rows pass).
    * - R11
      - low
      - The size table summed wrongly and left out about 1,400 cells of hold

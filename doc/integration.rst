@@ -10,9 +10,9 @@ State of the hand-off
 
 The block has been taken to a GDS by ``make signoff`` from a clean checkout,
 and the sign-off command has run on it in both modes. Detailed routing is
-not finished: the run of commit ``7127ad1`` stopped the router after six
-rounds with 2,319 markers, so the GDS is not clean, timing on its wires is a
-reading of an unfinished route, and the block is not signed off. The open
+not finished: in the run of commit ``0d953f4`` the router ended after its
+thirteen rounds with 52 markers, so the GDS is not clean, timing on its
+wires is a reading of an unfinished route, and the block is not signed off. The open
 items are in the README and in ``signoff/pending``. ``make views`` writes the
 block's abstract LEF and one Liberty timing model a corner (slow, typical,
 fast) from the final database and the sign-off run's parasitics, each corner

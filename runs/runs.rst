@@ -8,8 +8,8 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the channel pass's figures (commit
-``7127ad1``), written by a run limited to the checks that give them
+compares later runs with it. It holds the via rows pass's figures (commit
+``0d953f4``, ECO off), written by a run limited to the checks that give them
 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
 
 .. list-table::
@@ -300,4 +300,37 @@ compares later runs with it. It holds the channel pass's figures (commit
      - not run
      - 82,321
      - 1,029,523 + 533,532
+     - clock_tree_fixes
+   * - full run: via rows, cells above the basis column, ``make signoff`` from an empty build folder (ECO stopped and switched off on make's command line)
+     - 0d953f4
+     - GDS and sign-off, router ended after round 12
+     - -0.034 at placement, -0.088 after the tree, -0.587 at global route, -1.423 routed, -1.952 at sign-off (func, slow)
+     - -0.04, -0.24, -19.6, -42.9; sign-off 227 endpoints
+     - sign-off -0.030 (func, fast)
+     - 0
+     - 52 router markers (24,065 after round 0); LVS 11 shorts; DRC 13
+     - 82,321
+     - 1,029,523 + 533,532
+     - via_rows_pass
+   * - timing ECO on that routed database, with its incremental route (trial X, running at the records' writing)
+     - 0d953f4 (ECO_REPAIR=1, 8 threads)
+     - detailed route of the ECO, round 5
+     - -0.393 after repair (flow's reading on extracted parasitics)
+     - -5.7
+     - met after repair (30 buffers)
+     - 
+     - 5,965 markers after round 0, 1,135 after round 5
+     - 
+     - 
+     - via_rows_pass
+   * - buffer beside the root clock gate, with the stray-sink change, tree stage (trial)
+     - 59cc8b5 (trial before it, 4 threads)
+     - clock tree
+     - -0.059 after the tree
+     - -0.14
+     - +0.050 after the tree
+     - 
+     - not run
+     - 80,384
+     - 1,018,410 + 533,532
      - clock_tree_fixes

@@ -13,22 +13,25 @@ DSP runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 
 ![Routed design](doc/layout.png)
 
-The picture is the final database of the full run at commit `7127ad1`
+The picture is the final database of the full run at commit `0d953f4`
 (`make layout`, signal wires on Metal2 to Metal5, supply grid hidden): from
-west to east the basis SRAM column with the driver model, lane 0's column
-(coefficient SRAM above history SRAM, with the channel between them) with its
-logic band to the east, the centre band, and lanes 1 and 2 with their columns
-mirrored to face the centre.
+west to east the basis SRAM column with the driver model (its cells now also
+in the free core above that column), lane 0's column (coefficient SRAM above
+history SRAM, with the channel between them) with its logic band to the
+east, the centre band, and lanes 1 and 2 with their columns mirrored to face
+the centre.
 
 The block has been taken from RTL to a GDS by `make signoff` from a clean
 checkout and an empty build folder, and the sign-off command has run on it
-in both modes. In that run (commit `7127ad1`) detailed routing stopped after
-its six rounds with 2,319 router markers, so the GDS is not clean and the
-block is not signed off. The placement change of the next commit, `af11a48`,
-brought the same route to 86 markers after thirteen rounds in a second such
-run, which had not finished when these figures were written
-(`runs/channel_pass.rst`, `runs/placement_mirror.rst`). The open items are
-listed below and in `signoff/pending`.
+in both modes. In the latest such run (commit `0d953f4`) detailed routing
+ended after its thirteen rounds with 52 router markers (2,319 at `7127ad1`),
+46 of them in one dense spot of the driver band, so the GDS is not clean and
+the block is not signed off. The run's timing ECO stage reopened thousands of
+markers in its incremental route, so it was stopped and the run finished
+with the ECO switched off on make's command line (`ECO_REPAIR=0`); the ECO
+went on as a trial (`runs/via_rows_pass.rst`). Two clock-tree changes made
+after that run (`runs/clock_tree_fixes.rst`) have been tried only up to the
+tree. The open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -46,18 +49,20 @@ of 2.55 mm2. The 3:2 outline with a 10.08 um margin is a die of
 
 ## Targets and results
 
-Figures come from commit `7127ad1`, built by `make signoff` in a clean clone
-with an empty build folder (8 threads, 14 for detailed routing), and from the
-sign-off command's full run on its GDS and database in both modes
-(`signoff run signoff/canastero_ec.toml`, kept in `build/signoff/canastero_ec`),
-unless a row says otherwise (`runs/channel_pass.rst`). Rows marked "trial"
-come from the placement change of commit `af11a48` taken to global routing in
-a trial folder (`runs/placement_mirror.rst`). Flow figures before routing are
+Figures come from commit `0d953f4`, built by `make signoff` in a clean clone
+with an empty build folder (8 threads, 14 for detailed routing) and finished
+with `ECO_REPAIR=0` given to make (the routed database passed to the final
+stage unchanged), and from the sign-off command's full run on its GDS and
+database in both modes (`signoff run signoff/canastero_ec.toml`, kept in
+`build/signoff/canastero_ec`), unless a row says otherwise
+(`runs/via_rows_pass.rst`). Rows marked "trial" come from the clock-tree
+changes of commits `9f9900b` and `59cc8b5`, taken through the tree stage in a
+trial folder (`runs/clock_tree_fixes.rst`). Flow figures before routing are
 at the slow corner with the flow's estimated parasitics; placement timing is
 before the tree. Figures on the routed design rest on a route that still has
-2,319 router markers (191 shorts in LVS), so they are readings of an
-unfinished route, not sign-off values. SRAM figures rest on the kit's
-abstract Liberty views of the macros and are estimates.
+52 router markers (11 shorts in LVS), so they are readings of an unfinished
+route, not sign-off values. SRAM figures rest on the kit's abstract Liberty
+views of the macros and are estimates.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
@@ -70,30 +75,30 @@ abstract Liberty views of the macros and are estimates.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
 | equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
 | placement, macros, grid, parasitics, corners, SDC, constraints, exceptions | sign-off | 3/3, 11/11, 7/7, 3/3, 12/12, 23/23, 19/19, 3/3 | sign-off | met |
-| power | reported | 90.85 mW on the bench workload, typical corner (clock 31.5 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate: SRAM power from the abstract views) |
-| static IR drop | 3% a rail | VSS 0.257% (3.08 mV), VDD 0.160% (1.92 mV), fed at the 637 feed points | sign-off `ir` (bar 3%) | met (estimate, as above) |
+| power | reported | 90.96 mW on the bench workload, typical corner (clock 31.4 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate: SRAM power from the abstract views) |
+| static IR drop | 3% a rail | VSS 0.231% (2.77 mV), VDD 0.158% (1.89 mV), fed at the 637 feed points | sign-off `ir` (bar 3%) | met (estimate, as above) |
 | reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,153 flops checked | `make reset-release CHECK_STAGE=9_final` | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
 | scan shift | every chain flushes | 8 chains, 1,061 bits each, none lost, on the final netlist | `make scan-shift` | met |
-| floorplan and scan targets | the CI script's | all pass on the final database, signal wires of 80,304 routed nets on Metal5 and below | `make check CHECK_STAGE=9_final` | met |
-| cells | about 32,000 (`LANES` nearest) | 72,751 synthesized with 3 lanes (without ABC's buffers; sign-off counts 75,653); 82,060 in the final database | `make synth`, `make final` | open |
-| starting utilization | 53% | 53.16% (61.17% placed) | `make utilization CHECK_STAGE=9_final` | met |
+| floorplan and scan targets | the CI script's | all pass on the final database, signal wires of 80,589 routed nets on Metal5 and below | `make check CHECK_STAGE=9_final` | met |
+| cells | about 32,000 (`LANES` nearest) | 72,751 synthesized with 3 lanes (without ABC's buffers; sign-off counts 75,653); 82,321 in the final database | `make synth`, `make final` | open |
+| starting utilization | 53% | 53.16% (61.48% placed) | `make utilization CHECK_STAGE=9_final` | met |
 | outline | 3:2, long edges north and south | die 1,980.96 x 1,320.48 um | floorplan | met |
-| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.080 ns, TNS -0.087 ns; -0.046 ns in the trial | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.571 ns slow, 1.682 typ, 1.198 fast | `make clock-tree` with the sign-off run's SPEF | met |
-| clk_dsp skew | 0.6 ns at most | 0.363 ns slow, SRAM pins included | same | met |
-| other clocks' skew | 0.8 ns at most | 0.173 ns at most (clk_sys, slow) | same | met |
-| SRAM clock pins early | 0.2 to 0.3 ns | 0.158 ns slow, 0.123 typ, 0.094 fast | same | short |
-| clock slew | sign-off's 150 ps | 271 ps at the typical corner on 6 clk_sys pins (framer stage 1) | sign-off `clocks`, 26 of 28 | open |
-| setup | 0 ns at every corner | func: -5.687 ns slow, 361 of 10,653 endpoints (lane 0's multiplier, `one_q[7]` to `words_q[32]`), -0.390 ns typical (3 endpoints); shift met | sign-off `slack` | open |
-| hold | 0 ns at every corner | -0.082 ns fast in both modes (`scan_in[4]` to the stop synchronizer's scan data pin, 2 endpoints); slow and typical met | sign-off `slack` | open |
-| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: 13 pins over the slew limit (lane 2's history SRAM `A_MEN` 1.033 ns against 0.595 ns), 16 over the capacitance limit (SRAM read data, 123.1 fF against 64 fF); fanout met | sign-off `electrical`, 9 of 19 | open |
+| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.034 ns, TNS -0.042 ns | `make place` | met |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.786 ns slow, 1.757 typ, 1.152 fast; trial with a buffer at the root gate 2.341 ns slow (placement parasitics) | `make clock-tree` with the sign-off run's SPEF | open (miss at slow) |
+| clk_dsp skew | 0.6 ns at most | 0.382 ns slow, SRAM pins included; trial 0.522 ns (placement parasitics) | same | met |
+| other clocks' skew | 0.8 ns at most | 0.147 ns at most (clk_sys, slow) | same | met |
+| SRAM clock pins early | 0.2 to 0.3 ns | 0.205 ns slow, 0.141 typ, 0.091 fast; trial 0.247, 0.209, 0.171 (placement parasitics) | same | short at typical and fast |
+| clock slew | sign-off's 150 ps | 245.7 ps at the typical corner on 5 clk_sys pins (framer stage 1, a leaf net mixing the two edges; moved by the tree stage since `9f9900b`, trial) | sign-off `clocks`, 26 of 28 | open |
+| setup | 0 ns at every corner | func: -1.952 ns slow, 227 of 10,653 endpoints (the driver model's multiplier, `digits_1[10]` to `sum_1[24]`); typical +1.588 ns; shift met | sign-off `slack` | open |
+| hold | 0 ns at every corner | -0.030 ns fast in func (lane 0's history SRAM `A_DIN[25]`, 11 endpoints); shift and the other corners met | sign-off `slack` | open |
+| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: 8 pins over the slew limit (the driver model's `ram_write_data[13]` 3.188 ns against 2.507 ns), 1 over the capacitance limit at every corner (basis SRAM `B_DOUT[19]`, 84.3 fF against 64 fF); fanout met | sign-off `electrical`, 11 of 19 | open |
 | global route overflow | none | 0 | `make grt` | met |
-| clk_dsp at global route | (judged before detailed routing) | -2.445 ns, TNS -90.5 ns; -0.923 ns, TNS -31.2 ns in the trial | `make grt` | open |
-| detailed routing | no marker | 2,319 markers after six rounds (28,967 after the first); the second run reached 86 after thirteen | `make route` | open |
-| routing, antennas | sign-off | routing 4 of 14 items (2,218 markers, 865 shorts); 175 nets over the antenna ratio (one of the three listed at 574 against 200) | sign-off `routing`, `antenna` | open |
-| LVS | sign-off | 10 of 11 items; 191 shorts, from the unfinished route | sign-off `lvs` | open |
-| DRC | sign-off | 3 of 11 items: Metal2 spacing 220, Metal4 41, Metal3 37, Metal5 21 and 2, widths 2 and 2, off-grid 2 (327 markers); density not checked | sign-off `drc` | open |
+| clk_dsp at global route | (judged before detailed routing) | -0.587 ns, TNS -19.6 ns; -1.423 ns, TNS -42.9 ns routed (flow's extraction) | `make grt`, `make route` | open |
+| detailed routing | no marker | 52 markers after thirteen rounds (24,065 after the first), 46 in one spot of the driver band | `make route` | open |
+| routing, antennas | sign-off | routing 4 of 10 items (48 markers, 14 shorts); 137 nets over the antenna ratio (one listed at 459.9 against 200) | sign-off `routing`, `antenna` | open |
+| LVS | sign-off | 10 of 11 items; 11 shorts, from the router's markers | sign-off `lvs` | open |
+| DRC | sign-off | 3 of 7 items: Metal2 width 2 and spacing 9, Metal5 spacing 2 (13 markers, all at router markers); density not checked | sign-off `drc` | open |
 
 ## What is closed and what is open
 
@@ -106,9 +111,8 @@ Closed:
   mutants in CI;
 - the flow from synthesis to the GDS, each stage a make target with its
   checkpoint, run as one `make signoff` from an empty build folder; it
-  includes a timing ECO stage on the routed database (run once on a
-  global-route database; on the routed one it waits for a route without
-  markers) and the block's views (`make views`: abstract LEF and one Liberty
+  includes a timing ECO stage on the routed database (switched on in
+  `flow/drt.mk`, but off in the latest run, see below) and the block's views (`make views`: abstract LEF and one Liberty
   model a corner, each corner in a session of its own);
 - global routing without overflow, on routing views of the SRAMs
   (`runs/channel_pass.rst`: the global router had reserved Metal5 above every
@@ -116,45 +120,54 @@ Closed:
 - scan: eight chains stitched by location, one clock each, none ending on a
   synchronizer's first stage, checked by `make check` and flushed by the
   shift simulation on the final netlist;
-- clk_dsp insertion delay (2.571 ns) and the skew of every clock within
-  their limits at every corner, on the sign-off run's parasitics; clk_dsp
-  setup at placement within its target; the tree nets within the fanout of 8;
+- the skew of every clock within its limit at every corner, on the sign-off
+  run's parasitics; clk_dsp setup at placement within its target; the tree
+  nets within the fanout of 8;
 - a full sign-off run on the GDS in both modes: the function, logic,
   placement, macros, grid, power, IR drop, parasitics, corners, SDC,
   constraint and exception checks pass (the open ones are below);
-- the static IR drop, 0.257% at most, with the feed points written down for
+- the static IR drop, 0.231% at most, with the feed points written down for
   the chip integrator (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each with its figure):
-- detailed routing: at `7127ad1` the router's six rounds (13 to 9 minutes
-  each on 14 threads, against 40 to 50 on the first floorplan) went from
-  28,967 to 2,319 markers, clustered in front of lane 0's coefficient SRAM.
-  So the routing, antenna, DRC and LVS checks fail, and every routed figure
-  is a reading of an unfinished route. `runs/placement_mirror.rst` traces the
-  cluster to the placement, which had stood 7,642 cells that crossed a
-  column in lines in front of the SRAM pin edges; with them mirrored back
-  (`af11a48`), the next run reached 86 markers after thirteen rounds, 75 of
-  them Metal5 shorts (over lane 0's column, by the router's report after
-  round 10), and had not finished: its round 13, the router's first
-  "guides tiles" round, ran for more than 70 minutes on one or two threads.
-  The routing settings now stop the router after round 12;
-- antennas: 175 nets; the repair runs only on a route without markers. A
-  trial on the routed database of `7127ad1` repaired all 175 in the global
-  router's count in 28 s (235 diodes, 7 jumpers), and the incremental detailed
-  route after it reopened 6,215 markers that its next three rounds brought
-  to 2,028 (stopped there; `runs/channel_pass.rst`);
-- setup: -5.687 ns at the slow corner in `func`, on lane 0's multiplier in
-  front of its coefficient SRAM, where the route is crowded; -2.445 ns at
-  global route, -0.923 ns with the placement change (trial);
-- hold: -0.082 ns at the fast corner on `scan_in[4]` into the stop
-  synchronizer, for the ECO stage once the route is clean;
-- electrical limits: SRAM read data pins over their 64 fF and one SRAM enable
-  over its slew limit, with long routes and the antenna diodes on them;
-- the SRAM clock pins 0.16 ns early against the planned 0.2 to 0.3 ns (one
-  buffer stage up is not enough; two, in a trial, gained 18 ps at the slow
-  corner and lost at the fast one),
-  clock slew on 6 clk_sys pins of framer stage 1, and the plan's clk_dsp
-  trunk on upper metal at double width and spacing, which is not built;
+- detailed routing: at `0d953f4` the router's thirteen rounds (81.7 minutes
+  on 14 threads) went from 24,065 to 52 markers. Two changes brought it
+  there from 86 (`runs/sram_via_rows.rst`): the strap vias over the SRAM
+  columns take two rows of cuts, since at the bars' full width their Metal5
+  pads left fewer than half of the Metal5 tracks free to cross a column, and
+  cells above the basis column stay where the placer put them. 46 of the 52
+  markers sit in one spot of the driver band (x 395 to 420 um, y 255 to
+  295 um) at 97% cell density, beside lane 0's history SRAM, where the
+  driver model's cells that crossed that SRAM are mirrored back. So the
+  routing, antenna, DRC and LVS checks fail, and every routed figure is a
+  reading of an unfinished route;
+- the timing ECO: in that run it repaired setup from -1.423 to -0.393 ns at
+  the flow's reading, by resizing only (every buffering move failed with
+  `RSZ-0075`), and hold with 30 buffers, and its incremental detailed route
+  then started over the whole die (4,055 markers at 80% of its first round).
+  The run was finished without it, and in a trial folder its route stood at
+  1,135 markers after six rounds when these figures were written;
+- antennas: 137 nets; the routing stage repairs only a route without
+  markers, and the ECO stage's repair is not in the signed-off database;
+- setup: -1.952 ns at the slow corner in `func` (227 endpoints), on the
+  driver model's multiplier, whose cells the placement spreads over 450 um of
+  the band's height (one `o21ai_1` drives a gate 240 um away); typical met;
+- hold: -0.030 ns at the fast corner into lane 0's history SRAM data pins
+  (11 endpoints), for the ECO;
+- electrical limits: 8 slew misses on the driver model's long nets and one
+  basis SRAM read data pin over its 64 fF, for the ECO;
+- clk_dsp insertion delay, 2.786 ns at the slow corner against 2.7: the
+  root clock gate (the kit's only size) drove 0.16 pF with 1.0 ns of slew.
+  A buffer beside it (`59cc8b5`) gave 2.341 ns on placement parasitics in a
+  tree-stage trial, and has not had a full run;
+- the SRAM clock pins 0.205 ns early at the slow corner but 0.141 and
+  0.091 ns at the typical and fast ones, against the planned 0.2 to 0.3 ns
+  (0.247, 0.209 and 0.171 ns in the same trial);
+- clock slew on 5 clk_sys pins of framer stage 1 (245.7 ps against 150 ps),
+  from a leaf net that mixed the two edges; the tree stage moves such stray
+  registers since `9f9900b`, tried up to global route only;
+- the plan's clk_dsp trunk on upper metal at double width and spacing, which
+  is not built;
 - the cell count, more than twice the requirements' 32,000;
 - two mutants survive, and the sign-off command's proofs of them did not
   finish. The first holds lane 2's local reset inactive. The second inverts
@@ -190,7 +203,7 @@ four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
 placed database. A cold run with 8 threads (a clean clone, empty `HOME`)
-took 9 minutes at commit `aebfa75`.
+took 9 minutes 29 seconds at commit `df4c6cc`.
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/canastero_ec.toml` and the project's own checks on the
@@ -206,9 +219,10 @@ are in `flow/config.mk`, those of scan and the clock trees in
 and the ECO in `flow/drt.mk`. `THREADS` (default 8) sets the thread count and
 is part of each stage's stamp, since results repeat only at a fixed count;
 detailed routing and the ECO use `ROUTE_THREADS` (default 14). On this
-machine the run at `7127ad1` took about 1 h 40 min to the GDS, 77 minutes of it in
-detailed routing (six rounds), and the sign-off run 51 minutes, most of it in
-DRC. Run a stage by hand only with the thread count that built its folder:
+machine the run at `0d953f4` took 21 minutes from synthesis to global
+route, 82 minutes in detailed routing (thirteen rounds) and about an hour in
+the sign-off run, most of it in DRC (59 minutes). With the ECO stage on, its
+incremental detailed route costs about as long again as the first. Run a stage by hand only with the thread count that built its folder:
 another count changes the stamps, and every later stage is built again.
 
 The own checks are `check` (floorplan and scan targets), `reset-release`,
