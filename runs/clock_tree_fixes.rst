@@ -114,8 +114,12 @@ by ``scripts/check_clock_tree.tcl`` on placement parasitics:
    * - hold after the tree, slow / fast
      - +0.059 / +0.050 ns
      - +0.061 / +0.050 ns
+   * - global route, clk_dsp
+     - -0.589 ns, TNS -19.4 ns (with the stray-sink change); hold -0.023 / +0.004 ns
+     - -0.714 ns, TNS -19.2 ns; hold -0.032 / -0.010 ns; no overflow
 
 The skew rises by 28 ps at the slow corner and stays within 0.6 ns. The
 SRAM clock pins now come within the planned 0.2 to 0.3 ns early at the slow
-and typical corners on these parasitics; the fast corner stays short. No
-full run has this change yet, and routed figures were not measured.
+and typical corners on these parasitics; the fast corner stays short. The
+worst setup path at global route is 0.125 ns worse and the total about the
+same. No full run has this change yet, and routed figures were not measured.

@@ -323,14 +323,14 @@ compares later runs with it. It holds the via rows pass's figures (commit
      - 
      - 
      - via_rows_pass
-   * - buffer beside the root clock gate, with the stray-sink change, tree stage (trial)
+   * - buffer beside the root clock gate, with the stray-sink change, tree stage and global route (trial)
      - 59cc8b5 (trial before it, 4 threads)
-     - clock tree
-     - -0.059 after the tree
-     - -0.14
-     - +0.050 after the tree
-     - 
+     - global route
+     - -0.059 after the tree, -0.714 at global route
+     - -0.14, -19.2
+     - +0.050 after the tree, -0.032 at global route
+     - 0
      - not run
-     - 80,384
-     - 1,018,410 + 533,532
+     - 82,280
+     - 1,028,730 + 533,532
      - clock_tree_fixes
