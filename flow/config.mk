@@ -56,6 +56,11 @@ REPAIR_DONT_USE = sg13g2_buf_1
 
 # PLACEMENT
 PLACE_DENSITY = 0.62
+# Crowds that the mirror leaves at a band's edge are shifted apart in strips of this many rows,
+# down to this density of cell area (flow/place.tcl, CROWDED EDGES). Repair, the tree and hold
+# buffers add about a tenth to it later.
+STRIP_ROWS = 10
+STRIP_DENSITY = 0.70
 # Timing-driven placement runs with the scan flops and keeps its repairs, but it left clk_dsp
 # 2.2 ns worse than plain placement and bounded repair on the same netlist.
 PLACE_TIMING_DRIVEN = 0

@@ -236,7 +236,10 @@ detailed_placement
 estimate_parasitics -placement
 step_done $report "repair_design"
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+# Setup is repaired here with the margin TREE_SETUP_MARGIN: the driver model's multiplier read
+# 0.66 ns worse at global route than after the tree, and 1.36 ns worse once routed
+# (runs/via_rows_pass.rst), while the routed ECO can only resize.
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 step_done $report "repair_timing setup"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \

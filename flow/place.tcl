@@ -197,6 +197,66 @@ dict for {unit cells} $members {
 }
 report_line $report "cells mirrored back across an SRAM column: $moved"
 report_line $report "cells outside their span with no SRAM in between, left in place: $free"
+
+# CROWDED EDGES
+# The placer pulls the driver model's cells east towards the lanes, through lane 0's column, and
+# the mirror puts them back just inside the band's east edge: legalized, the 25 um bins there stood
+# at 99 to 100% from y 160 to 740 um while the band's west half was at 11 to 50%, and 46 of the
+# detailed router's 52 last markers lay in one such bin (runs/crowded_edges.rst). So within each
+# span, in strips of STRIP_ROWS rows, cells are shifted away from a crowd: a pass from each edge
+# gives every cell its share of the strip's width at the density STRIP_DENSITY and moves a cell
+# only where the cells before it already fill the strip up to it. Their order in x is kept, and a
+# strip below that density is left as it was.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set strip_height [expr {$::env(STRIP_ROWS) * $row_height}]
+set shifted 0
+set spans [lsort -unique [lmap unit [dict keys $bands] {shared_span $bands $unit}]]
+foreach span $spans {
+    lassign $span lx ux
+    set low [expr {round($lx * $dbu)}]
+    set high [expr {round($ux * $dbu)}]
+    set strips [dict create]
+    dict for {unit cells} $members {
+        foreach inst $cells {
+            lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
+            if {$x < $low || $x + $width > $high} continue
+            dict lappend strips [expr {($y - [$core yMin]) / $strip_height}] $inst
+        }
+    }
+    dict for {strip cells} $strips {
+        set entries [lmap inst $cells {
+            set master [$inst getMaster]
+            set width [$master getWidth]
+            list $inst [expr {[lindex [$inst getLocation] 0] + $width / 2.0}] $width \
+                [expr {double($width) * [$master getHeight] / ($::env(STRIP_DENSITY) * $strip_height)}]
+        }]
+        # From the east edge westwards, then from the west edge eastwards.
+        set front $high
+        set placed {}
+        foreach entry [lsort -real -decreasing -index 1 $entries] {
+            lassign $entry inst centre width share
+            set centre [expr {max(min($centre, $front - $share / 2.0), $low + $width / 2.0)}]
+            set front [expr {$centre - $share / 2.0}]
+            lappend placed [list $inst $centre $width $share]
+        }
+        set front $low
+        foreach entry [lsort -real -increasing -index 1 $placed] {
+            lassign $entry inst centre width share
+            set centre [expr {min(max($centre, $front + $share / 2.0), $high - $width / 2.0)}]
+            set front [expr {$centre + $share / 2.0}]
+            set x [expr {round($centre - $width / 2.0)}]
+            lassign [$inst getLocation] old_x y
+            if {$x != $old_x} {
+                $inst setLocation $x $y
+                incr shifted
+            }
+        }
+    }
+}
+report_line $report [format "cells shifted away from a crowd (strips of %d rows, density %.2f): %d" \
+    $::env(STRIP_ROWS) $::env(STRIP_DENSITY) $shifted]
 detailed_placement
 step_done $report "global placement in bands, legalization"
 
