@@ -123,3 +123,21 @@ SRAM clock pins now come within the planned 0.2 to 0.3 ns early at the slow
 and typical corners on these parasitics; the fast corner stays short. The
 worst setup path at global route is 0.125 ns worse and the total about the
 same. No full run has this change yet, and routed figures were not measured.
+
+A rule for the clk_dsp trunk (trial C, not in the flow)
+--------------------------------------------------------
+
+The plan puts the clk_dsp trunk on upper metal at double width and
+spacing. The tree is built with ``-apply_ndr none``, so no clock net has a
+non-default rule. In a scratch copy of the tree stage, on trial B's scan
+database of ``crowded_edges`` (6 threads), the clk_dsp nets whose loads are
+all clock buffers were given a rule of 0.4 um width and 0.42 um spacing on
+Metal2 to Metal5 (``create_ndr``, ``assign_ndr``) after the tree's repairs:
+13 nets (``clknet_0_clk_dsp``, ``clk_dsp_regs``, ``clknet_0_clk_dsp_regs``,
+the eight ``clknet_3_*_0_clk_dsp_regs`` and two delay nets of the early SRAM
+clocks). Global routing then had no overflow, and clk_dsp read -0.368 ns,
+TNS -8.2 ns, hold -0.020 / -0.016 ns (slow / fast), against -0.410 ns,
+TNS -7.1 ns, +0.008 / -0.083 ns without the rule. The rule does not keep
+these nets on the upper layers, detailed routing was not run, and the
+trunk's insertion delay on routed wires was not measured, so the change is
+not in the flow and the trunk stays open.

@@ -334,3 +334,36 @@ compares later runs with it. It holds the via rows pass's figures (commit
      - 82,280
      - 1,028,730 + 533,532
      - clock_tree_fixes
+   * - the stages rebuilt on a new machine from the committed files, to global route
+     - 81be22e (8 threads)
+     - global route
+     - -0.059 after the tree, -0.714 at global route (the root-gate trial's figures)
+     - -0.14, -19.2
+     - +0.050 after the tree, -0.010 at global route
+     - 0
+     - not run
+     - 82,280
+     - 1,028,730 + 533,532
+     - crowded_edges
+   * - crowds at a band's edge shifted apart in strips (trial A)
+     - c89c396's placement change (6 threads)
+     - global route
+     - +0.032 after the tree, -0.839 at global route
+     - 0.000, -29.7
+     - +0.050 after the tree, -0.129 at global route
+     - 0
+     - not run
+     - 82,251
+     - 1,028,220 + 533,532
+     - crowded_edges
+   * - trial A with 0.3 ns of setup margin in the repair after the tree (trial B)
+     - c89c396 (8 threads)
+     - global route
+     - +0.220 after the tree, -0.410 at global route
+     - 0.000, -7.1
+     - +0.051 after the tree, -0.083 at global route
+     - 0
+     - not run
+     - 82,280
+     - 1,029,416 + 533,532
+     - crowded_edges
