@@ -17,13 +17,14 @@ LOG_DIR = $(OUT_DIR)/logs
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 TOOLS = $(OUT_DIR)/tools.txt
 
+export RC_SCALE_SLOW RC_SCALE_FAST
 export TOP DESIGN_FILES LANES THREADS FLOW_DIR OUT_DIR PLATFORM_DIR ABC_PERIOD_PS
 export TECH_LEF STDCELL_LEF SRAM_LEFS SLOW_STDCELL_LIB FAST_STDCELL_LIB SLOW_SRAM_LIBS FAST_SRAM_LIBS
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN
 export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY STRIP_ROWS STRIP_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
 export PINS_WEST PINS_EAST PINS_NORTH CLOCK_PIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export STRAY_DISTANCE SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TREE_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export REPAIR_DONT_USE ROUTING_ADJUSTMENT ECO_REPAIR ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION
+export STRAY_DISTANCE LEAF_DISTANCE SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TREE_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export REPAIR_DONT_USE ROUTING_ADJUSTMENT ECO_REPAIR ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION ECO_ROUNDS ECO_SETUP_MARGIN
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -121,9 +122,16 @@ $(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_route.sha $(OUT_DIR)/7_grt.odb
 # TIMING ECO
 # Repair on the extracted parasitics of the routed design, then an incremental route.
 eco: $(OUT_DIR)/8_1_eco.odb
+# Each round is a session of its own and reads the parasitics that the round before it extracted;
+# the last round writes 8_1_eco.
 $(OUT_DIR)/8_1_eco.odb: $(OUT_DIR)/8_1_eco.sha $(OUT_DIR)/8_route.odb
-	( time openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG_DIR)/8_1_eco.log flow/eco.tcl ) 2> $(LOG_DIR)/8_1_eco.time
-	@cat $(OUT_DIR)/8_1_eco.rpt
+	@input=8_route; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    if [ $$round -eq $(ECO_ROUNDS) ]; then output=8_1_eco; else output=8_1_eco_$$round; fi; \
+	    echo "ECO round $$round: $$input to $$output"; \
+	    ( time env ECO_INPUT=$$input ECO_OUTPUT=$$output openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	        -log $(LOG_DIR)/$$output.log flow/eco.tcl ) 2> $(LOG_DIR)/$$output.time || exit 1; \
+	    cat $(OUT_DIR)/$$output.rpt; input=$$output; \
+	done
 
 # FINAL
 # The final database, DEF and netlist, and the GDS streamed by KLayout from the DEF with the

@@ -20,6 +20,12 @@ SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_s
 # RUN
 THREADS ?= 4
 
+# RC CORNERS
+# Sign-off's slow corner takes the extracted capacitance 12% above nominal and its fast corner 12%
+# below (max and min RC); the flow's estimates and extractions follow (flow/setup.tcl).
+RC_SCALE_SLOW = 1.12
+RC_SCALE_FAST = 0.88
+
 # SYNTHESIS
 LANES ?= 3
 ABC_PERIOD_PS = 6782

@@ -156,6 +156,40 @@ dict for {root nets} $leaves {
 }
 report_line $report "stray leaf sinks moved: $strays"
 
+# FAR LEAF BUFFERS
+# The tree's leaf buffers stand on a grid over the core, and clk_sys has registers only at its west
+# and east edges: at c89c396 a buf_16 at x 1,176 um drove five framer stage 2 registers at x 1,925
+# to 1,954 um, whose clock pins had 166.8 ps of slew at the typical corner against sign-off's 150
+# (runs/rc_corners.rst). A leaf buffer that stands more than LEAF_DISTANCE from the median of its
+# registers moves to that median, so that its parent's wire, driven by a larger stage with few
+# loads, carries the distance. Legalization follows with the repairs below.
+set core [$block getCoreArea]
+set leaf_limit [expr {round($::env(LEAF_DISTANCE) * [$block getDefUnits])}]
+set far_leaves 0
+dict for {root nets} $leaves {
+    foreach net $nets {
+        set sinks [leaf_sinks $net]
+        if {![llength $sinks]} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || [$driver isFixed]} continue
+        set center_x [median [lmap sink $sinks {lindex $sink 1}]]
+        set center_y [median [lmap sink $sinks {lindex $sink 2}]]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance <= $leaf_limit} continue
+        set master [$driver getMaster]
+        set new_x [expr {min(max($center_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set new_y [expr {min(max($center_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $driver setLocation $new_x $new_y
+        $driver setPlacementStatus PLACED
+        report_line $report [format "far leaf buffer %s of %s moved %.0f um to its %d registers" \
+            [$driver getName] [$net getName] [expr {$distance / double([$block getDefUnits])}] [llength $sinks]]
+        incr far_leaves
+    }
+}
+report_line $report "far leaf buffers moved: $far_leaves"
+
 # FANOUT OF THE TREE NETS
 # The kit limits every net to a fanout of 8, and the tree builder keeps it at the leaves. At the
 # buffer distance set for clk_dsp, the root buffers of the small clocks drove 32 (clk_ring) and 16

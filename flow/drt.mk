@@ -16,3 +16,8 @@ ROUTE_END_ITERATION = 12
 # the routed database (0 passes the database on unchanged). On a route that still has markers the
 # repair reads the shorted wires as they stand, so its figures are only as good as that route.
 ECO_REPAIR = 1
+# At c89c396 one round repaired setup to +0.002 ns at its own reading, and its legalization and
+# reroute left -0.348 ns once extracted again; each round now reads the last one's extraction.
+ECO_ROUNDS = 2
+# Setup margin of the ECO's repair, for what its own reroute costs.
+ECO_SETUP_MARGIN = 0.1

@@ -1,5 +1,10 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 8_route
+# The ECO runs in rounds, each a session of its own (ECO_INPUT to ECO_OUTPUT, see the Makefile):
+# the router's patches are lost from the database in memory once it is extracted, so each round
+# repairs on the SPEF that the round before it extracted from its written database.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_stage $input
 read_constraints 1
 
 # TIMING ECO ON THE ROUTED DATABASE
@@ -8,7 +13,7 @@ read_constraints 1
 # repair leaves alone stay where they are; new and resized cells are legalized around them, the
 # nets whose pins changed or moved lose their wires, and the router completes them.
 set block [ord::get_db_block]
-set report [open $::env(OUT_DIR)/8_1_eco.rpt w]
+set report [open $::env(OUT_DIR)/$output.rpt w]
 set failures {}
 set started [clock seconds]
 proc step_done {report name} {
@@ -23,15 +28,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # its database after writing it, and this stage extracts again only after writing its own.
 proc extract {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(OUT_DIR)/8_1_eco.spef
-    read_spef $::env(OUT_DIR)/8_1_eco.spef
+    global output
+    write_spef $::env(OUT_DIR)/$output.spef
+    read_corner_spefs $::env(OUT_DIR)/$output.spef
 }
-read_spef $::env(OUT_DIR)/8_route.spef
-report_stage_timing $report 8_1_eco_before
+read_corner_spefs $::env(OUT_DIR)/$input.spef
+report_stage_timing $report ${output}_before
 
 if {!$::env(ECO_REPAIR)} {
     report_line $report "ECO not run (ECO_REPAIR = 0): the routed database passes on unchanged"
-    write_stage 8_1_eco
+    write_stage $output
+    file copy -force $::env(OUT_DIR)/$input.spef $::env(OUT_DIR)/$output.spef
     close $report
     exit
 }
@@ -45,7 +52,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -85,7 +92,7 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 report_line $report "nets rerouted: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/8_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/${output}_congestion.rpt
 step_done $report "legalization and incremental global route"
 
 # DETAILED ROUTE
@@ -95,18 +102,18 @@ proc router_markers {text} {
     return [lindex $counts end]
 }
 utl::teeStringBegin
-detailed_route -output_drc $::env(OUT_DIR)/8_1_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(OUT_DIR)/${output}_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set markers [router_markers [utl::teeStringEnd]]
 step_done $report "detailed route"
 
-set violations [check_antennas -report_file $::env(OUT_DIR)/8_1_eco_antennas.rpt]
+set violations [check_antennas -report_file $::env(OUT_DIR)/${output}_antennas.rpt]
 report_line $report "antenna violations after the ECO route: $violations"
 if {$violations} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
     utl::teeStringBegin
-    detailed_route -output_drc $::env(OUT_DIR)/8_1_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $::env(OUT_DIR)/${output}_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set markers [router_markers [utl::teeStringEnd]]
-    set violations [check_antennas -report_file $::env(OUT_DIR)/8_1_eco_antennas.rpt]
+    set violations [check_antennas -report_file $::env(OUT_DIR)/${output}_antennas.rpt]
     report_line $report "antenna violations after repair: $violations"
     step_done $report "antenna repair"
 }
@@ -119,9 +126,9 @@ report_line $report "router violations: $markers"
 if {$markers} { lappend failures "$markers router violations" }
 if {$violations} { lappend failures "$violations antenna violations" }
 
-write_stage 8_1_eco
+write_stage $output
 
 extract
-report_stage_timing $report 8_1_eco
+report_stage_timing $report $output
 foreach failure $failures { report_line $report "OPEN $failure" }
 close $report

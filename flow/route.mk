@@ -10,6 +10,8 @@ CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 100
 CTS_BUFFER_DISTANCE = 500
 STRAY_DISTANCE = 300
+# A leaf buffer further than this from the median of its registers moves to them (flow/cts.tcl).
+LEAF_DISTANCE = 300
 HOLD_MARGIN = 0.05
 # The setup margin of the repair after the tree (flow/cts.tcl): global routing and the routed
 # wires cost the driver model's multiplier 0.66 and 1.36 ns against the tree's estimate.

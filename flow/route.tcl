@@ -71,7 +71,7 @@ write_stage 8_route
 # The timer takes extracted parasitics only from SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_DIR)/8_route.spef
-read_spef $::env(OUT_DIR)/8_route.spef
+read_corner_spefs $::env(OUT_DIR)/8_route.spef
 report_stage_timing $report 8_route
 foreach failure $failures { report_line $report "OPEN $failure" }
 close $report

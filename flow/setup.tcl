@@ -25,8 +25,45 @@ proc read_constraints {{tree_built 0}} {
     set messages [utl::teeStringEnd]
     set ::sdc_warnings [lsearch -all -inline -regexp [split $messages "\n"] {WARNING STA-}]
     source $::env(PLATFORM_DIR)/setRC.tcl
+    scale_corner_rc
     set_dont_use $::env(DONT_USE_CELLS)
     set_dont_use $::env(REPAIR_DONT_USE)
+}
+
+# RC CORNERS
+# Sign-off times the slow corner with its extracted capacitance 12% above nominal and the fast one
+# 12% below (the max and min RC corners, RC_SCALE_SLOW and RC_SCALE_FAST). The flow's estimates and
+# extracted parasitics follow the same corners. On the routed database of c89c396 the flow read the
+# driver model's worst path at -0.348 ns on nominal parasitics and sign-off at -0.746 ns; with the
+# sign-off corner's capacitance the flow's timer gave -0.746 ns too (runs/rc_corners.rst).
+proc scale_corner_rc {} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner {slow fast} scale [list $::env(RC_SCALE_SLOW) $::env(RC_SCALE_FAST)] {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            if {![regexp -- {-capacitance\s+(\S+)} $line -> capacitance]} continue
+            regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $scale}] -corner $corner" line
+            eval $line
+        }
+    }
+}
+
+# Extracted parasitics are written once at nominal, and each corner reads a copy whose capacitance
+# unit carries that corner's scale.
+proc read_corner_spefs {spef} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { error "$spef: no capacitance unit of 1 PF to scale" }
+    foreach corner {slow fast} scale [list $::env(RC_SCALE_SLOW) $::env(RC_SCALE_FAST)] {
+        set copy [file rootname $spef]_$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner $copy
+    }
 }
 
 # UNITS
