@@ -367,3 +367,25 @@ compares later runs with it. It holds the via rows pass's figures (commit
      - 82,280
      - 1,029,416 + 533,532
      - crowded_edges
+   * - full run, make signoff in a clean clone
+     - c89c396 (8 threads, 14 for detailed routing)
+     - sign-off, both modes
+     - -0.731 routed, -0.348 after the ECO (flow, nominal parasitics); sign-off -0.746 (func, slow)
+     - -9.9 routed, -2.9 after the ECO; sign-off 106 endpoints, -21.1
+     - sign-off met at every corner (+0.027 fast)
+     - 0
+     - 0 router markers; sign-off routing, antenna, DRC and LVS clean
+     - 82,557
+     - 1,031,800 + 533,532
+     - rc_corners
+   * - one ECO round with the corner RC scale, on that routed database (scratch)
+     - faea8f1's ECO (6 threads)
+     - ECO
+     - -1.109 before, -0.434 after (slow corner at max RC)
+     - -6.9 after
+     - +0.034 fast after
+     - 
+     - 0 router markers, 0 antenna nets
+     - 82,581
+     - 1,032,911 + 533,532
+     - rc_corners

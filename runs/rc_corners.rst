@@ -1,0 +1,107 @@
+A clean route, and the sign-off corners' RC scale
+==================================================
+
+Full run at ``c89c396``
+-----------------------
+
+``make signoff`` in a clean clone with an empty build folder (8 threads, 14
+for detailed routing), with the crowd and margin changes of
+``crowded_edges``. It took 64 minutes from synthesis to the block's views:
+11 to global route, 18 for detailed routing with its antenna repair, 8 for
+the ECO, 25 for the sign-off command and 2 for the own checks and views.
+
+Detailed routing went from 21,974 markers after the first round to 0 after
+the ninth (21,974, 6,723, 6,371, 158, 33, 15, 15, 1, 0), in 13.5 minutes
+against 81.7 at ``0d953f4``. The antenna check then found 130 nets, the
+repair left 7, and its route ended at 0 markers again. The ECO (one round)
+resized 37 cells, swapped 15 pin pairs and added 56 hold and 20 electrical
+buffers; its reroute of 236 nets ended at 0 markers and its antenna repair
+left 0 nets.
+
+.. code-block:: text
+
+   router violations: 0
+   antenna violations after routing: 130
+   antenna violations after repair: 7
+   clk_dsp   setup WNS -0.731 TNS -9.910 ns (slow), hold WNS -0.008 ns (slow), -0.005 ns (fast)
+   ...
+   cells added or resized by the ECO: 110
+   nets rerouted: 236
+   router violations: 0
+   clk_dsp   setup WNS -0.348 TNS -2.948 ns (slow), hold WNS 0.084 ns (slow), 0.036 ns (fast)
+
+Sign-off (``signoff run signoff/canastero_ec.toml``, both modes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL canastero_ec (not signed off): 21 passed; failed: routing, antenna, drc, lvs,
+   record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+- routing: 0 of 80,742 nets open, 0 violations, 0 shorts, no signal above
+  Metal5; antenna: 0 nets; DRC: 862 rules run, 0 markers; LVS: 0 opens,
+  0 shorts. Each of these failed only on its item ``pending/*``: "nothing
+  fails under the pending row ... remove the row".
+- slack: setup -0.746 ns at the slow corner in func, 106 of 10,653
+  endpoints, 21.14 ns in all (the driver model's multiplier,
+  ``digits_1[10]`` to ``sum_1[22]``); typical +2.240 ns, fast +2.856 ns;
+  hold met at every corner (+0.027 ns fast); shift met.
+- clocks: clock-pin slew 166.76 ps at the typical corner on 5 framer stage 2
+  registers (``u_framer_out.out_data[33]``), against 150.
+- electrical: lane 0's history SRAM ``A_DOUT[12]`` and ``A_DOUT[11]`` drive
+  67.15 and 65.53 fF at the slow corner against 64; slew and fanout met.
+- record: setup slack and wire length differ from ``runs/signoff.csv``.
+- IR drop 0.24% (VDD) and 0.219% (VSS); power 90.93 mW; the other groups
+  pass.
+
+The own checks all passed on the final database: clk_dsp insertion
+2.099 ns at the slow corner (limit 2.7), skew 0.331 ns slow, SRAM clock pins
+early by 0.187, 0.131 and 0.086 ns (planned 0.2 to 0.3), scan shift,
+four-state reset, reset release, floorplan and scan targets, utilization.
+
+Why sign-off read 0.4 ns more than the flow
+-------------------------------------------
+
+On the routed database the flow's reading of the worst path was -0.348 ns,
+sign-off's -0.746 ns. In one OpenROAD session on the final database, the
+path read +0.654 ns on placement estimates, -0.348 ns on the flow's own
+extraction and -0.746 ns on sign-off's slow SPEF, exactly sign-off's figure,
+so the timer agrees and the parasitics differ. Both extractions use the same
+pattern rules (the kit's and the platform's files are identical), and
+setting the cut resistances that sign-off sets changed nothing. The nets'
+values are equal; sign-off's slow SPEF declares ``*C_UNIT 1.12 PF`` and its
+fast one ``*C_UNIT 0.88 PF``: its slow corner takes the extracted
+capacitance 12% above nominal (max RC) and its fast one 12% below (min RC).
+The flow timed both corners on nominal parasitics.
+
+The worst path's long net also shows the detours of the driver band: the
+``o21ai_1`` at (322, 694) um drives one ``xnor2_1`` at (354, 452) um, 274 um
+apart, over 488 um of routed wire (250 um on Metal4, 238 on Metal5), 97 fF
+nominal, 109 fF at the slow corner, against 47.5 fF estimated at placement.
+Over 3,968 sampled nets the extracted wire capacitance at the slow corner
+was 1.13 times the placement estimate (1.12 to 1.17 in each size class).
+
+Changes (commit ``faea8f1``)
+----------------------------
+
+- RC corners: the estimates take the platform's layer and wire capacitance
+  times 1.12 at the slow corner and 0.88 at the fast one
+  (``RC_SCALE_SLOW``, ``RC_SCALE_FAST``), and each extraction is read as a
+  copy per corner whose capacitance unit carries the scale. On the final
+  database of ``c89c396`` the flow's timer then read -0.746 ns, sign-off's
+  figure, and the placement estimate +0.377 ns.
+- ECO rounds: the one round repaired to +0.002 ns at its own reading and
+  its reroute left -0.348 ns. The ECO now runs ``ECO_ROUNDS = 2`` sessions,
+  each repairing on the extraction of the one before, with a setup margin of
+  0.1 ns. One round with the corner scale on the routed database of
+  ``c89c396`` (a scratch folder, 6 threads) read -1.109 ns before and
+  -0.434 ns after (274 cells added or resized, 606 nets rerouted, 0 router
+  markers, 22 antenna nets repaired to 0; route 623 s and antenna repair
+  381 s).
+- Far leaf buffers: the buf_16 of the framer stage 2 registers stood at x
+  1,176 um, 750 um from its five registers. After the stray-sink step, a
+  leaf buffer more than ``LEAF_DISTANCE`` (300 um) from the median of its
+  registers moves to that median. In a 4-thread run of the new flow to the
+  tree (a scratch folder), 37 leaf buffers moved (31 of clk_sys, 6 of the
+  free-running clk_dsp registers), clk_dsp read +0.179 ns after the tree,
+  and the clock-tree check passed on placement parasitics (clk_dsp skew
+  0.436 ns and insertion 2.251 ns at the slow corner).
