@@ -1,5 +1,5 @@
-# Settings of detailed routing and the timing ECO. Only the stages from detailed routing on read
-# them.
+# Settings of detailed routing. Only the stages from detailed routing on read them; the timing
+# ECO's own settings are in flow/eco.mk, so that a change there does not route the block again.
 
 # DETAILED ROUTING
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -10,14 +10,3 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # then ran for more than 70 minutes on one or two threads without ending (runs/channel_pass.rst).
 # So the router stops after round 12 (it counts from 0), and the markers are counted and listed.
 ROUTE_END_ITERATION = 12
-
-# TIMING ECO
-# Setup, hold and the SRAM pins' slew and capacitance are repaired on the parasitics extracted from
-# the routed database (0 passes the database on unchanged). On a route that still has markers the
-# repair reads the shorted wires as they stand, so its figures are only as good as that route.
-ECO_REPAIR = 1
-# At c89c396 one round repaired setup to +0.002 ns at its own reading, and its legalization and
-# reroute left -0.348 ns once extracted again; each round now reads the last one's extraction.
-ECO_ROUNDS = 2
-# Setup margin of the ECO's repair, for what its own reroute costs.
-ECO_SETUP_MARGIN = 0.1

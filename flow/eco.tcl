@@ -51,6 +51,74 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# WEAK DRIVERS ON LONG NETS
+# Setup repair here resizes cells but cannot buffer (every buffering move fails with RSZ-0075), so a
+# gate that has no larger size keeps its long net: at faea8f1 an o21ai_1 of the driver model's
+# multiplier drove 72 fF over 488 um of routed wire (0.93 ns) on the worst path after two rounds
+# (runs/rc_corners.rst). On every path that misses the ECO's setup margin, a stage slower than
+# ECO_WEAK_STAGE ns whose driver is not a buffer gets ECO_WEAK_BUFFER beside its output pin, and
+# the buffer takes over the net's loads. So does every driver over its capacitance limit, which
+# repair_design reported and left: the basis SRAM's B_DOUT[19] drove 96.6 fF against 64 through a
+# detour to a buffer 205 um away.
+set weak_pins [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set previous_arrival ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous_arrival ne "" && [get_property $pin direction] eq "output" &&
+            $arrival - $previous_arrival > $::env(ECO_WEAK_STAGE) &&
+            ![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict set weak_pins [get_full_name $pin] [format "%.3f ns" [expr {$arrival - $previous_arrival}]]
+        }
+        set previous_arrival $arrival
+    }
+}
+proc capacitance_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin slack]} { lappend pins $pin $slack }
+        if {[string match "*VIOLATED*" $line] && ![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line]} {
+            error "unread capacitance line: $line"
+        }
+    }
+    return $pins
+}
+foreach {name slack} [capacitance_violators] {
+    if {![dict exists $weak_pins $name]} { dict set weak_pins $name "capacitance slack $slack pF" }
+}
+set weak_master [[ord::get_db] findMaster $::env(ECO_WEAK_BUFFER)]
+set weak_count 0
+dict for {name reason} $weak_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "weak driver pin $name is not in the database" }
+    set net [$iterm getNet]
+    set driver [$iterm getInst]
+    set buffer [odb::dbInst_create $block $weak_master eco_weak_${output}_$weak_count]
+    set loads [odb::dbNet_create $block eco_weak_net_${output}_$weak_count]
+    foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        $load disconnect
+        $load connect $loads
+    }
+    foreach bterm [$net getBTerms] { $bterm disconnect; $bterm connect $loads }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $loads
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [$driver getLocation] x y }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    report_line $report "weak driver $name ([[$driver getMaster] getName], $reason): [$buffer getName] takes its loads"
+    incr weak_count
+}
+global_connect
+report_line $report "weak drivers buffered: $weak_count"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -skip_last_gasp

@@ -1,0 +1,19 @@
+# Settings of the timing ECO on the routed database (flow/eco.tcl). Only the ECO stage and the
+# stages after it read them.
+
+# TIMING ECO
+# Setup, hold and the SRAM pins' slew and capacitance are repaired on the parasitics extracted from
+# the routed database (0 passes the database on unchanged). On a route that still has markers the
+# repair reads the shorted wires as they stand, so its figures are only as good as that route.
+ECO_REPAIR = 1
+# At c89c396 one round repaired setup to +0.002 ns at its own reading, and its legalization and
+# reroute left -0.348 ns once extracted again, so each round reads the last one's extraction. At
+# faea8f1 two rounds went from -0.451 to -0.821 (a net rerouted through the driver band) and
+# -0.103 ns; a third round, with the weak drivers buffered, reached +0.075 ns (runs/rc_corners.rst).
+ECO_ROUNDS = 3
+# Setup margin of the ECO's repair, for what its own reroute costs.
+ECO_SETUP_MARGIN = 0.1
+# A stage slower than this (ns, slow corner) on a path under that margin, whose driver is not a
+# buffer, gets this buffer beside it to drive its net (flow/eco.tcl, WEAK DRIVERS ON LONG NETS).
+ECO_WEAK_STAGE = 0.6
+ECO_WEAK_BUFFER = sg13g2_buf_4
