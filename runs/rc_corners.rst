@@ -105,3 +105,76 @@ Changes (commit ``faea8f1``)
   free-running clk_dsp registers), clk_dsp read +0.179 ns after the tree,
   and the clock-tree check passed on placement parasitics (clk_dsp skew
   0.436 ns and insertion 2.251 ns at the slow corner).
+
+Full run at ``faea8f1``
+-----------------------
+
+``make signoff`` in a clean clone with an empty build folder (8 threads, 14
+for routing and the ECO), 75 minutes from synthesis to the views: 10 to
+global route, 21 for detailed routing with its antenna repair, 15 for the
+two ECO rounds, 27 for the sign-off command, 2 for the own checks and views.
+The slow corner now reads at max RC throughout:
+
+.. code-block:: text
+
+   4_place  clk_dsp   setup WNS -0.072 TNS -0.339 ns (slow)
+   6_cts    far leaf buffers moved: 37
+   6_cts    clk_dsp   setup WNS 0.179 TNS 0.000 ns (slow), hold WNS 0.066 ns (slow), 0.050 ns (fast)
+   7_grt    global route overflow: 0
+   7_grt    clk_dsp   setup WNS -0.584 TNS -21.875 ns (slow), hold WNS -0.038 ns (slow), -0.109 ns (fast)
+   8_route  router violations: 0 (22,247 after the first of nine rounds)
+   8_route  antenna violations after routing: 138, after repair: 4, router violations after antenna repair: 0
+   8_route  clk_dsp   setup WNS -0.451 TNS -8.251 ns (slow), hold WNS -0.104 ns (slow), -0.040 ns (fast)
+   ECO 1    141 cells added or resized, 312 nets rerouted, 0 router markers, 0 antenna nets
+   ECO 1    clk_dsp   setup WNS -0.821 TNS -3.749 ns (slow), hold WNS 0.142 ns (slow), 0.022 ns (fast)
+   ECO 2    21 cells added or resized, 42 nets rerouted, 0 router markers, 0 antenna nets
+   ECO 2    clk_dsp   setup WNS -0.103 TNS -0.163 ns (slow), hold WNS 0.142 ns (slow), 0.052 ns (fast)
+
+The first ECO round repaired to +0.048 ns at its reading and then read
+-0.821 ns: a ``nand4_1`` at (325, 945) um drives four gates of the
+multiplier at (423 to 437, 590 to 609) um, and the net was rerouted because
+one of its loads was resized. The second round put a wire buffer on it.
+
+Sign-off read exactly the flow's figure:
+
+.. code-block:: text
+
+   SIGNOFF FAIL canastero_ec (not signed off): 21 passed; failed: routing, antenna, drc, lvs,
+   clocks, record; open: slack, electrical
+
+- routing, antenna, DRC, LVS and now clocks failed only on their items
+  ``pending/*``: nothing fails under those rows. The clock-pin slew that
+  failed at ``c89c396`` passes.
+- slack: setup -0.103 ns at the slow corner in func, 3 of 10,653
+  endpoints, 0.163 ns in all (``digits_1[10]`` to ``sum_1[22]``, through the
+  ``o21ai_1`` that drives 72 fF); hold +0.052 ns at the fast corner.
+- electrical: the basis SRAM's ``B_DOUT[19]`` drives 96.56, 87.72 and
+  78.99 fF at the slow, typical and fast corners against 64: its net runs to
+  a buffer 205 um away (81 fF of wire at nominal). The flow's
+  ``repair_design`` reported the pin and left it.
+- own checks: clk_dsp insertion 2.149 ns and skew 0.345 ns at the slow
+  corner; SRAM clock pins early by 0.188, 0.135 and 0.090 ns; scan shift,
+  four-state reset, reset release, floorplan and scan targets and
+  utilization (53.16%) pass. Power 91.20 mW, IR drop 0.239%.
+
+Weak drivers in the ECO (commit ``f7a0c1f``)
+--------------------------------------------
+
+Neither item can be resized: ``o21ai_1`` is the kit's only size of that
+gate, and an SRAM pin has none. Setup repair on the routed database cannot
+buffer (``RSZ-0075``). Each ECO round now first finds, on every path under
+the ECO's setup margin, the stages slower than 0.6 ns whose driver is not a
+buffer, and every driver over its capacitance limit, and puts a ``buf_4``
+beside the driver's output pin, which takes over the net's loads; the
+round's repair, legalization and reroute follow. ``ECO_ROUNDS`` is 3, and
+the ECO's settings moved from ``flow/drt.mk`` to ``flow/eco.mk``, so that a
+change to them no longer routes the block again.
+
+On the ECO output of ``faea8f1``, in scratch folders at 6 threads, a third
+round with the slow-stage buffers alone (six drivers) read -0.103 ns before
+and +0.075 ns after, hold +0.052 ns at the fast corner, 0 router markers and
+0 antenna nets. The same round with the capacitance rule as well buffered
+seven drivers, ``B_DOUT[19]`` among them (18 cells added or resized, 38 nets
+rerouted): +0.073 ns, hold +0.052 ns, 0 router markers, 0 antenna nets, and
+no pin over its capacitance limit at the flow's reading (``B_DOUT[19]`` now
+drives 6.1 fF).
