@@ -8,8 +8,8 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the via rows pass's figures (commit
-``0d953f4``, ECO off), written by a run limited to the checks that give them
+compares later runs with it. It holds the figures of the full run at commit
+``f7a0c1f``, written by a run limited to the checks that give them
 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
 
 .. list-table::
