@@ -83,7 +83,8 @@ passed on the design.
        run; placed timing of the SRAM read stage at the slow corner (met at
        placement, runs placed timing). On the routed pass's unfinished route
        sign-off's worst setup paths are in the multipliers, not the SRAM
-       read stage (runs routed pass); routed timing open.
+       read stage (runs routed pass). At ``f7a0c1f`` sign-off's setup and
+       hold are met at every corner on the clean route (runs rc corners).
    * - R7
      - medium
      - A cold start left the lane hand-off registers, the driver model's held
@@ -116,7 +117,9 @@ passed on the design.
        pass); 2.786 ns and 0.382 ns on those of the via rows pass, over the
        insertion limit, with the root gate driving 0.16 pF; a buffer beside
        the gate gave 2.341 ns on placement parasitics in a trial (runs clock
-       tree fixes). The trunk on upper metal is not built.
+       tree fixes), and 2.099 ns and 0.331 ns, then 2.153 ns and 0.348 ns, on
+       the sign-off parasitics of the full runs at ``c89c396`` and
+       ``f7a0c1f`` (runs rc corners). The trunk on upper metal is not built.
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest
@@ -126,9 +129,10 @@ passed on the design.
      - Sign-off macros, grid and IR drop checks pass on the routed pass's GDS
        (0.17% and 0.37% static drop) and on the channel pass's (0.160% and
        0.257%) and on the via rows pass's (0.158% and 0.231%, with the strap
-       vias over the columns cut to two rows); LVS ran and fails only on the
+       vias over the columns cut to two rows); LVS ran and failed only on the
        shorts of the unfinished route (runs routed pass, channel pass, via
-       rows pass).
+       rows pass). At ``f7a0c1f`` the route is clean, LVS passes, and the
+       static drop is 0.181% (VDD) and 0.241% (VSS) (runs rc corners).
    * - R11
      - low
      - The size table summed wrongly and left out about 1,400 cells of hold

@@ -9,17 +9,18 @@ State of the hand-off
 ---------------------
 
 The block has been taken to a GDS by ``make signoff`` from a clean checkout,
-and the sign-off command has run on it in both modes. Detailed routing is
-not finished: in the run of commit ``0d953f4`` the router ended after its
-thirteen rounds with 52 markers, so the GDS is not clean, timing on its
-wires is a reading of an unfinished route, and the block is not signed off. The open
-items are in the README and in ``signoff/pending``. ``make views`` writes the
-block's abstract LEF and one Liberty timing model a corner (slow, typical,
-fast) from the final database and the sign-off run's parasitics, each corner
-in a session of its own, into ``build/flow/views``; the models are only as
-good as the route under them. The constraints for both modes are in
-``constraints/`` and hold the specification's periods, uncertainties and
-port budgets.
+and the sign-off command has run on it in both modes. In the run of commit
+``f7a0c1f`` detailed routing ended without a marker, and routing, antennas,
+DRC (density aside) and LVS are clean; setup, hold, clock slew and the
+electrical limits are met at every corner, at the sign-off command's
+extraction. The open items, all of them plan figures and not sign-off
+checks, are in the README and in ``signoff/pending``. ``make views`` writes
+the block's abstract LEF and one Liberty timing model a corner (slow,
+typical, fast) from the final database and the sign-off run's parasitics,
+each corner in a session of its own, into ``build/flow/views``. The
+constraints for both modes are in ``constraints/`` and hold the
+specification's periods, uncertainties and port budgets. SRAM timing and
+power rest on the kit's abstract views of the macros and are estimates.
 
 Placement on the chip
 ---------------------

@@ -178,3 +178,60 @@ seven drivers, ``B_DOUT[19]`` among them (18 cells added or resized, 38 nets
 rerouted): +0.073 ns, hold +0.052 ns, 0 router markers, 0 antenna nets, and
 no pin over its capacitance limit at the flow's reading (``B_DOUT[19]`` now
 drives 6.1 fF).
+
+Run at ``f7a0c1f``
+------------------
+
+The clone of the ``faea8f1`` run was moved to ``f7a0c1f`` and ``make
+signoff`` run again: by the stamps, detailed routing ran again (the ECO's
+settings had been in ``flow/drt.mk``, one of its inputs) and gave the same
+rounds and figures as at ``faea8f1``, and the ECO, the final stage, the
+sign-off command, the own checks and the views followed:
+
+.. code-block:: text
+
+   ECO 1    weak drivers buffered: 22, cells added or resized: 178
+   ECO 1    clk_dsp   setup WNS -0.339 TNS -2.812 ns (slow), hold WNS 0.131 ns (slow), 0.040 ns (fast)
+   ECO 2    weak drivers buffered: 3, cells added or resized: 17, antenna violations 1, after repair 0
+   ECO 2    clk_dsp   setup WNS 0.080 TNS 0.000 ns (slow), hold WNS 0.143 ns (slow), 0.053 ns (fast)
+   ECO 3    weak drivers buffered: 0, cells added or resized: 2, nets rerouted: 8
+   ECO 3    router violations: 0
+   ECO 3    clk_dsp   setup WNS 0.101 TNS 0.000 ns (slow), hold WNS 0.143 ns (slow), 0.053 ns (fast)
+
+The rounds took 8.5, 7.8 and 5.0 minutes on 14 threads. Sign-off read the
+flow's figures again:
+
+.. code-block:: text
+
+   SIGNOFF FAIL canastero_ec (not signed off): 22 passed; failed: routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Each of the seven failed only on its item ``pending/*`` ("nothing fails
+under the pending row ... remove the row"):
+
+- slack: setup +0.101 ns at the slow corner in func (``u_clock.accepting``
+  to ``u_dsp.u_pass.halt_count[15]``), +2.291 ns typical, +2.817 ns fast;
+  hold +0.143, +0.123 and +0.053 ns (slow, typical, fast; the last into
+  lane 2's coefficient SRAM ``B_DIN[3]``); shift met, hold +0.062 ns.
+- electrical: worst slew 0.474 ns against 0.595 (lane 1's coefficient SRAM
+  ``B_DIN[5]``), worst capacitance 60.9 fF against 64 (basis SRAM
+  ``B_DOUT[29]``), fanout at most 8.
+- clocks: clock-pin slew 66.4 ps at most at the typical corner.
+- routing: 0 of 80,986 nets open, 0 violations, 0 shorts; antenna: 0 nets;
+  DRC: 862 rules, 0 markers (density not checked); LVS: 0 opens, 0 shorts,
+  166,957 instances, 81,223 nets and 293 ports compared.
+- IR drop 0.181% (VDD) and 0.241% (VSS); power 91.22 mW.
+
+The own checks passed: clk_dsp insertion 2.153, 1.414 and 0.982 ns and skew
+0.348, 0.264 and 0.199 ns (slow, typical, fast), the other clocks' skew at
+most 0.125 ns; SRAM clock pins early by 0.189, 0.136 and 0.090 ns (planned
+0.2 to 0.3); scan shift (8 chains, 1,061 bits each), four-state reset, reset
+release (3 cycles), the floorplan and scan targets, and utilization (53.16%
+synthesized, 61.92% placed).
+
+``signoff/pending`` was then cut to the three items of the project's own
+that stay open (the SRAM clock pins' early arrival, the clk_dsp trunk and
+the cell count), ``runs/signoff.csv`` was recorded again by the command
+(``--only bench,size,placement,routing,power,slack,exceptions,constrained,record --record``:
+8 passed), and the full sign-off run was repeated on the same GDS and
+database.

@@ -389,3 +389,25 @@ compares later runs with it. It holds the figures of the full run at commit
      - 82,581
      - 1,032,911 + 533,532
      - rc_corners
+   * - full run, make signoff in a clean clone
+     - faea8f1 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - +0.179 after the tree, -0.584 at global route, -0.451 routed, -0.103 after two ECO rounds; sign-off -0.103 (func, slow)
+     - -21.9 at global route, -8.3 routed, -0.16 after the ECO; sign-off 3 endpoints
+     - sign-off met at every corner (+0.052 fast)
+     - 0
+     - 0 router markers; sign-off routing, antenna, DRC, LVS and clock slew clean; 1 SRAM pin over its capacitance limit
+     - 82,803
+     - 1,040,105 + 533,532
+     - rc_corners
+   * - the ECO's weak-driver rounds, on that clone (restart from detailed routing)
+     - f7a0c1f (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - -0.451 routed, +0.101 after three ECO rounds; sign-off +0.101 (func, slow)
+     - 0.000
+     - sign-off +0.053 (func, fast)
+     - 0
+     - 0 router markers; every sign-off check passes (failed only on stale pending rows)
+     - 82,827
+     - 1,040,526 + 533,532
+     - rc_corners
