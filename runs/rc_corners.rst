@@ -122,7 +122,7 @@ The slow corner now reads at max RC throughout:
    6_cts    clk_dsp   setup WNS 0.179 TNS 0.000 ns (slow), hold WNS 0.066 ns (slow), 0.050 ns (fast)
    7_grt    global route overflow: 0
    7_grt    clk_dsp   setup WNS -0.584 TNS -21.875 ns (slow), hold WNS -0.038 ns (slow), -0.109 ns (fast)
-   8_route  router violations: 0 (22,247 after the first of nine rounds)
+   8_route  router violations: 0 (22,247 after the first of eight rounds)
    8_route  antenna violations after routing: 138, after repair: 4, router violations after antenna repair: 0
    8_route  clk_dsp   setup WNS -0.451 TNS -8.251 ns (slow), hold WNS -0.104 ns (slow), -0.040 ns (fast)
    ECO 1    141 cells added or resized, 312 nets rerouted, 0 router markers, 0 antenna nets
@@ -235,3 +235,14 @@ the cell count), ``runs/signoff.csv`` was recorded again by the command
 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record --record``:
 8 passed), and the full sign-off run was repeated on the same GDS and
 database.
+
+The repeated run on the same GDS and database, with that list and that
+file:
+
+.. code-block:: text
+
+   SIGNOFF PASS canastero_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock is not applicable there because the clone has no locked files
+beside it; ``signoff lock`` in the project's own checkout reported
+``LOCK PASS``.

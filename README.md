@@ -13,25 +13,28 @@ DSP runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 
 ![Routed design](doc/layout.png)
 
-The picture is the final database of the full run at commit `0d953f4`
+The picture is the final database of the full run at commit `f7a0c1f`
 (`make layout`, signal wires on Metal2 to Metal5, supply grid hidden): from
-west to east the basis SRAM column with the driver model (its cells now also
-in the free core above that column), lane 0's column (coefficient SRAM above
+west to east the basis SRAM column with the driver model (its cells also in
+the free core above that column), lane 0's column (coefficient SRAM above
 history SRAM, with the channel between them) with its logic band to the
 east, the centre band, and lanes 1 and 2 with their columns mirrored to face
 the centre.
 
 The block has been taken from RTL to a GDS by `make signoff` from a clean
-checkout and an empty build folder, and the sign-off command has run on it
-in both modes. In the latest such run (commit `0d953f4`) detailed routing
-ended after its thirteen rounds with 52 router markers (2,319 at `7127ad1`),
-46 of them in one dense spot of the driver band, so the GDS is not clean and
-the block is not signed off. The run's timing ECO stage reopened thousands of
-markers in its incremental route, so it was stopped and the run finished
-with the ECO switched off on make's command line (`ECO_REPAIR=0`); the ECO
-went on as a trial (`runs/via_rows_pass.rst`). Two clock-tree changes made
-after that run (`runs/clock_tree_fixes.rst`) have been tried only up to the
-tree. The open items are listed below and in `signoff/pending`.
+checkout and an empty build folder (commit `faea8f1`), and again at commit
+`f7a0c1f` in that build folder, where the stamps reran detailed routing (with
+the same result) and the stages after it. In that run (figures below)
+detailed routing ended without a marker, the timing ECO's three rounds left
+setup and hold met at the flow's reading, and every check of the sign-off
+command passed: setup +0.101 ns and hold +0.053 ns at their worst corners,
+routing, antennas, DRC and LVS clean, clock slew and the electrical limits
+met. Its verdict was FAIL only because `signoff/pending` still listed the
+items that had failed in earlier runs; the list was cut to the project's own
+open items and the full sign-off run repeated on the same GDS and database:
+`SIGNOFF PASS canastero_ec: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults` (the lock is not applicable in a clone without the
+locked files beside it; `signoff lock` in the project passes). The open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -49,20 +52,19 @@ of 2.55 mm2. The 3:2 outline with a 10.08 um margin is a die of
 
 ## Targets and results
 
-Figures come from commit `0d953f4`, built by `make signoff` in a clean clone
-with an empty build folder (8 threads, 14 for detailed routing) and finished
-with `ECO_REPAIR=0` given to make (the routed database passed to the final
-stage unchanged), and from the sign-off command's full run on its GDS and
-database in both modes (`signoff run signoff/canastero_ec.toml`, kept in
-`build/signoff/canastero_ec`), unless a row says otherwise
-(`runs/via_rows_pass.rst`). Rows marked "trial" come from the clock-tree
-changes of commits `9f9900b` and `59cc8b5`, taken through the tree stage in a
-trial folder (`runs/clock_tree_fixes.rst`). Flow figures before routing are
-at the slow corner with the flow's estimated parasitics; placement timing is
-before the tree. Figures on the routed design rest on a route that still has
-52 router markers (11 shorts in LVS), so they are readings of an unfinished
-route, not sign-off values. SRAM figures rest on the kit's abstract Liberty
-views of the macros and are estimates.
+Figures come from commit `f7a0c1f`, built by `make signoff` in a clean clone
+(8 threads, 14 for detailed routing and the ECO), and from the sign-off
+command's full run on its GDS and database in both modes
+(`signoff run signoff/canastero_ec.toml`, kept in
+`build/signoff/canastero_ec`), unless a row says otherwise. That clone was
+first built in full at `faea8f1` from an empty build folder; the ECO's change
+(`f7a0c1f`) then reran, by the stamps, detailed routing (which gave the same
+result) and the stages after it (`runs/rc_corners.rst`). Flow figures are at
+the slow corner with the flow's estimated or extracted parasitics, which
+take the sign-off corners' capacitance scale (12% over nominal at the slow
+corner, 12% under at the fast); placement timing is before the tree. SRAM
+figures rest on the kit's abstract Liberty views of the macros and are
+estimates.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
@@ -75,30 +77,30 @@ views of the macros and are estimates.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
 | equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
 | placement, macros, grid, parasitics, corners, SDC, constraints, exceptions | sign-off | 3/3, 11/11, 7/7, 3/3, 12/12, 23/23, 19/19, 3/3 | sign-off | met |
-| power | reported | 90.96 mW on the bench workload, typical corner (clock 31.4 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate: SRAM power from the abstract views) |
-| static IR drop | 3% a rail | VSS 0.231% (2.77 mV), VDD 0.158% (1.89 mV), fed at the 637 feed points | sign-off `ir` (bar 3%) | met (estimate, as above) |
+| power | reported | 91.22 mW on the bench workload, typical corner (clock 31.4 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate: SRAM power from the abstract views) |
+| static IR drop | 3% a rail | VSS 0.241% (2.90 mV), VDD 0.181% (2.18 mV), fed at the 637 feed points | sign-off `ir` (bar 3%) | met (estimate, as above) |
 | reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,153 flops checked | `make reset-release CHECK_STAGE=9_final` | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
 | scan shift | every chain flushes | 8 chains, 1,061 bits each, none lost, on the final netlist | `make scan-shift` | met |
-| floorplan and scan targets | the CI script's | all pass on the final database, signal wires of 80,589 routed nets on Metal5 and below | `make check CHECK_STAGE=9_final` | met |
-| cells | about 32,000 (`LANES` nearest) | 72,751 synthesized with 3 lanes (without ABC's buffers; sign-off counts 75,653); 82,321 in the final database | `make synth`, `make final` | open |
-| starting utilization | 53% | 53.16% (61.48% placed) | `make utilization CHECK_STAGE=9_final` | met |
+| floorplan and scan targets | the CI script's | all pass on the final database, signal wires of 80,858 routed nets on Metal5 and below | `make check CHECK_STAGE=9_final` | met |
+| cells | about 32,000 (`LANES` nearest) | 72,751 synthesized with 3 lanes (without ABC's buffers; sign-off counts 75,653); 82,827 in the final database | `make synth`, `make final` | open |
+| starting utilization | 53% | 53.16% (61.92% placed) | `make utilization CHECK_STAGE=9_final` | met |
 | outline | 3:2, long edges north and south | die 1,980.96 x 1,320.48 um | floorplan | met |
-| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.034 ns, TNS -0.042 ns | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.786 ns slow, 1.757 typ, 1.152 fast; trial with a buffer at the root gate 2.341 ns slow (placement parasitics) | `make clock-tree` with the sign-off run's SPEF | open (miss at slow) |
-| clk_dsp skew | 0.6 ns at most | 0.382 ns slow, SRAM pins included; trial 0.522 ns (placement parasitics) | same | met |
-| other clocks' skew | 0.8 ns at most | 0.147 ns at most (clk_sys, slow) | same | met |
-| SRAM clock pins early | 0.2 to 0.3 ns | 0.205 ns slow, 0.141 typ, 0.091 fast; trial 0.247, 0.209, 0.171 (placement parasitics) | same | short at typical and fast |
-| clock slew | sign-off's 150 ps | 245.7 ps at the typical corner on 5 clk_sys pins (framer stage 1, a leaf net mixing the two edges; moved by the tree stage since `9f9900b`, trial) | sign-off `clocks`, 26 of 28 | open |
-| setup | 0 ns at every corner | func: -1.952 ns slow, 227 of 10,653 endpoints (the driver model's multiplier, `digits_1[10]` to `sum_1[24]`); typical +1.588 ns; shift met | sign-off `slack` | open |
-| hold | 0 ns at every corner | -0.030 ns fast in func (lane 0's history SRAM `A_DIN[25]`, 11 endpoints); shift and the other corners met | sign-off `slack` | open |
-| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: 8 pins over the slew limit (the driver model's `ram_write_data[13]` 3.188 ns against 2.507 ns), 1 over the capacitance limit at every corner (basis SRAM `B_DOUT[19]`, 84.3 fF against 64 fF); fanout met | sign-off `electrical`, 11 of 19 | open |
+| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.072 ns, TNS -0.339 ns | `make place` | met |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.153 ns slow, 1.414 typ, 0.982 fast | `make clock-tree` with the sign-off run's SPEF | met |
+| clk_dsp skew | 0.6 ns at most | 0.348 ns slow, SRAM pins included; 0.264 typ, 0.199 fast | same | met |
+| other clocks' skew | 0.8 ns at most | 0.125 ns at most (clk_sys, slow) | same | met |
+| SRAM clock pins early | 0.2 to 0.3 ns | 0.189 ns slow, 0.136 typ, 0.090 fast | same | short at every corner |
+| clock slew | sign-off's 150 ps | 66.4 ps at most at the typical corner (framer stage 2), 0 of 5,153 pins over | sign-off `clocks` | met |
+| setup | 0 ns at every corner | func: +0.101 ns at the slow corner (`u_clock.accepting` to `u_dsp.u_pass.halt_count[15]`), +2.291 typical, +2.817 fast, output paths included; shift met | sign-off `slack` | met |
+| hold | 0 ns at every corner | +0.053 ns at the fast corner in func (lane 2's coefficient SRAM `B_DIN[3]`), +0.062 in shift; slow and typical met | sign-off `slack` | met |
+| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.474 ns against 0.595 (lane 1's coefficient SRAM `B_DIN[5]`), worst capacitance 60.9 fF against 64 (basis SRAM `B_DOUT[29]`), fanout 8 of 8 at most; the other corners met | sign-off `electrical` | met |
 | global route overflow | none | 0 | `make grt` | met |
-| clk_dsp at global route | (judged before detailed routing) | -0.587 ns, TNS -19.6 ns; -1.423 ns, TNS -42.9 ns routed (flow's extraction) | `make grt`, `make route` | open |
-| detailed routing | no marker | 52 markers after thirteen rounds (24,065 after the first), 46 in one spot of the driver band | `make route` | open |
-| routing, antennas | sign-off | routing 4 of 10 items (48 markers, 14 shorts); 137 nets over the antenna ratio (one listed at 459.9 against 200) | sign-off `routing`, `antenna` | open |
-| LVS | sign-off | 10 of 11 items; 11 shorts, from the router's markers | sign-off `lvs` | open |
-| DRC | sign-off | 3 of 7 items: Metal2 width 2 and spacing 9, Metal5 spacing 2 (13 markers, all at router markers); density not checked | sign-off `drc` | open |
+| clk_dsp at global route | (judged before detailed routing) | -0.584 ns, TNS -21.9 ns; -0.451 ns, TNS -8.3 ns routed; +0.101 ns, TNS 0, hold +0.053 ns fast after the ECO's three rounds (flow's extraction) | `make grt`, `make route`, `make eco` | met after the ECO |
+| detailed routing | no marker | 0 markers after eight rounds (22,247 after the first), and 0 after the antenna repair and each ECO round | `make route`, `make eco` | met |
+| routing, antennas | sign-off | 0 of 80,986 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
+| LVS | sign-off | 0 opens, 0 shorts; 166,957 instances, 81,223 nets and 293 ports compared | sign-off `lvs` | met |
+| DRC | sign-off | 862 KLayout rules, 0 markers; density not checked (the command's note) | sign-off `drc` | met |
 
 ## What is closed and what is open
 
@@ -110,64 +112,40 @@ Closed:
   and on the final netlist, stop-and-restart runs among them), coverage and
   mutants in CI;
 - the flow from synthesis to the GDS, each stage a make target with its
-  checkpoint, run as one `make signoff` from an empty build folder; it
-  includes a timing ECO stage on the routed database (switched on in
-  `flow/drt.mk`, but off in the latest run, see below) and the block's views (`make views`: abstract LEF and one Liberty
-  model a corner, each corner in a session of its own);
-- global routing without overflow, on routing views of the SRAMs
-  (`runs/channel_pass.rst`: the global router had reserved Metal5 above every
-  Metal4 shape of the kit's SRAM abstracts);
+  checkpoint, run as one `make signoff`: placement in bands with crowds
+  shifted apart at their edges (`runs/crowded_edges.rst`), scan stitched by
+  location, the clock trees with the root-gate buffer, the stray-sink and
+  far-leaf steps, global routing on routing views of the SRAMs, detailed
+  routing with antenna repair, and a timing ECO of three rounds on the
+  extracted parasitics of the routed database, each round buffering weak
+  drivers and drivers over their capacitance limit, resizing, repairing hold
+  and rerouting the nets it touched (`runs/rc_corners.rst`); and the block's
+  views (`make views`: abstract LEF and one Liberty model a corner, each
+  corner in a session of its own);
+- the flow's parasitics follow the sign-off corners (capacitance 12% over
+  nominal at the slow corner, 12% under at the fast one), so that its slack
+  equals sign-off's: at `faea8f1` both read -0.103 ns;
+- detailed routing without a marker, and the sign-off routing, antenna, DRC
+  (862 rules) and LVS checks clean on the GDS;
+- timing: setup and hold met at every corner in both modes, the electrical
+  limits met, clock-pin slew within 150 ps, at sign-off (`runs/rc_corners.rst`);
 - scan: eight chains stitched by location, one clock each, none ending on a
   synchronizer's first stage, checked by `make check` and flushed by the
   shift simulation on the final netlist;
-- the skew of every clock within its limit at every corner, on the sign-off
-  run's parasitics; clk_dsp setup at placement within its target; the tree
-  nets within the fanout of 8;
-- a full sign-off run on the GDS in both modes: the function, logic,
-  placement, macros, grid, power, IR drop, parasitics, corners, SDC,
-  constraint and exception checks pass (the open ones are below);
-- the static IR drop, 0.231% at most, with the feed points written down for
-  the chip integrator (`doc/integration.rst`).
+- the clock trees: clk_dsp insertion 2.153 ns at the slow corner and every clock's skew
+  within its limit at every corner on the sign-off run's parasitics; the
+  tree nets within the fanout of 8;
+- the static IR drop, 0.241% at most, with the feed points written down
+  for the chip integrator (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each with its figure):
-- detailed routing: at `0d953f4` the router's thirteen rounds (81.7 minutes
-  on 14 threads) went from 24,065 to 52 markers. Two changes brought it
-  there from 86 (`runs/sram_via_rows.rst`): the strap vias over the SRAM
-  columns take two rows of cuts, since at the bars' full width their Metal5
-  pads left fewer than half of the Metal5 tracks free to cross a column, and
-  cells above the basis column stay where the placer put them. 46 of the 52
-  markers sit in one spot of the driver band (x 395 to 420 um, y 255 to
-  295 um) at 97% cell density, beside lane 0's history SRAM, where the
-  driver model's cells that crossed that SRAM are mirrored back. So the
-  routing, antenna, DRC and LVS checks fail, and every routed figure is a
-  reading of an unfinished route;
-- the timing ECO: in that run it repaired setup from -1.423 to -0.393 ns at
-  the flow's reading, by resizing only (every buffering move failed with
-  `RSZ-0075`), and hold with 30 buffers, and its incremental detailed route
-  then started over the whole die (4,055 markers at 80% of its first round).
-  The run was finished without it, and in a trial folder its route stood at
-  1,135 markers after six rounds when these figures were written;
-- antennas: 137 nets; the routing stage repairs only a route without
-  markers, and the ECO stage's repair is not in the signed-off database;
-- setup: -1.952 ns at the slow corner in `func` (227 endpoints), on the
-  driver model's multiplier, whose cells the placement spreads over 450 um of
-  the band's height (one `o21ai_1` drives a gate 240 um away); typical met;
-- hold: -0.030 ns at the fast corner into lane 0's history SRAM data pins
-  (11 endpoints), for the ECO;
-- electrical limits: 8 slew misses on the driver model's long nets and one
-  basis SRAM read data pin over its 64 fF, for the ECO;
-- clk_dsp insertion delay, 2.786 ns at the slow corner against 2.7: the
-  root clock gate (the kit's only size) drove 0.16 pF with 1.0 ns of slew.
-  A buffer beside it (`59cc8b5`) gave 2.341 ns on placement parasitics in a
-  tree-stage trial, and has not had a full run;
-- the SRAM clock pins 0.205 ns early at the slow corner but 0.141 and
-  0.091 ns at the typical and fast ones, against the planned 0.2 to 0.3 ns
-  (0.247, 0.209 and 0.171 ns in the same trial);
-- clock slew on 5 clk_sys pins of framer stage 1 (245.7 ps against 150 ps),
-  from a leaf net that mixed the two edges; the tree stage moves such stray
-  registers since `9f9900b`, tried up to global route only;
-- the plan's clk_dsp trunk on upper metal at double width and spacing, which
-  is not built;
+- the SRAM clock pins arrive 0.189, 0.136 and 0.090 ns early at the slow, typical and
+  fast corners against the planned 0.2 to 0.3 ns; the tree's delays scale by
+  about 2.3 from the fast to the slow corner, so a fixed set of buffers hits
+  that window at one corner only. Setup and hold of the SRAM paths are met;
+- the plan's clk_dsp trunk on upper metal at double width and spacing is not
+  built: the tree has no non-default rule, and a trial of one on the 13
+  trunk nets was taken only to global route (`runs/clock_tree_fixes.rst`);
 - the cell count, more than twice the requirements' 32,000;
 - two mutants survive, and the sign-off command's proofs of them did not
   finish. The first holds lane 2's local reset inactive. The second inverts
@@ -183,7 +161,12 @@ Open (`signoff/pending` lists each with its figure):
   SRAM contents at power-on). The SRAM enables' hold in reset is internal,
   and the bench does not reach inside the block, so no test was added;
 - the bench never sets `test_mode`, so the test-mode branch of the reset
-  multiplexers is not reached (coverage lists it as missed).
+  multiplexers is not reached (coverage lists it as missed);
+- the multiplier's long nets: the worst path still runs through an
+  `o21ai_1` whose net the router takes 488 um for 274 um between its pins,
+  in the driver band, whose cells the band's shape spreads over its height;
+  the ECO buffers it after routing, and the placement does not yet keep
+  such nets short.
 
 The block is one flat level, so timing across a hierarchy of levels does not
 apply.
@@ -203,7 +186,7 @@ four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
 placed database. A cold run with 8 threads (a clean clone, empty `HOME`)
-took 9 minutes 29 seconds at commit `df4c6cc`.
+took 4 minutes 36 seconds at commit `faea8f1`.
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/canastero_ec.toml` and the project's own checks on the
@@ -215,14 +198,15 @@ its own: `synth`, `floorplan`, `pdn`, `global-place`, `place`, `scan`, `cts`,
 `grt`, `route`, `eco`, `final`. Each writes `build/flow/N_stage.odb` and is
 redone when the content of its inputs changes. Settings through placement
 are in `flow/config.mk`, those of scan and the clock trees in
-`flow/route.mk`, of global routing in `flow/grt.mk`, and of detailed routing
-and the ECO in `flow/drt.mk`. `THREADS` (default 8) sets the thread count and
-is part of each stage's stamp, since results repeat only at a fixed count;
-detailed routing and the ECO use `ROUTE_THREADS` (default 14). On this
-machine the run at `0d953f4` took 21 minutes from synthesis to global
-route, 82 minutes in detailed routing (thirteen rounds) and about an hour in
-the sign-off run, most of it in DRC (59 minutes). With the ECO stage on, its
-incremental detailed route costs about as long again as the first. Run a stage by hand only with the thread count that built its folder:
+`flow/route.mk`, of global routing in `flow/grt.mk`, of detailed routing in
+`flow/drt.mk`, and of the timing ECO in `flow/eco.mk`. `THREADS` (default 8)
+sets the thread count and is part of each stage's stamp, since results
+repeat only at a fixed count; detailed routing and the ECO use
+`ROUTE_THREADS` (default 14). On this machine the run at `faea8f1` took
+75 minutes: 10 from synthesis to global route, 21 in detailed routing with
+its antenna repair, 15 in two ECO rounds, 27 in the sign-off command and 2
+in the own checks and views; at `f7a0c1f` each ECO round took 8.5, 7.8 and 5.0 minutes.
+Run a stage by hand only with the thread count that built its folder:
 another count changes the stamps, and every later stage is built again.
 
 The own checks are `check` (floorplan and scan targets), `reset-release`,
