@@ -186,7 +186,7 @@ four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
 placed database. A cold run with 8 threads (a clean clone, empty `HOME`)
-took 4 minutes 36 seconds at commit `faea8f1`.
+took 5 minutes 10 seconds at commit `d92fe64`.
 
 `make signoff` builds everything from a clean checkout to the GDS, then runs
 `signoff run signoff/canastero_ec.toml` and the project's own checks on the
