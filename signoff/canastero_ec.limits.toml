@@ -85,3 +85,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 144
+
+# Outline at RTL freeze: 3:2 die for 53% starting utilization of the frozen
+# synthesized area (818,048 um2 cells + 533,532 um2 SRAMs), 1,980.96 x 1,320.48 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2616000
