@@ -250,6 +250,54 @@ report_line $report "tree nets over the fanout limit split: $split_nets, with $s
 global_connect
 detailed_placement
 
+# CLK_DSP TRUNK
+# The trunk is every clk_dsp tree net from the pin to the leaf buffers whose loads are all tree
+# buffers or the root gate. It takes a rule of twice the layer width and spacing, and the routing
+# stages keep non-leaf clock nets on TRUNK_LAYERS. At the slow corner the root gate's branch spans
+# about 2,100 um of reach, so the wire resistance of the trunk is a large part of the insertion.
+proc trunk_loads_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [[[$iterm getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_*lgcp* $name]} { return 0 }
+    }
+    return 1
+}
+set trunk {}
+set pending [list [[$block findBTerm clk_dsp] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || $net in $trunk || ![trunk_loads_only $net]} continue
+    lappend trunk $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+}
+set width_rule {}
+set spacing_rule {}
+foreach layer $::env(TRUNK_RULE_LAYERS) {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    lappend width_rule $layer [expr {2 * [$tech_layer getWidth] / double([$block getDefUnits])}]
+    lappend spacing_rule $layer [expr {2 * [$tech_layer getSpacing] / double([$block getDefUnits])}]
+}
+create_ndr -name clk_trunk -width $width_rule -spacing $spacing_rule
+foreach net $trunk {
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    $net setSigType CLOCK
+    set driver "port"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])" }
+    }
+    set box [$net getTermBBox]
+    report_line $report [format "trunk net %s: driver %s, %d loads, %.0f x %.0f um" [$net getName] $driver \
+        [expr {[llength [$net getITerms]] - ($driver ne "port")}] \
+        [expr {[$box dx] / double([$block getDefUnits])}] [expr {[$box dy] / double([$block getDefUnits])}]]
+}
+report_line $report "clk_dsp trunk nets with rule clk_trunk ($width_rule, spacing $spacing_rule): [llength $trunk]"
+
 # TIMING REPAIR
 # The tree replaces the skew allowance and the port budgets follow the mean arrival, so the
 # constraints are read again. Reading them again keeps the earlier case analysis, so the scan

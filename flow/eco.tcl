@@ -21,7 +21,7 @@ proc step_done {report name} {
     report_line $report [format "%s: %d s" $name [expr {[clock seconds] - $started}]]
     set started [clock seconds]
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
 
 # The timer takes extracted parasitics only from SPEF, and extraction drops the router's patches
 # from the database in memory. So the repair reads the SPEF that the routing stage extracted from

@@ -8,7 +8,7 @@ read_constraints 1
 set block [ord::get_db_block]
 set report [open $::env(OUT_DIR)/7_grt.rpt a]
 set failures {}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
 read_global_route_segments $::env(OUT_DIR)/7_grt.segments
 
 # ANTENNAS

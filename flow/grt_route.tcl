@@ -23,7 +23,7 @@ proc step_done {report name} {
 }
 
 # LAYERS
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -12,6 +12,10 @@ CTS_BUFFER_DISTANCE = 500
 STRAY_DISTANCE = 300
 # A leaf buffer further than this from the median of its registers moves to them (flow/cts.tcl).
 LEAF_DISTANCE = 300
+# The clk_dsp trunk's rule covers these layers, and the routers keep non-leaf clock nets on
+# TRUNK_LAYERS, the upper pair of signal layers (Metal4 vertical, Metal5 horizontal).
+TRUNK_RULE_LAYERS = Metal2 Metal3 Metal4 Metal5
+TRUNK_LAYERS = Metal4-Metal5
 HOLD_MARGIN = 0.05
 # The setup margin of the repair after the tree (flow/cts.tcl): global routing and the routed
 # wires cost the driver model's multiplier 0.66 and 1.36 ns against the tree's estimate.

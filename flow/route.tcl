@@ -11,7 +11,7 @@ proc step_done {report name} {
     report_line $report [format "%s: %d s" $name [expr {[clock seconds] - $started}]]
     set started [clock seconds]
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
 
 # FILL
 # Plain fill cells only: decap cells break Metal1 spacing here. Placed before detailed routing,
