@@ -1,8 +1,9 @@
 Canastero-EC specification
 ==========================
 
-Canastero-EC cancels the echo of the node's own transmit signal in the
-received signal of a full-duplex cable modem. Transmit samples pass through a
+Canastero-EC is the echo canceller of a full-duplex telemetry node on long
+seafloor and borehole instrument cables. It cancels the echo of the node's own
+transmit signal in the received signal. Transmit samples pass through a
 memory-polynomial model of the line driver, which regenerates the waveform
 that is actually launched on the cable. A complex LMS filter of
 ``128 x LANES`` taps turns that reference into an echo estimate, which is
@@ -355,9 +356,130 @@ Clock-tree budget for clk_dsp: the pin is at the middle of the north edge and
 the root gate beside it. The reach to the far corners is about 2,100 um. A
 trunk on upper metal at double width and spacing with buf_16 stages about
 400 um apart gives about 2.3 ns of insertion at the slow corner against the
-limit of 2.7 ns. The SRAM clock pins are clocked 0.2 to 0.3 ns early, inside
-the skew limit of 0.6 ns, to help the read path and the large hold
-requirement of the SRAM inputs at the slow corner.
+limit of 2.7 ns. The SRAM clock pins are clocked early, inside the skew limit
+of 0.6 ns, because the SRAM inputs have large hold times.
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+We call E the time by which the SRAM clock pins arrive before the registers
+(mean register arrival of clk_dsp less mean SRAM clock arrival). Four bounds
+limit E at each corner:
+
+- Input hold. E is at least the SRAM hold time plus 0.05 ns, less the
+  launching flop's minimum clock to Q and the path delay.
+- Read setup. E is at least the SRAM clock to data out plus the capture
+  flop's setup time and 0.2 ns, less the period of 6.7817 ns.
+- Input setup. E is at most the period less 0.2 ns, the SRAM setup time, the
+  launching flop's maximum clock to Q and the path delay.
+- Read hold. E is at most the SRAM minimum clock to data out less the capture
+  flop's hold time and 0.05 ns.
+
+The table takes the path delay as zero and leaves the 5% derates out. The
+flops on both sides are sg13g2_sdfrbpq_1, the scan flop that the design uses,
+read at 0.0186 ns of clock and data slew and 0.0234 pF on Q. The SRAM figures
+are read at the sixth clock slew index of each corner's table (0.3496, 0.244
+and 0.2016 ns, just above the slews at the SRAM clock pins), at its third
+input slew index (0.0616, 0.040 and 0.0344 ns, near the median input slew)
+and at 0.0339 pF on the data out. The worse of rise and fall is taken. The
+SRAM figures come from the kit's abstract Liberty views and are estimates,
+and the SRAMs' fast view is at -55 C. Each cell gives the bound on E in ns
+and, in parentheses, the Liberty figure it rests on. A negative E means late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Pins
+     - Slow 1.08 V 125 C
+     - Typical 1.2 V 25 C
+     - Fast 1.32 V -40 C
+   * - flop figures
+     - clock to Q, setup, hold
+     - 0.391, 0.342, -0.232
+     - 0.249, 0.213, -0.147
+     - 0.168, 0.132, -0.095
+   * - input hold, E at least
+     - address, 2P and 1P
+     - 0.77 (1.111)
+     - 0.50 (0.700)
+     - 0.36 (0.478)
+   * - input hold, E at least
+     - data in, 2P
+     - 0.75 (1.086)
+     - 0.33 (0.531)
+     - 0.29 (0.411)
+   * - input hold, E at least
+     - data in, 1P
+     - 0.62 (0.959)
+     - 0.38 (0.579)
+     - 0.25 (0.373)
+   * - input hold, E at least
+     - WEN, REN, MEN, 2P and 1P
+     - 0.33 (0.673)
+     - 0.25 (0.450)
+     - 0.21 (0.325)
+   * - read setup, E at least
+     - data out, 2P
+     - -0.80 (5.442)
+     - -3.22 (3.153)
+     - -4.47 (1.984)
+   * - read setup, E at least
+     - data out, 1P
+     - -0.93 (5.313)
+     - -3.21 (3.160)
+     - -4.50 (1.952)
+   * - input setup, E at most
+     - every input, WEN and MEN the tightest
+     - 6.00 (0.189)
+     - 6.22 (0.115)
+     - 6.35 (0.068)
+   * - read hold, E at most
+     - data out, 2P
+     - 5.50 (5.317)
+     - 3.18 (3.083)
+     - 1.99 (1.944)
+   * - read hold, E at most
+     - data out, 1P
+     - 5.37 (5.189)
+     - 3.19 (3.089)
+     - 1.96 (1.912)
+   * - window without padding
+     -
+     - 0.77 to 5.37
+     - 0.50 to 3.18
+     - 0.36 to 1.96
+   * - window measured at f7a0c1f
+     - with padding and derates
+     - 0.046 to 2.324
+     - -0.008 to 2.918
+     - 0.037 to 1.773
+   * - E measured at f7a0c1f
+     -
+     - 0.189
+     - 0.136
+     - 0.090
+
+The hold bound of the address inputs alone asks for more at the slow corner
+than the skew limit allows, so no fixed early arrival can close the hold side.
+It is closed by padding instead. ``repair_timing -hold`` with a margin of
+0.05 ns runs after the tree is built and again in the ECO on the parasitics
+extracted from the routed design, and puts delay cells (sg13g2_dlygate4sd3_1,
+about 0.7 ns at the slow corner) in front of the inputs that miss. Each
+lowers the input hold bound of its path by its delay. The early clock only
+reduces the padding needed. On the late side the skew limit binds long before
+any timing bound.
+
+What must hold at every corner is that E lies inside the window that the
+timing graph gives. Moving the SRAM clock pins earlier by d adds d to the hold
+slack at the SRAM inputs and to the setup slack of the read paths, and takes
+d from the other two, so the window is E - min(input hold slack, read setup
+slack) to E + min(input setup slack, read hold slack). The clock tree check
+(``make clock-tree``) measures it on the final database with the sign-off
+parasitics and the derates, and fails when E lies outside it at any corner.
+The measured rows come from the full run at f7a0c1f, where E stands closest
+to the hold side at every corner, with +0.143, +0.144 and +0.053 ns of input
+hold slack (slow, typical, fast).
 
 Resets
 ------
@@ -451,6 +573,220 @@ The pointers take two more stages than the flush request, so that after a
 reset of one side the other side is already blocked by the flush request when
 the cleared pointer arrives. Without that, the read side could see unequal
 pointers for one cycle and pop an old entry.
+
+Size
+----
+
+With ``LANES`` = 3 the frozen RTL synthesizes to 72,751 standard cells and 7
+SRAMs. The count leaves out the 2,902 ``sg13g2_buf`` cells of the netlist,
+because ABC adds them and the floorplan stage removes them. The table below is
+the planned size, by unit. ``make unit-size`` generates it: it repeats the
+synthesis of ``make synth`` with the same script, tags the cells of every
+mapped module with their unit just before the netlist is flattened, and counts
+the flat netlist by tag, so the rows add up exactly to the flat figures. A
+row holds all instances of its unit. The figures are from the RTL at commit
+a41e7d4, and the netlist of that run is byte for byte the one that ``make
+synth`` writes. Areas are from the slow Liberty. Each row is rounded to 1 um2,
+so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Cells without ties
+     - Tie cells
+     - Flip-flops
+     - Cell area (um2)
+   * - driver model
+     - ``driver_model``
+     - 1
+     - 7,891
+     - 738
+     - 735
+     - 105,075
+   * - lane
+     - ``lane``
+     - 3
+     - 48,370
+     - 4,482
+     - 2,611
+     - 547,805
+   * - error unit
+     - ``error_unit``
+     - 1
+     - 3,638
+     - 516
+     - 566
+     - 55,845
+   * - pass control
+     - ``pass_control``
+     - 1
+     - 767
+     - 113
+     - 266
+     - 19,194
+   * - DSP core glue
+     - ``dsp_core``
+     - 1
+     - 299
+     - 0
+     - 0
+     - 2,803
+   * - clock control
+     - ``clock_control``
+     - 1
+     - 716
+     - 3
+     - 107
+     - 10,634
+   * - converter port
+     - ``conv_port``
+     - 1
+     - 593
+     - 144
+     - 169
+     - 12,695
+   * - pair FIFO
+     - ``pair_fifo``
+     - 1
+     - 1,749
+     - 324
+     - 370
+     - 31,938
+   * - ring node
+     - ``ring_node``
+     - 1
+     - 724
+     - 93
+     - 166
+     - 13,580
+   * - framer stage
+     - ``framer_stage``
+     - 2
+     - 146
+     - 144
+     - 146
+     - 8,197
+   * - reset synchronizer
+     - ``reset_sync``
+     - 4
+     - 43
+     - 4
+     - 17
+     - 1,087
+   * - SRAM wrappers
+     - ``sram_1p``, ``sram_2p``
+     - 7
+     - 36
+     - 1,210
+     - 0
+     - 9,105
+   * - top glue
+     - ``canastero_ec``
+     - 1
+     - 0
+     - 8
+     - 0
+     - 58
+   * - total
+     - 
+     - 
+     - 64,972
+     - 7,779
+     - 5,153
+     - 818,018
+   * - SRAM macros (estimate)
+     - 
+     - 7
+     - 
+     - 
+     - 
+     - 533,532
+
+- A flip-flop is a cell whose Liberty cell has an ``ff`` group, so the root
+  clock gate is counted with the other cells.
+- The SRAM wrappers hold the memory enable gating and the tie cells on the
+  macros' BIST, mask and delay pins.
+- The last lane has 131 cells fewer than the other two. Its hand-off register
+  (32 flip-flops) and the logic in front of it have no next lane to feed, and
+  the flow removes them after flattening, together with the logic of 15
+  unused result bits of the driver model's multiplier (60 cells). Before
+  flattening the modules hold 72,942 cells.
+- The SRAM area rests on the kit's abstract views and is an estimate.
+
+The first estimate was 32,600 cells for three lanes, with about 1,500 cells
+for each 16 x 16 multiply, and set about 1,400 cells of hold padding, tie
+cells and clock buffers apart. By the groups of that estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Estimate
+     - Synthesized, with tie cells
+   * - lanes (3)
+     - 22,500
+     - 52,852
+   * - driver model
+     - 5,000
+     - 8,629
+   * - error unit, pass control, clock control
+     - 2,000
+     - 5,753
+   * - converter port and FIFO
+     - 1,200
+     - 2,810
+   * - ring node and registers (the registers are in the clock control)
+     - 1,500
+     - 817
+   * - framer pipeline, resets
+     - 400
+     - 337
+   * - SRAM wrappers, DSP core and top glue
+     - 
+     - 1,553
+   * - total
+     - 32,600
+     - 72,751
+
+We checked the causes of the difference against the netlist and against three
+trial syntheses of the same RTL, each of which changed the flow's script in one
+or two steps. The trials were counted the same way and were not timed, so they
+bound the causes and are not candidate netlists.
+
+- Hierarchy kept through mapping. ABC maps every module on its own, so
+  constants do not propagate and logic is not restructured across module
+  ports. The Booth rows that a multiplier passes to its carry-save trees carry
+  constant bits, and in the netlist 1,992 tie-low cells feed 3,116 logic cells,
+  about 2,900 of them in the carry-save trees of the lane multipliers.
+  Flattening before the flip-flops are mapped, with the delay script
+  unchanged, gave 47,420 cells (25,331 fewer) and 963 tie-low cells. That
+  netlist also carried 45,605 buffers from ABC's buffering, so the figure
+  bounds the logic only. This is the largest cause.
+- Delay-oriented mapping. The flow maps with ``map -B 0.9`` followed by ABC's
+  buffering and sizing. An area script (``strash; dch; map -a; topo``) on the
+  kept hierarchy gave 59,904 cells (12,847 fewer) and 725,168 um2. On the
+  flattened design it gave 46,143 cells, only 1,277 fewer than the delay
+  script there.
+- A tie cell for each flip-flop without a reset. Every flip-flop of the kit
+  has a reset pin, and 4,494 of the 5,153 flip-flops have no reset, so each of
+  them has a ``sg13g2_tiehi`` of its own on ``RESET_B``. With the 1,250 tie
+  cells on SRAM pins and the tie-low cells of the first cause, the netlist
+  holds 7,779 tie cells, far more than the 1,400 cells set apart.
+- Booth multipliers. Before flattening, a lane's complex multiplier (four
+  16 x 16 products, radix-4 Booth rows reduced in two carry-save trees) holds
+  11,187 cells without ties, about 2,800 a product against the estimated
+  1,500, and with its 876 tie cells it is larger than the estimate for the
+  whole lane. Its pipelining is a small part, at 252 flip-flops. The driver
+  model's multiplier holds 4,932 cells, 341 tie cells and 350 flip-flops. How
+  much of the size of a product comes from the first two causes is not known
+  by unit, because the cells that ABC maps in a flat design carry no unit.
+
+Flat and area-mapped, the block still has 46,143 cells, 1.4 times the
+estimate. The requirements' figure of about 32,000 cells is not met, and the
+table above takes the place of the estimate as the planned size.
 
 Floorplan
 ---------
