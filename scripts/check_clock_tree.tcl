@@ -41,8 +41,6 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         if {[get_clocks -quiet $clock] eq ""} { error "the constraints define no clock $clock" }
         if {![get_property [get_clocks $clock] is_propagated]} { error "$clock is not propagated" }
     }
-    # Derates come off, so that the figures are the tree's own delays as the limits mean them.
-    unset_timing_derate
 
     # PARASITICS
     set spef_name CLOCK_SPEF_[string toupper $corner]
@@ -76,7 +74,45 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         }
     }
 
+    # SRAM WINDOW SLACKS
+    # Worst slacks at the SRAM inputs and of the read paths that leave the SRAM outputs, taken with
+    # the constraints' derates as sign-off times them. Pins without a constrained path (the tied
+    # BIST, mask and delay inputs, unused outputs) are left out.
+    set sram_cells [lsort -unique [get_cells -of_objects [lmap sink $sinks {
+        if {[lindex $sink 1] ne "sram"} continue
+        lindex $sink 0
+    }]]]
+    set window_sets {input_hold input slack_min input_setup input slack_max read_setup output slack_max read_hold output slack_min}
+    foreach {bound direction property} $window_sets {
+        set count 0
+        set worst ""
+        foreach cell $sram_cells {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin direction] ne $direction} continue
+                if {[get_property $pin is_clock]} continue
+                set slack [get_property $pin $property]
+                if {![string is double -strict $slack]} {
+                    puts "MISS $corner [get_full_name $pin] has no readable $property ('$slack')"
+                    continue
+                }
+                if {abs($slack) >= 1e6} continue
+                incr count
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+        if {$count == 0} {
+            puts "WINDOW $corner $bound 0"
+        } else {
+            puts [format "WINDOW %s %s %d %.6f %s" $corner $bound $count $worst $worst_pin]
+        }
+    }
+
     # ARRIVALS
+    # Derates come off, so that the figures are the tree's own delays as the limits mean them.
+    unset_timing_derate
     foreach sink $sinks {
         lassign $sink pin group
         set clock_names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
@@ -131,6 +167,7 @@ foreach corner $corners {
 unset ::env(CLOCK_CORNER)
 
 set figures [dict create]
+set windows [dict create]
 foreach corner $corners {
     # A session that fails is judged by its log below.
     catch {close [dict get $sessions $corner]}
@@ -143,13 +180,17 @@ foreach corner $corners {
             dict set figures $corner $clock $group {0}
         } elseif {[regexp {^SINKS (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> line_corner clock group count low high mean]} {
             dict set figures $corner $clock $group [list $count $low $high $mean]
+        } elseif {[regexp {^WINDOW (\S+) (\S+) 0$} $line -> line_corner bound]} {
+            dict set windows $corner $bound {0}
+        } elseif {[regexp {^WINDOW (\S+) (\S+) (\d+) (\S+) (\S+)$} $line -> line_corner bound count slack pin]} {
+            dict set windows $corner $bound [list $count $slack $pin]
         } elseif {[regexp {^PARASITICS \S+ (.*)$} $line -> text]} {
             puts "$corner parasitics: $text"
         } elseif {[regexp {^MISS \S+ (.*)$} $line -> text]} {
             miss "$corner: $text"
         } elseif {[regexp {^CORNER DONE (\S+)$} $line -> line_corner] && $line_corner eq $corner} {
             set done 1
-        } elseif {[regexp {^(SINKS|PARASITICS|MISS|CORNER)} $line]} {
+        } elseif {[regexp {^(SINKS|WINDOW|PARASITICS|MISS|CORNER)} $line]} {
             miss "$corner: cannot read the line '$line'"
         }
     }
@@ -192,18 +233,39 @@ foreach clock $clocks {
     }
 }
 
-# SRAM CLOCK OFFSET
-# The SRAM clock pins are planned to arrive 0.2 to 0.3 ns before the registers. The figure is
-# reported and not judged.
+# SRAM CLOCK WINDOW
+# The SRAM clock pins arrive early by E, the mean register arrival less the mean SRAM arrival.
+# Moving them earlier by d adds d to the hold slack at the SRAM inputs and to the setup slack of
+# the read paths, and takes d from the other two, so E may range over
+# [E - min(input hold, read setup), E + min(input setup, read hold)].
+set sram_clock clk_dsp
 puts ""
-foreach clock $clocks {
-    foreach corner $corners {
-        if {![dict exists $figures $corner $clock sram]} continue
-        set registers [dict get $figures $corner $clock registers]
-        set sram [dict get $figures $corner $clock sram]
-        if {[lindex $sram 0] == 0 || [lindex $registers 0] == 0} continue
-        puts [format "%s %s: SRAM clock pins early by %.3f ns (mean register arrival %.3f ns, mean SRAM arrival %.3f ns, planned 0.2 to 0.3 ns)" \
-            $clock $corner [expr {[lindex $registers 3] - [lindex $sram 3]}] [lindex $registers 3] [lindex $sram 3]]
+foreach corner $corners {
+    if {![dict exists $figures $corner $sram_clock sram] || [lindex [dict get $figures $corner $sram_clock sram] 0] == 0
+            || [lindex [dict get $figures $corner $sram_clock registers] 0] == 0} {
+        miss "$sram_clock $corner: no SRAM or register arrivals to place the SRAM clock window"
+        continue
+    }
+    set early [expr {[lindex [dict get $figures $corner $sram_clock registers] 3] - [lindex [dict get $figures $corner $sram_clock sram] 3]}]
+    set complete 1
+    foreach bound {input_hold input_setup read_setup read_hold} {
+        if {![dict exists $windows $corner $bound] || [lindex [dict get $windows $corner $bound] 0] == 0} {
+            miss "$sram_clock $corner: no $bound slack at the SRAM pins"
+            set complete 0
+            continue
+        }
+        lassign [dict get $windows $corner $bound] count worst_slack($bound) worst_pin($bound)
+    }
+    if {!$complete} continue
+    set low [expr {$early - min($worst_slack(input_hold), $worst_slack(read_setup))}]
+    set high [expr {$early + min($worst_slack(input_setup), $worst_slack(read_hold))}]
+    puts [format "%s %s: SRAM clock pins early by %.3f ns, window %.3f to %.3f ns" $sram_clock $corner $early $low $high]
+    foreach bound {input_hold read_setup input_setup read_hold} {
+        puts [format "    %-11s worst slack %7.3f ns at %s" $bound $worst_slack($bound) $worst_pin($bound)]
+    }
+    if {$early < $low || $early > $high} {
+        miss [format "%s %s: SRAM clock pins early by %.3f ns, outside the window of %.3f to %.3f ns" \
+            $sram_clock $corner $early $low $high]
     }
 }
 
@@ -225,4 +287,4 @@ if {$misses > 0} {
     puts "CLOCK TREE FAIL: $misses misses"
     exit 1
 }
-puts "CLOCK TREE PASS: skew and insertion delay within the limits at every corner"
+puts "CLOCK TREE PASS: skew and insertion delay within the limits and the SRAM clock pins inside their window at every corner"
