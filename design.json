@@ -86,7 +86,8 @@
       "+test=framer",
       "+test=commission",
       "+test=ring_races",
-      "+test=corners"
+      "+test=corners",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -391,3 +391,55 @@ Reset of one domain alone
 No port accepts a transfer while the logic behind it is in reset, nor on the
 first three rising edges of its clock after the release (two synchronizer
 stages and the distribution stage). The fourth edge accepts.
+
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` low the block works as in functional
+mode, with the differences that the specification gives in its sections on
+resets, memories and scan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Functional mode
+     - Test mode
+   * - reset pins
+     - asserted asynchronously, released through the synchronizer
+     - drive the reset nets directly, in assertion and release
+   * - first rising edge after a release that accepts
+     - the fourth
+     - the first
+   * - root clock gate of clk_dsp
+     - closed by the stop controller
+     - open whatever the stop controller does
+   * - SRAMs
+     - enabled
+     - held idle (``*_MEN`` low)
+
+- Assertion acts at once in both modes. After a release, the domain's logic
+  leaves reset on the first rising edge of its clock, so a converter sample,
+  a framer beat or a ring byte present at that edge is taken. The release
+  must meet the recovery and removal times of the domain's flops, because no
+  synchronizer stands behind the pin. After a release that does not, the
+  first edge that accepts is not specified.
+- For clk_dsp, a stop request held high across the release of ``rst_dsp_n``
+  counts as raised just before the first rising edge of clk_dsp after the
+  release (the fourth in functional mode). ``dsp_stop_ack`` then rises no
+  more cycles after that edge than it does after a request raised just
+  before an edge while the DSP is idle and out of reset.
+- The stop handshake and the cancelled sample port behave through a stop as
+  in functional mode. The DSP core keeps its clock while ``dsp_stop_ack`` is
+  high, but it takes no pair and no ring access then, so the open gate is not
+  visible at the ports.
+- After a release of ``rst_conv_n`` the sequence numbers count from the pair
+  formed on the first edge, but the converter port may take samples before
+  the accepting handshake has ended. How many of the pairs formed ahead of
+  the first marked pair are discarded is then not specified. ``HALT_SEQ``
+  names the marked pair, and every pair from it on is processed.
+- Otherwise pairs are taken, processed and discarded by the rules of
+  functional mode, each processed pair gives one cancelled sample, and the
+  registers behave as in functional mode. Because the SRAMs are held idle,
+  the value of a cancelled sample and the data and effect of a coefficient or
+  basis word access are not specified.

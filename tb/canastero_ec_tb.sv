@@ -96,6 +96,8 @@ module canastero_ec_tb;
   // RUN SETTINGS
 
   string test_name;
+  int    accept_edge = FIRST_EDGE;      // 1 in test mode
+  bit    values_checked = 1'b1;         // cancelled samples compared with the model
   int    seed;
   real   dsp_period;
   real   conv_period;
@@ -268,7 +270,7 @@ module canastero_ec_tb;
       held_rx_valid = 1'b0;
       next_seq = 0;
     end else begin
-      if (conv_released >= FIRST_EDGE - 1) begin
+      if (conv_released >= accept_edge - 1) begin
         if (conv_tx_valid && conv_rx_valid) begin
           if (held_tx_valid || held_rx_valid) fail("stimulus: pair offered while a sample is held");
           form_pair(conv_tx_data, conv_rx_data);
@@ -515,6 +517,7 @@ module canastero_ec_tb;
   int     outputs_total = 0;
   int     halts_resolved = 0;
   int     discarded_total = 0;
+  int     conv_reset_discards = 0;      // test mode, ahead of the marked pair
   bit     measure_spacing = 1'b0;
   int     queued_spacing_max = 0;
   int     queued_spacing_count = 0;
@@ -565,7 +568,8 @@ module canastero_ec_tb;
           fail($sformatf("cancelled sample %08h with no pair left to process (last processed %0d)", item.data, cursor));
           return;
         end
-        if (index >= overflow_first && index <= overflow_last && model.peek(pairs[index].tx, pairs[index].rx) !== item.data) begin
+        if (values_checked && index >= overflow_first && index <= overflow_last
+            && model.peek(pairs[index].tx, pairs[index].rx) !== item.data) begin
           for (int candidate = index + 1; candidate <= overflow_last; candidate++) begin
             if (model.peek(pairs[candidate].tx, pairs[candidate].rx) === item.data) begin
               for (int dropped = index; dropped < candidate; dropped++) overflow_discard(dropped);
@@ -578,16 +582,18 @@ module canastero_ec_tb;
         if (halt_open && !halt_restarted && halt_request_time >= 0.0 && item.time_stamp > halt_request_time
             && pairs[index].formed_time > halt_request_time + 0.5 * dsp_period)
           fail($sformatf("pair %0d formed after the stop request was processed before the stop", index));
-        if (pairs[index].seq == 0 && pairs[index].epoch > 0 && index + 1 < pairs.size()) probe.copy_from(model);
-        expected = model.process(pairs[index].tx, pairs[index].rx);
-        if (expected !== item.data) begin
-          fail($sformatf("cancelled sample of pair %0d (epoch %0d seq %0d): got %08h, model %08h",
-                         index, pairs[index].epoch, pairs[index].seq, item.data, expected));
-          if (pairs[index].seq == 0 && pairs[index].epoch > 0 && index + 1 < pairs.size()
-              && probe.process(pairs[index + 1].tx, pairs[index + 1].rx) == item.data)
-            fail("the block skipped the pair formed on the first edge that accepts after rst_conv_n");
+        if (values_checked) begin
+          if (pairs[index].seq == 0 && pairs[index].epoch > 0 && index + 1 < pairs.size()) probe.copy_from(model);
+          expected = model.process(pairs[index].tx, pairs[index].rx);
+          if (expected !== item.data) begin
+            fail($sformatf("cancelled sample of pair %0d (epoch %0d seq %0d): got %08h, model %08h",
+                           index, pairs[index].epoch, pairs[index].seq, item.data, expected));
+            if (pairs[index].seq == 0 && pairs[index].epoch > 0 && index + 1 < pairs.size()
+                && probe.process(pairs[index + 1].tx, pairs[index + 1].rx) == item.data)
+              fail("the block skipped the pair formed on the first edge that accepts after rst_conv_n");
+          end
+          if (model.product_overflows != 0) fail("model product outside 32 bits");
         end
-        if (model.product_overflows != 0) fail("model product outside 32 bits");
         if (index > 0 && cursor == index - 1 && pairs[index - 1].processed) begin
           spacing = item.cycle - pairs[index - 1].out_cycle;
           if (pairs[index].formed_time <= pairs[index - 1].out_time - 160.0 * dsp_period) begin
@@ -678,7 +684,7 @@ module canastero_ec_tb;
   always @(negedge clk_dsp) begin
     if (dsp_checks) begin
       if (!dsp_stop_req && request_previous) request_fall_cycle = dsp_cycle;
-      if (!rst_dsp_n || dsp_released < 4) begin
+      if (!rst_dsp_n || dsp_released < accept_edge) begin
         if (!rst_dsp_n && (canc_valid !== 1'b0 || canc_data !== '0)) fail("canc_valid or canc_data high in clk_dsp reset");
         canc_previous = 1'b0;
         spacing_valid = 1'b0;
@@ -742,7 +748,7 @@ module canastero_ec_tb;
     if (!rst_sys_n) begin
       framer_valid1 = 1'b0;
       framer_valid2 = 1'b0;
-    end else if (sys_released >= FIRST_EDGE - 1) begin
+    end else if (sys_released >= accept_edge - 1) begin
       framer_valid2 = framer_valid1;
       framer_valid1 = bus_in_valid;
     end else begin
@@ -762,7 +768,7 @@ module canastero_ec_tb;
       if (bus_out_valid !== framer_valid2)
         fail($sformatf("bus_out_valid %0b, expected %0b%s", bus_out_valid, framer_valid2,
                        !rst_sys_n ? " in rst_sys_n" :
-                       sys_released <= FIRST_EDGE + 1 ? " (beat near the first edge that accepts after rst_sys_n)" : ""));
+                       sys_released <= accept_edge + 1 ? " (beat near the first edge that accepts after rst_sys_n)" : ""));
       if (bus_out_data !== framer_delay2)
         fail($sformatf("bus_out_data %018h, expected %018h%s", bus_out_data, framer_delay2, !rst_sys_n ? " in rst_sys_n" : ""));
       if (bus_out_valid === 1'b1) beats_out++;
@@ -798,7 +804,7 @@ module canastero_ec_tb;
       ring_released <= 0;
       ring_capture_accepted <= 1'b0;
     end else begin
-      ring_capture_accepted <= (ring_released >= FIRST_EDGE - 1);
+      ring_capture_accepted <= (ring_released >= accept_edge - 1);
       if (ring_released < 1000) ring_released <= ring_released + 1;
     end
   end
@@ -833,7 +839,7 @@ module canastero_ec_tb;
       end else begin
         if (ring_out_frame !== ring_sample_frame)
           fail($sformatf("ring_out_frame %0b, expected %0b one cycle after the input%s", ring_out_frame, ring_sample_frame,
-                         ring_released <= FIRST_EDGE ? " (byte taken on the first edge that accepts after rst_ring_n)" : ""));
+                         ring_released <= accept_edge ? " (byte taken on the first edge that accepts after rst_ring_n)" : ""));
         if (ring_sample_frame) begin
           if (!ring_in_packet) begin
             ring_in_packet = 1'b1;
@@ -1501,11 +1507,15 @@ module canastero_ec_tb;
 
     // discards explained by the halt
     if (halt_kind == HALT_CONV_RESET) begin
-      if (pairs[index_marked].epoch != halt_epoch || pairs[index_marked].seq != 0)
+      // In test mode the port takes samples before the accepting handshake
+      // has ended, and the pairs it holds back until then may be discarded.
+      if (pairs[index_marked].epoch != halt_epoch || (!test_mode && pairs[index_marked].seq != 0))
         fail($sformatf("after rst_conv_n the marked pair is epoch %0d seq %0d", pairs[index_marked].epoch,
                        pairs[index_marked].seq));
       for (int index = index_before + 1; index < index_marked; index++) begin
-        if (pairs[index].epoch == halt_epoch) fail("a pair formed after rst_conv_n was discarded");
+        if (pairs[index].epoch != halt_epoch) continue;
+        if (test_mode) conv_reset_discards++;
+        else fail("a pair formed after rst_conv_n was discarded");
       end
     end else begin
       lower = last_formed_before(halt_end_low);
@@ -1647,6 +1657,12 @@ module canastero_ec_tb;
     end
   endtask
 
+  // In test mode no synchronizer stands behind a reset pin, so its release is
+  // placed near the middle of a period of its own clock.
+  function automatic real release_point(real period);
+    return (test_mode ? random_range(300, 700) : random_range(0, 999)) * period / 1000.0;
+  endfunction
+
   task automatic reset_all();
     clocks_started = 1'b1;
     #1;
@@ -1660,19 +1676,23 @@ module canastero_ec_tb;
     ring_checks = 1'b1;
     fork
       begin
-        #(random_range(0, 999) * dsp_period / 1000.0);
+        if (test_mode) @(posedge clk_dsp);
+        #(release_point(dsp_period));
         rst_dsp_n = 1'b1;
       end
       begin
-        #(random_range(0, 999) * conv_period / 1000.0);
+        if (test_mode) @(posedge clk_conv);
+        #(release_point(conv_period));
         rst_conv_n = 1'b1;
       end
       begin
-        #(random_range(0, 999) * sys_period / 1000.0);
+        if (test_mode) @(posedge clk_sys);
+        #(release_point(sys_period));
         rst_sys_n = 1'b1;
       end
       begin
-        #(random_range(0, 999) * ring_period / 1000.0);
+        if (test_mode) @(posedge clk_ring);
+        #(release_point(ring_period));
         rst_ring_n = 1'b1;
       end
     join
@@ -1714,7 +1734,7 @@ module canastero_ec_tb;
     if (results[4] != 0) fail($sformatf("STATUS %08h after a disable with no pair held", results[4]));
     if (results[5] != step_value) fail($sformatf("STEP reads %08h, expected %08h", results[5], step_value));
     if (results[6] != 0) fail($sformatf("CTRL reads %08h after a disable", results[6]));
-    check_memories_body();
+    if (values_checked) check_memories_body();
   endtask
 
   // CLOCK STOP
@@ -1941,7 +1961,7 @@ module canastero_ec_tb;
   // TESTS
 
   typedef enum {TEST_NONE, TEST_WORKLOAD, TEST_STOP_RESTART, TEST_RESET_DSP, TEST_RESET_CONV, TEST_RESET_RING,
-                TEST_FRAMER, TEST_COMMISSION, TEST_RING_RACES, TEST_CORNERS} test_t;
+                TEST_FRAMER, TEST_COMMISSION, TEST_RING_RACES, TEST_CORNERS, TEST_TEST_MODE} test_t;
 
   test_t test = TEST_NONE;
   bit    test_done = 1'b0;
@@ -2904,6 +2924,175 @@ module canastero_ec_tb;
     test_done = 1'b1;
   end
 
+  // Rising edges of clk_dsp until dsp_stop_ack is seen
+  task automatic count_ack_edges(output int edges);
+    edges = 0;
+    while (!dsp_stop_ack && edges < 60) begin
+      @(posedge clk_dsp);
+      edges++;
+      @(negedge clk_dsp);
+    end
+  endtask
+
+  // Test mode with scan_en low. Every reset pin acts from the first edge
+  // after its release, measured at each port. The SRAMs are held idle, so
+  // sample values go unchecked and only the pair accounting is compared.
+  initial begin
+    bit [3:0]  status;
+    bit [31:0] result;
+    int        idle_edges;
+    int        release_edges;
+    real       released;
+    bit [1:0]  offered[4];
+    wait (test == TEST_TEST_MODE);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    accept_edge = 1;
+    values_checked = 1'b0;
+    data_kind = DATA_RANDOM;
+    source_mode = SOURCE_STEADY;
+    bring_up();
+
+    // clk_dsp: stop latency of the idle DSP, then of a request held across the release
+    dsp_cycles(random_range(20, 40));
+    @(negedge clk_dsp);
+    dsp_stop_req = 1'b1;
+    count_ack_edges(idle_edges);
+    if (!dsp_stop_ack) fail("no dsp_stop_ack for a request to the idle DSP");
+    dsp_cycles(random_range(3, 10));
+    dsp_stop_req = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 10 && dsp_stop_ack; wait_cycles++) @(negedge clk_dsp);
+    dsp_cycles(random_range(10, 20));
+    rst_dsp_n = 1'b0;
+    halt_is_dsp_reset();
+    dsp_cycles(random_range(3, 8));
+    @(negedge clk_dsp);
+    dsp_stop_req = 1'b1;
+    dsp_cycles(random_range(2, 6));
+    #(release_point(dsp_period));
+    rst_dsp_n = 1'b1;
+    count_ack_edges(release_edges);
+    $display("test_mode: dsp_stop_ack %0d clk_dsp edges after a request to the idle DSP, %0d after the release of rst_dsp_n",
+             idle_edges, release_edges);
+    if (!dsp_stop_ack) fail("no dsp_stop_ack for a request held across the release of rst_dsp_n");
+    else if (release_edges > idle_edges)
+      fail($sformatf("dsp_stop_ack %0d edges after the release of rst_dsp_n, %0d for the idle DSP: the release was delayed",
+                     release_edges, idle_edges));
+    dsp_cycles(random_range(3, 10));
+    dsp_stop_req = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 10 && dsp_stop_ack; wait_cycles++) @(negedge clk_dsp);
+    control_step_expected = 0;
+    control(CONTROL_RESET_REGISTERS);
+
+    // pairs without commissioning, since no SRAM word is used
+    set_step(5, 9);
+    enable();
+    resolve_halt();
+    dsp_cycles(4 * SAMPLE_CYCLES);
+
+    // clk_sys: a beat on the first edge after the release is taken
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(posedge clk_sys);
+      #(random_range(1, 9));
+      rst_sys_n = 1'b0;
+      repeat (random_range(1, 3)) @(posedge clk_sys);
+      bus_force_valid = 1'b1;
+      @(posedge clk_sys);
+      #(release_point(sys_period));
+      rst_sys_n = 1'b1;
+      repeat (pulse + 1) @(posedge clk_sys);
+      #1;
+      bus_force_valid = 1'b0;
+      repeat (6) @(posedge clk_sys);
+    end
+
+    // clk_ring: a request whose first byte meets the first edge after the release
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(posedge clk_ring);
+      #(random_range(1, 30));
+      rst_ring_n = 1'b0;
+      ring_cycles(random_range(2, 5));
+      fork
+        ring_request_only(KIND_READ, pulse == 0 ? REG_CTRL : REG_STEP, 0);
+        begin
+          @(posedge ring_in_frame);
+          #(ring_period / 4.0);
+          rst_ring_n = 1'b1;
+          ring_node_reset();
+        end
+      join
+      if (!ring_op_answered || ring_op_status != STATUS_FRESH)
+        fail("request from the first edge after rst_ring_n not answered 4'hC");
+      ring_poll(status, result);
+      if (status != STATUS_DONE || result != (pulse == 0 ? 32'd1 : step_value))
+        fail($sformatf("read from the first edge after rst_ring_n: %0h %08h", status, result));
+    end
+
+    // clk_conv: samples on the first edges after the release form pairs
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      @(posedge canc_valid);
+      dsp_cycles(random_range(0, 100));
+      @(posedge clk_conv);
+      #(conv_drive_delay);
+      source_manual = 1'b1;
+      conv_tx_valid = 1'b0;
+      conv_rx_valid = 1'b0;
+      begin_halt(HALT_CONV_RESET);
+      conv_epoch++;
+      halt_epoch = conv_epoch;
+      rst_conv_n = 1'b0;
+      conv_cycles(random_range(2, 5));
+      #(release_point(conv_period));
+      case (pulse)
+        0: offered = '{2'b11, 2'b00, 2'b00, 2'b00};
+        1: offered = '{2'b11, 2'b11, 2'b11, 2'b11};
+        default: offered = '{2'b01, 2'b10, 2'b11, 2'b10};
+      endcase
+      rst_conv_n = 1'b1;
+      released = $realtime;
+      for (int edge_number = 0; edge_number < 4; edge_number++) begin
+        if (edge_number > 0) begin
+          @(posedge clk_conv);
+          #(conv_drive_delay);
+        end
+        conv_tx_valid = offered[edge_number][1];
+        conv_tx_data = random32();
+        conv_rx_valid = offered[edge_number][0];
+        conv_rx_data = random32();
+      end
+      @(posedge clk_conv);
+      #(conv_drive_delay);
+      conv_tx_valid = 1'b0;
+      conv_rx_valid = 1'b0;
+      if (offered[3] != 2'b11 && offered[3] != 2'b00) begin
+        conv_cycles(4);
+        #(conv_drive_delay);
+        conv_tx_valid = !offered[3][1];
+        conv_tx_data = random32();
+        conv_rx_valid = !offered[3][0];
+        conv_rx_data = random32();
+        @(posedge clk_conv);
+        #(conv_drive_delay);
+        conv_tx_valid = 1'b0;
+        conv_rx_valid = 1'b0;
+      end
+      conv_cycles(random_range(5, 20));
+      #(conv_drive_delay);
+      slot_phase = 0;
+      source_manual = 1'b0;
+      end_halt(released, $realtime);
+      resolve_halt();
+      dsp_cycles(2 * SAMPLE_CYCLES);
+    end
+
+    // a stop in mid-traffic with the root gate held open
+    dsp_stop(random_range(1, 40) * dsp_period, 0.0, 1'b1);
+    dsp_cycles(2 * SAMPLE_CYCLES);
+    finish_run();
+    $display("test_mode: %0d pairs formed after rst_conv_n discarded ahead of the marked pair", conv_reset_discards);
+    test_done = 1'b1;
+  end
+
   // MAIN
 
   initial begin
@@ -2933,6 +3122,7 @@ module canastero_ec_tb;
       "commission": test = TEST_COMMISSION;
       "ring_races": test = TEST_RING_RACES;
       "corners": test = TEST_CORNERS;
+      "test_mode": test = TEST_TEST_MODE;
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $finish;
