@@ -1,75 +1,405 @@
-Integration notes
-=================
+Canastero-EC integration notes
+==============================
 
-These notes are for the chip integrator who places ``canastero_ec`` on the
-chip. Ports, protocols and registers are in the interface document, and the
-arithmetic and the floorplan in the specification.
+``canastero_ec`` is the echo canceller of our full-duplex telemetry node for
+long seafloor and borehole instrument cables. It removes the echo of the
+node's own transmit signal from the received samples, passes the framer bus
+from west to east and answers on the register ring. The block is one flat
+level in IHP SG13G2 with three filter lanes, seven SRAMs, four asynchronous
+clocks and two modes (``func`` and ``shift``). Ports, protocols and registers
+are given in Canastero-EC interface, and the arithmetic, clocking and
+floorplan in Canastero-EC specification.
 
-State of the hand-off
----------------------
+The outline is a 3:2 rectangle with its long edges north and south.
+Coordinates in these notes are in um from the block's south-west corner. Each
+figure names the full run (``make signoff`` at a commit) that made it.
 
-The block has been taken to a GDS by ``make signoff`` from a clean checkout,
-and the sign-off command has run on it in both modes. In the run of commit
-``f7a0c1f`` detailed routing ended without a marker, and routing, antennas,
-DRC (density aside) and LVS are clean; setup, hold, clock slew and the
-electrical limits are met at every corner, at the sign-off command's
-extraction. The open items, all of them plan figures and not sign-off
-checks, are in the README and in ``signoff/pending``. ``make views`` writes
-the block's abstract LEF and one Liberty timing model a corner (slow,
-typical, fast) from the final database and the sign-off run's parasitics,
-each corner in a session of its own, into ``build/flow/views``. The
-constraints for both modes are in ``constraints/`` and hold the
-specification's periods, uncertainties and port budgets. SRAM timing and
-power rest on the kit's abstract views of the macros and are estimates.
+.. list-table::
+   :header-rows: 1
 
-Placement on the chip
----------------------
+   * - Figure
+     - Value
+     - Run
+   * - die
+     - 1,980.96 x 1,320.48 um (2.616 mm2)
+     - ``f7a0c1f``
+   * - core
+     - 1,960.80 x 1,296.54 um inside a margin of 10.08 um
+     - ``f7a0c1f``
+   * - sign-off
+     - SIGNOFF PASS, 29 checks in both modes on the final GDS and database
+     - ``f7a0c1f``
 
-- The die is a 3:2 rectangle with its long edges north and south,
-  1,980.96 x 1,320.48 um, fixed at RTL freeze.
-- Converter and framer inputs are on the west edge, cancelled samples and
-  framer outputs on the east edge, and the ring, clocks, resets, stop
-  handshake and scan on the north edge. clk_dsp is at the middle of the north
-  edge, and the root clock gate sits under it.
-- Signals use Metal1 to Metal5. The block's grid uses Metal5 and TopMetal1,
-  and its supply pins are TopMetal1 straps. TopMetal2 is left to the chip.
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off set into ``build/flow/handoff``. It is
+part of ``make signoff``, so every full run from a clean checkout builds the
+set again from its own final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written from
+     - Committed under ``views/``
+   * - GDS
+     - the final database, with the kit's SRAM layouts
+     - no
+   * - abstract LEF
+     - the final database
+     - yes
+   * - Liberty timing models, slow, typical and fast
+     - the final database, with the flow's own extraction at that corner
+     - yes
+   * - Verilog netlist, with and without supply pins
+     - the final database
+     - no
+   * - SPEF, slow, typical and fast
+     - the flow's own extraction of the final database
+     - no
+   * - SDC of ``func`` and of ``shift``
+     - the mode's constraints, written standalone
+     - yes
+
+The corners are those of sign-off: slow at 1.08 V and 125 C with the
+extracted capacitance 12% over nominal, typical at 1.20 V and 25 C, and fast
+at 1.32 V and -40 C with the capacitance 12% under nominal. Because the
+flow's extraction takes the same scale, the flow and the sign-off command
+read the same slack (both -0.103 ns in the run at ``faea8f1``).
+
+The committed LEF, Liberty models and SDCs are generated files. The sign-off
+command's ``rebuilt`` check compares each of them with the view just built,
+Liberty figures within 1%, so a committed view that no longer matches the
+layout fails sign-off. ``make liberty-check`` times a wrapper that holds one
+instance of the block, with the slow and the fast model in turn, under the
+``func`` SDC's port budgets. Each port's slack must match the flat run's
+within 10 ps.
+
+Placement and pins
+------------------
+
+Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells'
+own wiring and the rails.
+The block's grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+The abstract LEF of the run at ``f7a0c1f`` obstructs Metal1 to TopMetal1
+across the whole width from y = 9 um to the north edge, so the chip crosses
+the block on TopMetal2 only.
+
+Pin positions are read from the final database of the run at ``f7a0c1f``. The
+floorplan assigns each group to its edge and band, and the pin placer orders
+the pins inside a group, so bits of a bus are not in index order and can move
+in another run. The LEF gives each pin. Spans are pin centres, y on the west
+and east edges and x on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - Metal3
+     - ``conv_tx_data[31:0]``, ``conv_rx_data[31:0]``, interleaved, with
+       ``conv_rx_valid`` and ``conv_tx_valid``
+     - 604.80 to 659.40 (valids at 623.28 and 632.52)
+   * - west
+     - Metal3
+     - ``bus_in_data[71:0]``, ``bus_in_valid``
+     - 660.24 to 720.72 (valid at 719.88)
+   * - east
+     - Metal3
+     - ``canc_data[31:0]``, ``canc_valid``, ``bus_out_data[71:0]``,
+       ``bus_out_valid``, interleaved
+     - 594.72 to 682.92 (``canc_data`` 596.40 to 682.08, ``canc_valid``
+       595.56, ``bus_out_valid`` 675.36)
+   * - north
+     - Metal2
+     - ``clk_conv``, ``rst_conv_n``, ``rst_sys_n``, ``clk_sys``
+     - 443.52, 444.48, 445.44, 446.40
+   * - north
+     - Metal2
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
+       ``ring_out_frame``, ``clk_ring``, ``rst_ring_n``
+     - 975.36 to 1,006.08 (``clk_ring`` 1,006.08, ``rst_ring_n`` 979.20)
+   * - north
+     - Metal2
+     - ``dsp_stop_ack``, ``dsp_stop_req``, ``rst_dsp_n``, ``clk_dsp``
+     - 976.32, 982.08, 984.96, 990.72
+   * - north
+     - Metal2
+     - ``scan_out[7:0]``, ``test_mode``
+     - 978.24 to 1,005.12 (``test_mode`` 994.56)
+   * - north
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_en``
+     - 1,035.84 to 1,043.52 (``scan_en`` 1,043.52)
+   * - over the core
+     - TopMetal1
+     - ``VDD``, 27 vertical straps 2.2 um wide
+     - 23.68 to 1,937.31
+   * - over the core
+     - TopMetal1
+     - ``VSS``, 22 vertical straps 2.2 um wide
+     - 61.48 to 1,955.86
+
+The signal pins are 0.72 um deep and 0.20 um wide, at least 0.84 um apart on
+the west and east edges and 0.96 um apart on the north edge. ``clk_dsp`` is
+placed at the middle of the north edge with the root clock gate under it, and
+its pin is 0.30 x 0.60 um centred on the edge, so it reaches 0.30 um beyond
+the outline (y 1,320.18 to 1,320.78). The supply straps run from y 10.7 to
+1,308.5 um. Over each SRAM column three of them (VDD, VSS, VDD) stand 20, 45
+and 85 um from the column's pin edge.
+
+Clocks and port budgets
+-----------------------
+
+The four clocks are asynchronous to one another, and each has its own tree
+from its pin. Insertion delay runs from the pin to the latest sink, root gate
+and SRAM clock pins included, and is measured by ``make clock-tree`` on the
+sign-off run's extracted parasitics. That check also prints the earliest,
+latest and mean register arrival of every clock at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Insertion delay, slow / typical / fast
+     - Skew, slow / typical / fast
+     - Run
+   * - clk_dsp
+     - 6.7817 ns
+     - 2.153 / 1.414 / 0.982 ns
+     - 0.348 / 0.264 / 0.199 ns
+     - ``f7a0c1f``
+   * - clk_conv, clk_sys, clk_ring
+     - 30.5176, 10, 40 ns
+     - in the clock-tree check's output
+     - 0.125 ns at most (clk_sys, slow)
+     - ``f7a0c1f``
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The SDC names as reference the register
+clock pin whose arrival is nearest that mean over the corners. An input budget
+of 12 ns thus leaves the chip 12 ns from the clock edge at the block's
+registers to the block's input pin, and an output budget of 3.0 ns is the
+time that the chip needs from the output pin to its capturing register, up
+to the next edge at the block's registers. Chip registers that exchange data
+with the block should therefore get their clock near that mean, which the
+chip's tree can do by taking the block's mean register arrival as the
+insertion delay of the block's clock pin. The Liberty models carry the
+block's trees in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``conv_tx_*``, ``conv_rx_*``
+     - clk_conv
+     - 12.0 ns
+     - 
+   * - ``bus_in_*``
+     - clk_sys
+     - 5.0 ns
+     - 
+   * - ``bus_out_*``
+     - clk_sys
+     - 
+     - 4.5 ns
+   * - ``canc_*``, ``dsp_stop_ack``
+     - clk_dsp
+     - 
+     - 3.0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - clk_ring
+     - 16.0 ns
+     - 16.0 ns
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain k
+     - 40% of the period
+     - 40% of the period
+
+Every minimum delay is 0. The budgets assume a ``sg13g2_buf_2`` driving each
+input and 20 fF on each output. In ``shift`` every clock has a period of
+40 ns and every port a budget of 16 ns. The paths from ``dsp_stop_req`` and
+the four reset pins, which belong to no clock, are held to 6.7817 ns in
+``func`` and 40 ns in ``shift``, without a hold check.
+
+Clock stop
+----------
+
+clk_dsp may be stopped at the pin while the other clocks run, through the
+stop handshake:
+
+1. The chip raises ``dsp_stop_req``, which the block synchronizes on the
+   free-running clk_dsp.
+2. The block takes no new pair, finishes the pairs that it holds, closes its
+   root clock gate at most 6 clk_dsp cycles after the sample boundary and
+   raises ``dsp_stop_ack``.
+3. While ``dsp_stop_ack`` is high, the chip may stop clk_dsp at the pin. It
+   must run again before ``dsp_stop_req`` falls.
+4. The chip lowers ``dsp_stop_req``. The gate opens, ``dsp_stop_ack`` falls
+   within 4 cycles, and the first cancelled sample follows within 288 cycles
+   once a pair has been formed.
+
+SRAM contents and registers are kept through the stop. ``dsp_stop_ack`` is a
+clk_dsp output, so a reader in another clock domain must synchronize it. In
+the run at ``f7a0c1f`` the stop-and-restart bench met both limits on RTL and
+on the final netlist, with the gate closed 4 cycles after the last cancelled
+sample and the first cancelled sample 184 to 188 cycles after the restart.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. It is asserted asynchronously
+and released through the domain's synchronizer (two stages and a
+distribution stage), so the domain's clock must run at the pin when the
+reset is released. Release reached every flop within 3 cycles in the run at
+``f7a0c1f`` (``make reset-release``). A port accepts a transfer from the
+fourth rising edge of its clock after the release. Any reset may be asserted
+alone at any time. Its full effect is given in Canastero-EC interface, Reset
+of one domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Effect of that reset alone
+   * - ``rst_dsp_n``
+     - clk_dsp
+     - The DSP returns to its power-on state and the pairs that it holds are
+       lost. SRAM contents are not trusted, so the host must cold start and
+       enable again.
+   * - ``rst_conv_n``
+     - clk_conv
+     - The converter port and the FIFO write side are cleared and the FIFO is
+       flushed. The DSP waits for the next pair.
+   * - ``rst_sys_n``
+     - clk_sys
+     - Both framer stages are cleared and their beats lost.
+       ``bus_out_valid`` is low during reset.
+   * - ``rst_ring_n``
+     - clk_ring
+     - The ring node restarts and packets passing during reset are lost. The
+       clk_dsp registers keep their values.
+
+In test mode the synchronizers are bypassed and each reset pin drives its
+reset nets directly.
+
+Scan
+----
+
+The flops are stitched by location into 8 chains, each on one clock. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Run
+   * - 0, 1, 2, 3
+     - clk_dsp, behind the root gate
+     - 1,044, 1,045, 1,044, 1,045
+     - ``f7a0c1f``
+   * - 4
+     - clk_dsp, free-running
+     - 138
+     - ``f7a0c1f``
+   * - 5
+     - clk_conv
+     - 519
+     - ``f7a0c1f``
+   * - 6
+     - clk_sys
+     - 149
+     - ``f7a0c1f``
+   * - 7
+     - clk_ring
+     - 169
+     - ``f7a0c1f``
+
+Shifting uses the mode ``shift``:
+
+- every clock at 40 ns (25 MHz);
+- ``scan_en`` = 1 and ``test_mode`` = 1;
+- every reset pin held high, because in test mode it drives its reset nets
+  directly.
+
+In test mode the root clock gate is open, whatever ``dsp_stop_req`` does. No
+chain has a lockup latch, and no chain mixes clocks, so the tester may pulse
+the clocks in phase. In the run at ``f7a0c1f`` the shift simulation on the
+final netlist returned all 1,061 bits of its pattern through every chain
+(``make scan-shift``), and ``shift`` met setup and hold (hold +0.062 ns).
+Only shift is timed. Capture, with ``scan_en`` low and
+``test_mode`` high, was not timed.
 
 Power
 -----
 
-The block's VDD and VSS pins are its vertical TopMetal1 straps, including the
-straps placed over each SRAM column from its pin edge. The chip feeds them
-where its TopMetal2 crosses them. The static drop is budgeted at 3% a rail
-for the block and its feed together. The drop analysis assumes TopMetal2
-rails every 50 um, VDD and VSS alternating, centred at y = 25 + 50 k um in
-the block's coordinates, and takes each crossing of a rail with a strap of
-its net as a feed point: 351 points on 27 VDD straps and 286 on 22 VSS
-straps (``make feed-points`` writes the list into the sign-off
-configuration). A chip grid of another pitch changes those points, and the
-analysis should be repeated with them.
+The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, listed with the
+pins above. We assume that the chip's TopMetal2 rails cross the block
+horizontally every 50 um, centred at y = 25 + 50 k um, VDD for even k and VSS
+for odd k, and that the chip connects each rail to every strap of its net
+that it crosses. That gives 637 feed points, 351 on the VDD straps and 286 on
+the VSS straps, which stand in the ``[power]`` table of the sign-off
+configuration as printed by ``make feed-points``. A chip grid of another
+pitch or offset changes the points. ``FEED_RAIL_PITCH`` and
+``FEED_RAIL_OFFSET`` set them for ``make feed-points``, and the sign-off
+``ir`` check must then be run again.
 
-Clocks and resets
------------------
+The static drops of the block and of the chip add, so the chip has 3% of the
+1.2 V supply minus the block's drop on each rail.
 
-- The four clocks are asynchronous to one another. Drive each with the
-  period of the specification; clk_dsp is the only one with a tight skew
-  budget inside the block (0.6 ns) and an insertion-delay limit of 2.7 ns
-  from the pin, root gate included.
-- Each reset pin is asynchronous, active low, and released inside the block
-  through its own synchronizer. Any pin may be pulsed alone; the interface
-  document gives the effect of each.
-- clk_dsp may be stopped at the pin only while ``dsp_stop_ack`` is high, and
-  must run again before ``dsp_stop_req`` falls.
+.. list-table::
+   :header-rows: 1
 
-Modes
------
+   * - Figure
+     - Block
+     - Left to the chip
+     - Run
+   * - static drop on VDD
+     - 0.181% (2.18 mV)
+     - 2.819%
+     - ``f7a0c1f``, estimate
+   * - static drop on VSS
+     - 0.241% (2.90 mV)
+     - 2.759%
+     - ``f7a0c1f``, estimate
+   * - power on the bench workload, typical corner
+     - 91.22 mW (clock 31.4 mW, SRAMs 13.0 mW)
+     - 
+     - ``f7a0c1f``, estimate
 
-- ``func``: ``scan_en`` and ``test_mode`` held low.
-- ``shift``: every clock at 40 ns, ``scan_en`` and ``test_mode`` high. In test
-  mode the root clock gate is open and the reset synchronizers are bypassed,
-  so the reset pins drive the reset nets directly. Eight chains run from
-  ``scan_in[k]`` to ``scan_out[k]``: 0 to 3 the gated clk_dsp flops (1,044 or
-  1,045 each), 4 the free-running clk_dsp flops (138), 5 clk_conv (519),
-  6 clk_sys (149) and 7 clk_ring (169). Each chain has one clock, so the
-  tester may shift them with the clocks in phase; no chain has a lockup
-  latch.
+The drop was computed at that power, with the feed points above.
+
+Fill and density
+----------------
+
+The rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). The block carries no decap cells and no metal fill. The
+sign-off DRC of the run at ``f7a0c1f`` ran 862 rules with no marker but did
+not check density, so the chip's metal fill and density checks must cover
+the block's area.
+
+Not analyzed and estimated
+--------------------------
+
+The following were not analyzed for the block:
+
+- crosstalk (no delta delay or noise analysis);
+- dynamic voltage drop;
+- electromigration on signal and supply wires;
+- the inside of the SRAMs, which DRC and LVS treat as black boxes.
+
+The SRAMs are timed and powered through the kit's abstract Liberty views, so
+the power, the IR drop and the timing of every SRAM path are estimates. The
+latter includes the arcs of the block's Liberty models that pass through an
+SRAM.

@@ -122,6 +122,21 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             continue
         }
         lappend arrivals($clock_names,$group) $arrival
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            puts "MISS $corner [get_full_name $pin] has no readable slew ('$slew')"
+            continue
+        }
+        if {![info exists worst_slew($clock_names,$group)] || $slew > [lindex $worst_slew($clock_names,$group) 0]} {
+            set worst_slew($clock_names,$group) [list $slew [get_full_name $pin]]
+        }
+    }
+    foreach clock $clocks {
+        foreach group {registers sram} {
+            if {[info exists worst_slew($clock,$group)]} {
+                puts [format "SLEW %s %s %s %.6f %s" $corner $clock $group {*}$worst_slew($clock,$group)]
+            }
+        }
     }
     foreach clock $clocks {
         foreach group {registers sram} {
@@ -168,6 +183,7 @@ unset ::env(CLOCK_CORNER)
 
 set figures [dict create]
 set windows [dict create]
+set slews [dict create]
 foreach corner $corners {
     # A session that fails is judged by its log below.
     catch {close [dict get $sessions $corner]}
@@ -184,13 +200,15 @@ foreach corner $corners {
             dict set windows $corner $bound {0}
         } elseif {[regexp {^WINDOW (\S+) (\S+) (\d+) (\S+) (\S+)$} $line -> line_corner bound count slack pin]} {
             dict set windows $corner $bound [list $count $slack $pin]
+        } elseif {[regexp {^SLEW (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> line_corner clock group slew pin]} {
+            dict set slews $corner $clock $group [list $slew $pin]
         } elseif {[regexp {^PARASITICS \S+ (.*)$} $line -> text]} {
             puts "$corner parasitics: $text"
         } elseif {[regexp {^MISS \S+ (.*)$} $line -> text]} {
             miss "$corner: $text"
         } elseif {[regexp {^CORNER DONE (\S+)$} $line -> line_corner] && $line_corner eq $corner} {
             set done 1
-        } elseif {[regexp {^(SINKS|WINDOW|PARASITICS|MISS|CORNER)} $line]} {
+        } elseif {[regexp {^(SINKS|WINDOW|SLEW|PARASITICS|MISS|CORNER)} $line]} {
             miss "$corner: cannot read the line '$line'"
         }
     }
@@ -230,6 +248,23 @@ foreach clock $clocks {
         puts [group_line $clock $corner registers $registers]
         if {[lindex $sram 0] > 0} { puts [group_line $clock $corner sram $sram] }
         dict set totals $clock $corner [list $low $high]
+    }
+}
+
+# CLOCK PIN SLEW
+# Reported at every corner; sign-off judges the typical corner.
+puts ""
+foreach clock $clocks {
+    foreach corner $corners {
+        if {![dict exists $slews $corner $clock registers]} {
+            if {[dict exists $figures $corner]} { miss "$clock $corner: no clock pin slew" }
+            continue
+        }
+        foreach group {registers sram} {
+            if {![dict exists $slews $corner $clock $group]} continue
+            lassign [dict get $slews $corner $clock $group] slew pin
+            puts [format "%-9s %-5s %-10s worst clock pin slew %6.1f ps at %s" $clock $corner $group [expr {$slew * 1000}] $pin]
+        }
     }
 }
 
