@@ -275,7 +275,9 @@ set_io_pin_constraint -pin_names [pin_names {ring_in_* ring_out_* clk_ring rst_r
     -region "top:$centre_lx-$centre_ux"
 
 # The clock pin sits at the middle of the north edge, where the root gate and the trunk start.
-place_pin -pin_name clk_dsp -layer Metal2 -location [list [snap $die_mid 0.48] $die_height] -pin_size {0.3 0.6}
+# place_pin takes the pin's centre, so the centre stands half the pin's height inside the edge:
+# on the edge itself the pin reached 0.3 um beyond the outline.
+place_pin -pin_name clk_dsp -layer Metal2 -location [list [snap $die_mid 0.48] [expr {$die_height - 0.3}]] -pin_size {0.3 0.6}
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # The root clock gate sits in the top row under the clock pin, so that the trunk starts there.
