@@ -32,7 +32,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 14
 
-.PHONY: wire-check-bad views eco clock-tree clock-tree-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: unit-size wire-check-bad views eco clock-tree clock-tree-bad sram-window-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -74,6 +74,13 @@ $(OUT_DIR)/1_synth.v: $(OUT_DIR)/1_synth.sha
 	( time yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl ) 2> $(LOG_DIR)/1_synth.time
 	@grep -E "cells$$|Chip area" $(OUT_DIR)/1_synth_stat_nobuf.rpt | sed 's/^/without buffers: /'
 	@tail -3 $(LOG_DIR)/1_synth.time
+
+# Cells by unit. The synthesis runs again in a folder beside OUT_DIR, so the flow's netlist and its
+# stamp are left alone.
+SIZE_DIR = $(dir $(OUT_DIR))size
+unit-size:
+	mkdir -p $(SIZE_DIR)
+	OUT_DIR=$(SIZE_DIR) yosys -q -l $(SIZE_DIR)/unit_size.log -c scripts/unit_size.tcl
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
 $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/2_floorplan.sha $(OUT_DIR)/1_synth.v
@@ -243,24 +250,78 @@ SIGNOFF_SPEF = CLOCK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 OWN_CHECKS_FINAL = check reset-release utilization
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || { echo "FAILED handoff"; status=1; }; \
 	signoff run signoff/canastero_ec.toml -j $(THREADS) || status=1; \
 	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step $(SIGNOFF_SPEF) || { echo "FAILED $$step"; status=1; }; done; \
 	for step in $(OWN_CHECKS_FINAL); do $(MAKE) --no-print-directory $$step CHECK_STAGE=9_final || { echo "FAILED $$step"; status=1; }; done; \
-	$(MAKE) --no-print-directory views || { echo "FAILED views"; status=1; }; \
+	$(MAKE) --no-print-directory liberty-check || { echo "FAILED liberty-check"; status=1; }; \
 	exit $$status
 
-# VIEWS
-# The block's abstract LEF and a Liberty timing model for each corner, written from the final
-# database with the sign-off run's parasitics, one corner a session (scripts/write_views.tcl).
-VIEW_DIR = $(OUT_DIR)/views
-views: $(OUT_DIR)/9_final.odb
+# HAND-OFF
+# What the chip integrator receives, in one folder: the GDS, the abstract LEF, a Liberty model for
+# each corner, the netlist with and without supply pins, the flow's own extraction at each corner
+# and a standalone SDC for each mode. The SDCs and parasitics come first, since the models read
+# them, and each model is written in a session of its own (scripts/write_views.tcl). The sign-off
+# command's rebuilt check compares the committed copies in views/ with this folder, so make signoff
+# writes it ahead of that command.
+.PHONY: handoff liberty-flat liberty-check liberty-check-bad
+HANDOFF_DIR = $(OUT_DIR)/handoff
+handoff: $(OUT_DIR)/9_final.odb $(OUT_DIR)/9_final.gds | $(LOG_DIR)
+	@rm -rf $(HANDOFF_DIR)
+	@HANDOFF_DB=$(OUT_DIR)/9_final.odb HANDOFF_GDS=$(OUT_DIR)/9_final.gds HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(OPENROAD) -log $(LOG_DIR)/handoff.log scripts/write_handoff.tcl > /dev/null \
+	    || { tail -5 $(LOG_DIR)/handoff.log; exit 1; }
+	@grep "^HANDOFF " $(LOG_DIR)/handoff.log
+	@for mode in func shift; do \
+	    HANDOFF_MODE=$$mode HANDOFF_DB=$(OUT_DIR)/9_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(OPENROAD) -log $(LOG_DIR)/handoff_$$mode.log scripts/write_handoff_sdc.tcl > /dev/null \
+	        || { tail -5 $(LOG_DIR)/handoff_$$mode.log; exit 1; }; \
+	    grep "^HANDOFF " $(LOG_DIR)/handoff_$$mode.log; \
+	done
 	@for corner in slow typ fast; do \
-	    case $$corner in slow) name=slow_1p08V_125C;; typ) name=typ_1p20V_25C;; fast) name=fast_1p32V_m40C;; esac; \
-	    VIEW_CORNER=$$corner VIEW_DB=$(OUT_DIR)/9_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/$$name.spef \
+	    VIEW_CORNER=$$corner VIEW_DB=$(OUT_DIR)/9_final.odb VIEW_DIR=$(HANDOFF_DIR) \
 	        $(OPENROAD) -log $(LOG_DIR)/views_$$corner.log scripts/write_views.tcl > /dev/null \
 	        || { tail -5 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	    grep "^VIEW " $(LOG_DIR)/views_$$corner.log; \
 	done
+
+# The abstract and the Liberty models are part of the hand-off.
+views: handoff
+
+# LIBERTY CHECK
+# The slow and fast models, each as the one instance of a wrapper timed with the handed-off
+# functional SDC, against the flat final database with the flow's own extraction at that corner.
+# Every port's worst setup and hold slack must agree within 10 ps.
+LIBERTY_WORK = $(LOG_DIR)/liberty
+LIBERTY_CHECK = LIBERTY_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc LIBERTY_WORK=$(LIBERTY_WORK) \
+	sta -no_init -no_splash -exit scripts/check_liberty.tcl
+liberty-flat: $(OUT_DIR)/9_final.odb | $(LOG_DIR)
+	@mkdir -p $(LIBERTY_WORK)
+	@for corner in slow fast; do \
+	    LIBERTY_CORNER=$$corner LIBERTY_DB=$(OUT_DIR)/9_final.odb LIBERTY_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
+	    LIBERTY_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef LIBERTY_TABLE=$(LIBERTY_WORK)/flat_$$corner.txt \
+	        $(OPENROAD) -log $(LIBERTY_WORK)/flat_$$corner.log scripts/port_slacks.tcl > /dev/null \
+	        || { tail -5 $(LIBERTY_WORK)/flat_$$corner.log; exit 1; }; \
+	    grep "^PORT SLACKS " $(LIBERTY_WORK)/flat_$$corner.log; \
+	done
+
+liberty-check: liberty-flat
+	@LIBERTY_SLOW=$(HANDOFF_DIR)/$(TOP)_slow.lib LIBERTY_FAST=$(HANDOFF_DIR)/$(TOP)_fast.lib \
+	    $(LIBERTY_CHECK) > $(LIBERTY_WORK)/check.log 2>&1; status=$$?; \
+	grep "^LIBERTY" $(LIBERTY_WORK)/check.log; \
+	echo "liberty-check: $$(grep -c '^MISS' $(LIBERTY_WORK)/check.log) misses, listed in $(LIBERTY_WORK)/check.log"; \
+	exit $$status
+
+# A copy of the slow model whose canc_valid clock-to-output is 50 ps slower: the check must miss on
+# that port.
+liberty-check-bad: liberty-flat
+	@LIBERTY_MODEL=$(HANDOFF_DIR)/$(TOP)_slow.lib LIBERTY_BAD_MODEL=$(LIBERTY_WORK)/$(TOP)_slow_bad.lib \
+	    $(OPENROAD) tests/cases/liberty_output_delayed.tcl > $(LIBERTY_WORK)/check_bad.log 2>&1
+	@LIBERTY_SLOW=$(LIBERTY_WORK)/$(TOP)_slow_bad.lib LIBERTY_FAST=$(HANDOFF_DIR)/$(TOP)_fast.lib \
+	    $(LIBERTY_CHECK) >> $(LIBERTY_WORK)/check_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^MISS slow canc_valid setup" $(LIBERTY_WORK)/check_bad.log; \
+	then echo "liberty-check-bad: the check failed on the slower canc_valid, as it must"; \
+	else cat $(LIBERTY_WORK)/check_bad.log; echo "liberty-check-bad: the check did not fail"; exit 1; fi
 
 # SCAN
 # The shift simulation flushes a random pattern through every chain of the final netlist. Each
@@ -302,6 +363,17 @@ clock-tree-bad: $(OUT_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR)
 	if [ $$status -ne 0 ] && grep -q "^MISS clk_ring slow: skew" $(LOG_DIR)/clock_bad.log; \
 	then echo "clock-tree-bad: the check failed on the moved leaf buffer, as it must"; \
 	else cat $(LOG_DIR)/clock_bad.log; echo "clock-tree-bad: the check did not fail"; exit 1; fi
+
+# A copy with the delay cells in front of one SRAM's inputs bypassed: the check must miss on the
+# SRAM clock window.
+sram-window-bad: $(OUT_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR)
+	@CLOCK_DB=$(OUT_DIR)/$(CLOCK_STAGE).odb CLOCK_BAD_DB=$(OUT_DIR)/sram_window_bad.odb \
+	    $(OPENROAD) tests/cases/sram_hold_bypassed.tcl > $(LOG_DIR)/sram_window_bad.log 2>&1
+	@CLOCK_DB=$(OUT_DIR)/sram_window_bad.odb CLOCK_SPEF_SLOW= CLOCK_SPEF_TYP= CLOCK_SPEF_FAST= \
+	    $(OPENROAD) scripts/check_clock_tree.tcl >> $(LOG_DIR)/sram_window_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^MISS clk_dsp slow: SRAM clock pins early by .* outside the window" $(LOG_DIR)/sram_window_bad.log; \
+	then echo "sram-window-bad: the check failed on the bypassed hold padding, as it must"; \
+	else cat $(LOG_DIR)/sram_window_bad.log; echo "sram-window-bad: the check did not fail"; exit 1; fi
 
 # UTILIZATION
 # Synthesized cells and macros over the core, as the requirements define it.

@@ -1,10 +1,6 @@
-# Views of the block for the chip integrator: an abstract LEF and a Liberty timing model for each
-# corner, from the final database and the sign-off run's parasitics.
-#
 # Each corner is written in an OpenROAD session of its own with only that corner's Liberty loaded:
 # with several corners in one session the fast view gets the slow corner's clock-to-output, which
-# hides hold misses at the chip's top. The script is run once for each corner (VIEW_CORNER), and
-# the LEF comes with the slow one.
+# hides hold misses at the chip's top. The script is run once for each corner (VIEW_CORNER).
 #
 # The ports' driving cell is left out while the constraints are read: the timing model would count
 # it into every arc of the block. The chip's own drivers take its place at the top.
@@ -40,31 +36,42 @@ if {![file readable $::env(VIEW_DB)]} { fail "missing database $::env(VIEW_DB)" 
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "no block in $::env(VIEW_DB)" }
+set top [$block getName]
 
 # CONSTRAINTS
-set ::clock_tree_built 1
+# The functional mode as handed off, with its reference pins named.
+set sdc $::env(VIEW_DIR)/${top}_func.sdc
+if {![file readable $sdc]} { fail "missing constraints $sdc" }
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-set spef $::env(VIEW_SPEF)
+# The flow's own extraction at this corner, written by the same target.
+set spef $::env(VIEW_DIR)/${top}_$corner.spef
 if {![file readable $spef]} { fail "missing parasitics $spef" }
 read_spef $spef
 
-# VIEWS
-file mkdir $::env(VIEW_DIR)
-set top [$block getName]
+# TIMING MODEL
+# The supply pins come out of the model as plain inputs; they are written as supply pins of the
+# corner's voltage, so that the model and the abstract agree on them.
 set library $::env(VIEW_DIR)/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner -cell_name $top $library
-if {![file exists $library] || [file size $library] == 0} { fail "no timing model written for $corner" }
-puts "VIEW $library"
-if {$corner eq "slow"} {
-    set lef $::env(VIEW_DIR)/$top.lef
-    write_abstract_lef -bloat_occupied_layers $lef
-    if {![file exists $lef] || [file size $lef] == 0} { fail "no abstract written" }
-    puts "VIEW $lef"
+write_timing_model -library_name ${top}_$corner -cell_name $top $library.tmp
+if {![file exists $library.tmp] || [file size $library.tmp] == 0} { fail "no timing model written for $corner" }
+set file [open $library.tmp]
+set text [read $file]
+close $file
+file delete $library.tmp
+if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} { fail "the model has no nominal voltage" }
+regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set replacement "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
+    if {![regsub $pattern $text $replacement text]} { fail "the model has no plain pin $supply" }
 }
+set file [open $library w]
+puts -nonewline $file "/* Written by make handoff from the final database. */\n$text"
+close $file
+puts "VIEW $library"

@@ -25,6 +25,32 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# HAND-OFF
+# The committed views must equal those that make handoff writes from the final database.
+[[rebuilt]]
+built = "build/flow/handoff/canastero_ec.lef"
+committed = "views/canastero_ec.lef"
+
+[[rebuilt]]
+built = "build/flow/handoff/canastero_ec_slow.lib"
+committed = "views/canastero_ec_slow.lib"
+
+[[rebuilt]]
+built = "build/flow/handoff/canastero_ec_typ.lib"
+committed = "views/canastero_ec_typ.lib"
+
+[[rebuilt]]
+built = "build/flow/handoff/canastero_ec_fast.lib"
+committed = "views/canastero_ec_fast.lib"
+
+[[rebuilt]]
+built = "build/flow/handoff/canastero_ec_func.sdc"
+committed = "views/canastero_ec_func.sdc"
+
+[[rebuilt]]
+built = "build/flow/handoff/canastero_ec_shift.sdc"
+committed = "views/canastero_ec_shift.sdc"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
