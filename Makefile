@@ -261,10 +261,12 @@ signoff: final
 # What the chip integrator receives, in one folder: the GDS, the abstract LEF, a Liberty model for
 # each corner, the netlist with and without supply pins, the flow's own extraction at each corner
 # and a standalone SDC for each mode. The SDCs and parasitics come first, since the models read
-# them, and each model is written in a session of its own (scripts/write_views.tcl). The sign-off
-# command's rebuilt check compares the committed copies in views/ with this folder, so make signoff
-# writes it ahead of that command.
-.PHONY: handoff liberty-flat liberty-check liberty-check-bad
+# them, and each model is written in a session of its own (scripts/write_views.tcl). Each SDC, read
+# alone, must give every path group's worst setup and hold slack at the slow and fast corners
+# within 1 ps of the mode's own files, or the target fails. The sign-off command's rebuilt check
+# compares the committed copies in views/ with this folder, so make signoff writes it ahead of that
+# command.
+.PHONY: handoff handoff-sdc-bad liberty-flat liberty-check liberty-check-bad
 HANDOFF_DIR = $(OUT_DIR)/handoff
 handoff: $(OUT_DIR)/9_final.odb $(OUT_DIR)/9_final.gds | $(LOG_DIR)
 	@rm -rf $(HANDOFF_DIR)
@@ -277,6 +279,11 @@ handoff: $(OUT_DIR)/9_final.odb $(OUT_DIR)/9_final.gds | $(LOG_DIR)
 	        $(OPENROAD) -log $(LOG_DIR)/handoff_$$mode.log scripts/write_handoff_sdc.tcl > /dev/null \
 	        || { tail -5 $(LOG_DIR)/handoff_$$mode.log; exit 1; }; \
 	    grep "^HANDOFF " $(LOG_DIR)/handoff_$$mode.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_DB=$(OUT_DIR)/9_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_SDC_CHECK=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc \
+	        $(OPENROAD) -log $(LOG_DIR)/handoff_$${mode}_restated.log scripts/write_handoff_sdc.tcl > /dev/null \
+	        || { grep -E "MISS$$|FAIL" $(LOG_DIR)/handoff_$${mode}_restated.log; tail -3 $(LOG_DIR)/handoff_$${mode}_restated.log; exit 1; }; \
+	    grep "^HANDOFF " $(LOG_DIR)/handoff_$${mode}_restated.log; \
 	done
 	@for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner VIEW_DB=$(OUT_DIR)/9_final.odb VIEW_DIR=$(HANDOFF_DIR) \
@@ -288,10 +295,26 @@ handoff: $(OUT_DIR)/9_final.odb $(OUT_DIR)/9_final.gds | $(LOG_DIR)
 # The abstract and the Liberty models are part of the hand-off.
 views: handoff
 
+# A copy of the functional SDC whose framer bus input budget is 5.5 ns for 5.0: the restatement
+# check must miss on the clk_sys setup slack.
+HANDOFF_BAD_DIR = $(LOG_DIR)/handoff_bad
+handoff-sdc-bad: $(OUT_DIR)/9_final.odb | $(LOG_DIR)
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc HANDOFF_BAD_SDC=$(HANDOFF_BAD_DIR)/$(TOP)_func.sdc \
+	    $(OPENROAD) tests/cases/handoff_sdc_budget_changed.tcl > $(HANDOFF_BAD_DIR)/check.log 2>&1
+	@HANDOFF_MODE=func HANDOFF_DB=$(OUT_DIR)/9_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_SDC_CHECK=$(HANDOFF_BAD_DIR)/$(TOP)_func.sdc \
+	    $(OPENROAD) scripts/write_handoff_sdc.tcl >> $(HANDOFF_BAD_DIR)/check.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^RESTATED func slow {clk_sys} setup: .* MISS$$" $(HANDOFF_BAD_DIR)/check.log; \
+	then grep "{clk_sys} setup" $(HANDOFF_BAD_DIR)/check.log; echo "handoff-sdc-bad: the check failed on the changed bus input budget, as it must"; \
+	else tail -30 $(HANDOFF_BAD_DIR)/check.log; echo "handoff-sdc-bad: the check did not fail"; exit 1; fi
+
 # LIBERTY CHECK
 # The slow and fast models, each as the one instance of a wrapper timed with the handed-off
 # functional SDC, against the flat final database with the flow's own extraction at that corner.
-# Every port's worst setup and hold slack must agree within 10 ps.
+# Both sides are timed without derates, since a model carries no on-chip variation. Every port's
+# worst setup and hold slack must agree within 10 ps, apart from the asynchronous inputs, which
+# have no clocked slack in the flat run and are listed by name.
 LIBERTY_WORK = $(LOG_DIR)/liberty
 LIBERTY_CHECK = LIBERTY_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc LIBERTY_WORK=$(LIBERTY_WORK) \
 	sta -no_init -no_splash -exit scripts/check_liberty.tcl

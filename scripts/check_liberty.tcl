@@ -82,14 +82,14 @@ foreach port $ports {
 
 # CONSTRAINTS
 # The handed-off SDC as the chip's top would apply it to the instance, with the clock ports driven
-# ideally as in the flat run. write_timing_model ignores derates, so the model's arcs are nominal
-# and the SDC's derates act on its delay arcs here, as they would at the top; its setup and hold
-# constraints take none. Exceptions on inner objects lie inside the model. A budget that counts
+# ideally as in the flat run. Exceptions on inner objects lie inside the model. A budget that counts
 # from a reference pin is moved by that pin's clock arrival in the flat run at each corner.
 set file [open $::env(LIBERTY_SDC)]
 set lines [split [read $file] "\n"]
 close $file
 set budgets {}
+set bounded {}
+set constants {}
 set command ""
 foreach line $lines {
     append command $line "\n"
@@ -99,10 +99,16 @@ foreach line $lines {
     if {$command eq "" || [string match #* $command]} {
     } elseif {$name in {create_clock set_propagated_clock set_clock_uncertainty set_timing_derate set_case_analysis set_load}} {
         eval $command
+        if {$name eq "set_case_analysis" && [regexp {(\[get_ports [^\]]+\])$} $command -> objects]} {
+            lappend constants {*}[lmap port [subst $objects] {get_full_name $port}]
+        }
     } elseif {[regexp {^(set_driving_cell .*)\[all_inputs\]$} $command -> driver]} {
         eval "$driver\[all_inputs -no_clocks\]"
     } elseif {$name in {set_max_delay set_false_path}} {
         if {![regexp {get_(pins|cells)} $command]} { eval $command }
+        if {[regexp {^set_max_delay -ignore_clock_latency \S+ -from (\[get_ports [^\]]+\])$} $command -> objects]} {
+            lappend bounded {*}[subst $objects]
+        }
     } elseif {[regexp {^(set_input_delay|set_output_delay) -clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\] -(max|min) (\S+) (\[get_ports .*\])$} \
                    $command -> delay_command clock reference side value objects]} {
         lappend budgets [list $delay_command $clock $reference $side $value $objects]
@@ -112,6 +118,32 @@ foreach line $lines {
     set command ""
 }
 if {![llength $budgets]} { fail "no port budget in $::env(LIBERTY_SDC)" }
+
+# The model carries no on-chip variation, since write_timing_model ignores derates, and the chip
+# applies its own to the model's arcs. Both sides are therefore compared without derates.
+unset_timing_derate
+puts "LIBERTY derates removed in the model and flat sessions alike: the model carries no on-chip variation"
+
+# ASYNCHRONOUS INPUTS
+# An input that the block bounds only by set_max_delay -ignore_clock_latency enters a synchronizer
+# and has no clocked slack in the flat run, while the model gives it a setup check against the
+# clock pin. Such ports are left out of the comparison and listed.
+set clocked {}
+foreach budget $budgets {
+    if {[lindex $budget 0] eq "set_input_delay"} { lappend clocked {*}[lmap port [subst [lindex $budget 5]] {get_full_name $port}] }
+}
+set asynchronous {}
+foreach port [lsort -unique [lmap port $bounded {get_full_name $port}]] {
+    if {$port ni $clocked} { lappend asynchronous $port }
+}
+puts "LIBERTY left out, bounded only by set_max_delay -ignore_clock_latency, so without a clocked slack in the flat run: $asynchronous"
+
+# Clock ports carry no data, and ports held by case analysis none either. Any other port must have
+# a slack on both sides.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] { lappend clock_ports [get_full_name $port] }
+}
 
 # COMPARISON
 proc worst_slack {port side corner} {
@@ -133,38 +165,52 @@ foreach corner $corners {
         if {$delay_command eq "set_output_delay"} { set shift [expr {-$shift}] }
         eval [list $delay_command -clock $clock -$side [expr {$value + $shift}]] $objects
     }
-    set corner_worst 0.0
-    set corner_item none
+    set corner_worst {input 0.0 output 0.0}
+    set corner_item {input none output none}
     set corner_misses 0
+    set untimed {}
     foreach port $ports {
+        if {$port in $asynchronous} continue
         lassign [dict get $flat $corner $port] direction flat_setup flat_hold
         set object [get_ports $port]
         foreach check {setup hold} side {max min} flat_slack [list $flat_setup $flat_hold] {
             set model_slack [expr {[llength $object] ? [worst_slack $object $side $corner] : "none"}]
-            if {$flat_slack eq "none" && $model_slack eq "none"} continue
+            if {$flat_slack eq "none" && $model_slack eq "none"} {
+                if {$port in $clock_ports || $port in $constants} {
+                    if {$port ni $untimed} { lappend untimed $port }
+                } else {
+                    puts "MISS $corner $port $check: no slack on either side"
+                    incr corner_misses
+                }
+                continue
+            }
             if {$flat_slack eq "none" || $model_slack eq "none"} {
                 puts "MISS $corner $port $check: flat $flat_slack, model $model_slack"
                 incr corner_misses
                 continue
             }
             set difference [expr {abs($model_slack - $flat_slack)}]
-            if {$difference > $tolerance} {
-                puts [format "MISS %s %s %s: flat %.4f ns, model %.4f ns" $corner $port $check $flat_slack $model_slack]
-                incr corner_misses
+            set verdict [expr {$difference > $tolerance ? "MISS" : "SLACK"}]
+            puts [format "%s %s %s %s: flat %.4f ns, model %.4f ns, %.1f ps" \
+                      $verdict $corner $port $check $flat_slack $model_slack [expr {$difference * 1000}]]
+            if {$verdict eq "MISS"} { incr corner_misses }
+            if {$difference > [dict get $corner_worst $direction]} {
+                dict set corner_worst $direction $difference
+                dict set corner_item $direction "$port $check"
             }
-            if {$difference > $corner_worst} {
-                set corner_worst $difference
-                set corner_item "$port $check"
+            if {$difference > $worst} {
+                set worst $difference
+                set worst_item "$corner $port $check"
             }
         }
     }
-    puts [format "LIBERTY %s: %d ports, worst difference %.1f ps (%s), %d over %.0f ps" \
-              $corner [llength $ports] [expr {$corner_worst * 1000}] $corner_item $corner_misses [expr {$tolerance * 1000}]]
+    puts [format "LIBERTY %s: %d ports compared, worst difference %.1f ps at the inputs (%s), %.1f ps at the outputs (%s), %d over %.0f ps" \
+              $corner [expr {[llength $ports] - [llength $asynchronous] - [llength $untimed]}] \
+              [expr {[dict get $corner_worst input] * 1000}] [dict get $corner_item input] \
+              [expr {[dict get $corner_worst output] * 1000}] [dict get $corner_item output] \
+              $corner_misses [expr {$tolerance * 1000}]]
+    puts "LIBERTY $corner: no slack on either side, clock ports and ports held by case analysis: $untimed"
     incr misses $corner_misses
-    if {$corner_worst > $worst} {
-        set worst $corner_worst
-        set worst_item "$corner $corner_item"
-    }
 }
 
 # VERDICT

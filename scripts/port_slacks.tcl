@@ -43,6 +43,10 @@ set messages [utl::teeStringEnd]
 if {[regexp {(WARNING|ERROR) STA-\d+[^\n]*} $messages warning]} { fail "reading the constraints: $warning" }
 read_spef $::env(LIBERTY_SPEF)
 
+# The derates are taken off, as in the model's session: an extracted model carries no on-chip
+# variation, and the chip applies its own derates to the model's arcs.
+unset_timing_derate
+
 # PORT SLACKS
 # Each signal port's worst setup and hold slack over the paths that start or end at it. Clock
 # ports carry no data and are listed without slack.

@@ -25,10 +25,63 @@ if {![file readable $::env(HANDOFF_DB)]} { fail "missing database $::env(HANDOFF
 read_db $::env(HANDOFF_DB)
 set top [[ord::get_db_block] getName]
 set folder $::env(HANDOFF_DIR)
-foreach corner {slow fast} {
-    set spef $folder/${top}_$corner.spef
-    if {![file readable $spef]} { fail "missing parasitics $spef" }
-    read_spef -corner $corner $spef
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        set spef $::folder/${::top}_$corner.spef
+        if {![file readable $spef]} { fail "missing parasitics $spef" }
+        read_spef -corner $corner $spef
+    }
+}
+read_parasitics
+
+# RESTATEMENT CHECK
+# A handed-off SDC restates the project's constraints with fixed reference pins, so read alone it
+# must time the final database as the project's SDC does: every path group's worst setup and hold
+# slack at each corner within 1 ps. With HANDOFF_SDC_CHECK set, the session times that file, clears
+# the timing data, times the mode's own files and writes nothing. The handed-off SDC must come
+# first: the sign-off's sdc.tcl, which ports.tcl sources, refuses a second input delay with a
+# reference pin on a port, and its record of them survives the clearing.
+proc worst_slacks {} {
+    set slacks {}
+    foreach group [lsort [sta::path_group_names]] {
+        if {$group eq "unconstrained"} continue
+        foreach corner {slow fast} {
+            foreach check {setup hold} side {max min} {
+                set paths [find_timing_paths -path_group [list $group] -corner $corner -path_delay $side]
+                if {[llength $paths]} { dict set slacks [list $corner $group $check] [get_property [lindex $paths 0] slack] }
+            }
+        }
+    }
+    return $slacks
+}
+
+if {[info exists ::env(HANDOFF_SDC_CHECK)]} {
+    set restated_sdc $::env(HANDOFF_SDC_CHECK)
+    if {![file readable $restated_sdc]} { fail "missing constraints $restated_sdc" }
+    read_sdc $restated_sdc
+    set restated [worst_slacks]
+    sta::clear_sta
+    read_parasitics
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set project [worst_slacks]
+    if {![dict size $project]} { fail "constraints/$mode.sdc times no path" }
+    set misses 0
+    foreach key [lsort -unique [concat [dict keys $project] [dict keys $restated]]] {
+        lassign $key corner group check
+        set project_slack [expr {[dict exists $project $key] ? [dict get $project $key] : "none"}]
+        set restated_slack [expr {[dict exists $restated $key] ? [dict get $restated $key] : "none"}]
+        if {"none" in [list $project_slack $restated_slack] || abs($restated_slack - $project_slack) > 0.001} {
+            set verdict MISS
+            incr misses
+        } else {
+            set verdict ok
+        }
+        puts "RESTATED $mode $corner {$group} $check: project $project_slack, handed off $restated_slack, $verdict"
+    }
+    if {$misses} { fail "$restated_sdc: $misses worst slacks differ from constraints/$mode.sdc by more than 1 ps" }
+    puts "HANDOFF restated $restated_sdc: [dict size $project] worst slacks within 1 ps of constraints/$mode.sdc"
+    exit 0
 }
 
 # PROJECT CONSTRAINTS

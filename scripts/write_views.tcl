@@ -1,9 +1,6 @@
 # Each corner is written in an OpenROAD session of its own with only that corner's Liberty loaded:
 # with several corners in one session the fast view gets the slow corner's clock-to-output, which
 # hides hold misses at the chip's top. The script is run once for each corner (VIEW_CORNER).
-#
-# The ports' driving cell is left out while the constraints are read: the timing model would count
-# it into every arc of the block. The chip's own drivers take its place at the top.
 
 proc fail {text} {
     puts "VIEWS FAIL: $text"
@@ -38,20 +35,49 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "no block in $::env(VIEW_DB)" }
 set top [$block getName]
 
-# CONSTRAINTS
-# The functional mode as handed off, with its reference pins named.
+# CONSTRAINTS AND PARASITICS
+# The functional mode as handed off, with its reference pins named, on the flow's own extraction at
+# this corner, both written by the same target.
 set sdc $::env(VIEW_DIR)/${top}_func.sdc
-if {![file readable $sdc]} { fail "missing constraints $sdc" }
+set spef $::env(VIEW_DIR)/${top}_$corner.spef
+foreach path [list $sdc $spef] {
+    if {![file readable $path]} { fail "missing $path" }
+}
+read_sdc $sdc
+read_spef $spef
+
+# INPUT SLEWS
+# The model's input checks are computed at the transition set on each port. Every input but the
+# clocks takes the slew that the handed-off driving cell gives it on its own net, so that the paths
+# inside are timed at the real edge. The driver's delay stays out of the model: write_timing_model
+# would count it into every input arc, and the chip's own driver adds it at the top.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] { lappend clock_ports [get_full_name $port] }
+}
+set slews {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    foreach side {max min} {
+        foreach edge {rise fall} { dict lappend slews $name $side $edge [get_property $port slew_${side}_$edge] }
+    }
+}
+if {![dict size $slews]} { fail "no data input" }
+
+# MODEL CONSTRAINTS
+# OpenSTA cannot take a driving cell off a port, so the timing data is cleared and the constraints
+# and parasitics are read again without it, the measured slews in its place.
+sta::clear_sta
+if {[llength [all_clocks]]} { fail "the clocks outlived the cleared constraints" }
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
-
-# PARASITICS
-# The flow's own extraction at this corner, written by the same target.
-set spef $::env(VIEW_DIR)/${top}_$corner.spef
-if {![file readable $spef]} { fail "missing parasitics $spef" }
+dict for {name values} $slews {
+    foreach {side edge slew} $values { set_input_transition -$side -$edge $slew [get_ports $name] }
+}
 read_spef $spef
 
 # TIMING MODEL
