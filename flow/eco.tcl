@@ -155,6 +155,12 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# The clk_dsp trunk's nets lose their wires in every round too. Routed with their wide rule in an
+# ECO round and read back in the next, 55 of them had pins that the router no longer reached, and it
+# stopped (DRT-0206, runs/clk_dsp_trunk.rst); routed afresh in each round they complete.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] $net }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
