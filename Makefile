@@ -32,7 +32,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 14
 
-.PHONY: unit-size wire-check-bad views eco clock-tree clock-tree-bad sram-window-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: unit-size wire-check-bad views eco scan-end clock-tree clock-tree-bad sram-window-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -64,7 +64,8 @@ $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flo
 $(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt_route.tcl flow/grt.tcl flow/sram_routing_view.py $(SRAM_LEFS) $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call stamp,9_final,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
+$(eval $(call stamp,8_2_scan_end,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/drt.mk flow/setup.tcl flow/scan_end.tcl,$(ROUTE_THREADS)))
+$(eval $(call stamp,9_final,$(OUT_DIR)/8_2_scan_end.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 
 # STAGES
 synth: $(OUT_DIR)/1_synth.v
@@ -141,13 +142,20 @@ $(OUT_DIR)/8_1_eco.odb: $(OUT_DIR)/8_1_eco.sha $(OUT_DIR)/8_route.odb
 	    cat $(OUT_DIR)/$$output.rpt; input=$$output; \
 	done
 
+# SCAN CHAIN ENDS
+# A chain that ends on a synchronizer stage other than the last is reordered on the routed database.
+scan-end: $(OUT_DIR)/8_2_scan_end.odb
+$(OUT_DIR)/8_2_scan_end.odb: $(OUT_DIR)/8_2_scan_end.sha $(OUT_DIR)/8_1_eco.odb
+	( time openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG_DIR)/8_2_scan_end.log flow/scan_end.tcl ) 2> $(LOG_DIR)/8_2_scan_end.time
+	@cat $(OUT_DIR)/8_2_scan_end.rpt
+
 # FINAL
 # The final database, DEF and netlist, and the GDS streamed by KLayout from the DEF with the
 # kit's cell and SRAM layouts. The layer file names its LEFs from the DEF's folder.
 SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 final: $(OUT_DIR)/9_final.gds
-$(OUT_DIR)/9_final.odb: $(OUT_DIR)/9_final.sha $(OUT_DIR)/8_1_eco.odb
+$(OUT_DIR)/9_final.odb: $(OUT_DIR)/9_final.sha $(OUT_DIR)/8_2_scan_end.odb
 	( time $(OPENROAD) -log $(LOG_DIR)/9_final.log flow/final.tcl ) 2> $(LOG_DIR)/9_final.time
 $(OUT_DIR)/9_final.gds: $(OUT_DIR)/9_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -367,7 +375,7 @@ scan-check-bad: $(OUT_DIR)/5_scan.odb
 	    $(OPENROAD) tests/cases/scan_chain_ends_on_sync.tcl > $(LOG_DIR)/scan_check_bad.log 2>&1
 	@CHECK_DB=$(OUT_DIR)/scan_bad.odb CHECK_SETTINGS="flow/config.mk flow/stitched.mk" \
 	    $(OPENROAD) scripts/check_floorplan.tcl >> $(LOG_DIR)/scan_check_bad.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "MISS chain .* ends on the synchronizer first stage" $(LOG_DIR)/scan_check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "MISS chain .* ends on the synchronizer stage" $(LOG_DIR)/scan_check_bad.log; \
 	then echo "scan-check-bad: the check failed on the damaged chain, as it must"; \
 	else cat $(LOG_DIR)/scan_check_bad.log; echo "scan-check-bad: the check did not fail"; exit 1; fi
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 8_1_eco
+read_stage 8_2_scan_end
 
 # FINAL VIEWS
 # The DEF feeds the GDS stream, and the netlist the gate simulations. Supply pins are left out of

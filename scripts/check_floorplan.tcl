@@ -355,8 +355,8 @@ if {![setting SCAN_CHAINS_STITCHED]} {
         if {[dict keys $clocks] ne [list [lindex $expected $chain]]} {
             miss "chain $chain: clocks and trees [dict keys $clocks], not [lindex $expected $chain] alone"
             incr chain_misses
-        } elseif {[string match {*stages\[0\]*} $last]} {
-            miss "chain $chain ends on the synchronizer first stage $last"
+        } elseif {[string match {*stages\[*\]*} $last]} {
+            miss "chain $chain ends on the synchronizer stage $last, which must feed its next stage alone"
             incr chain_misses
         } else {
             pass "chain $chain: [llength $flops] flops on [lindex $expected $chain], ends on $last"
