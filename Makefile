@@ -64,7 +64,7 @@ $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flo
 $(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt_route.tcl flow/grt.tcl flow/sram_routing_view.py $(SRAM_LEFS) $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call stamp,8_2_scan_end,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/drt.mk flow/setup.tcl flow/scan_end.tcl,$(ROUTE_THREADS)))
+$(eval $(call stamp,8_2_scan_end,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/scan_end.tcl,$(ROUTE_THREADS)))
 $(eval $(call stamp,9_final,$(OUT_DIR)/8_2_scan_end.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 
 # STAGES

@@ -32,6 +32,7 @@ proc flop_behind {net} {
 }
 proc inner_stage {inst} { string match {*stages\[*\]*} [string map {\\ ""} [$inst getName]] }
 
+remove_fillers
 global_route -start_incremental
 set touched [dict create]
 set swaps 0
@@ -114,12 +115,25 @@ if {$swaps} {
     detailed_route -output_drc $::env(OUT_DIR)/8_2_scan_end_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set markers [router_markers [utl::teeStringEnd]]
 }
+# The router's clean-up can reroute other nets, so antennas are checked on the whole block and
+# repaired as in the ECO.
 set violations [check_antennas -report_file $::env(OUT_DIR)/8_2_scan_end_antennas.rpt]
 report_line $report "router violations: $markers"
 report_line $report "antenna violations: $violations"
+if {$violations} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    utl::teeStringBegin
+    detailed_route -output_drc $::env(OUT_DIR)/8_2_scan_end_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set markers [router_markers [utl::teeStringEnd]]
+    set violations [check_antennas -report_file $::env(OUT_DIR)/8_2_scan_end_antennas.rpt]
+    report_line $report "router violations after antenna repair: $markers"
+    report_line $report "antenna violations after repair: $violations"
+}
 if {$markers} { lappend failures "$markers router violations" }
 if {$violations} { lappend failures "$violations antenna violations" }
+filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement
 
 if {[llength $failures]} {
     foreach failure $failures { report_line $report "FAIL $failure" }
