@@ -97,6 +97,13 @@ while {[llength $nets]} {
 report_line $report "buffers left without a load and removed: $removed"
 
 # REROUTE
+# As in every ECO round, the clk_dsp trunk's nets are routed afresh: read back from an ECO round's
+# database, the router left 79 of them open when it routed only the moved connections.
+if {$swaps} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] $net }
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
