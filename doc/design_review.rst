@@ -119,7 +119,10 @@ passed on the design.
        the gate gave 2.341 ns on placement parasitics in a trial (runs clock
        tree fixes), and 2.099 ns and 0.331 ns, then 2.153 ns and 0.348 ns, on
        the sign-off parasitics of the full runs at ``c89c396`` and
-       ``f7a0c1f`` (runs rc corners). The trunk on upper metal is not built.
+       ``f7a0c1f`` (runs rc corners). With the trunk built on upper metal
+       at double width and spacing, the release build gave 1.982 ns and
+       0.243 ns (0.926 ns and 0.154 ns at the fast corner) on its sign-off
+       parasitics (runs clk_dsp trunk, release 1.0).
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest

@@ -12,7 +12,10 @@ floorplan in Canastero-EC specification.
 
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
-figure names the full run (``make signoff`` at a commit) that made it.
+figure names the run that made it. The release build is ``make signoff`` in a
+clean clone at ``c04ba39``, followed in a copy of its build folder by the
+scan-end stage of ``d4dd0ff``, and its sign-off is the release run at
+``533935c``.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +25,13 @@ figure names the full run (``make signoff`` at a commit) that made it.
      - Run
    * - die
      - 1,980.96 x 1,320.48 um (2.616 mm2)
-     - ``f7a0c1f``
+     - release build
    * - core
      - 1,960.80 x 1,296.54 um inside a margin of 10.08 um
-     - ``f7a0c1f``
+     - release build
    * - sign-off
-     - SIGNOFF PASS, 29 checks in both modes on the final GDS and database
-     - ``f7a0c1f``
+     - SIGNOFF PASS with the release bars, 31 checks in both modes
+     - release run, ``533935c``
 
 Hand-off views
 --------------
@@ -66,7 +69,7 @@ The corners are those of sign-off: slow at 1.08 V and 125 C with the
 extracted capacitance 12% over nominal, typical at 1.20 V and 25 C, and fast
 at 1.32 V and -40 C with the capacitance 12% under nominal. Because the
 flow's extraction takes the same scale, the flow and the sign-off command
-read the same slack (both -0.103 ns in the run at ``faea8f1``).
+read the same slack (both +0.020 ns setup in the release build).
 
 The committed LEF, Liberty models and SDCs are generated files. The sign-off
 command's ``rebuilt`` check compares each of them with the view just built,
@@ -76,17 +79,32 @@ instance of the block, with the slow and the fast model in turn, under the
 ``func`` SDC's port budgets. Each port's slack must match the flat run's
 within 10 ps.
 
+Three points on the Liberty models:
+
+- The models carry no on-chip variation. The chip applies its own derates
+  to their arcs, so the check compares model and flat timing with the
+  derates removed on both sides.
+- The setup and hold checks of a data input are computed at the slew that an
+  sg13g2_buf_2 gives on that port's own net (the SDC's driving cell), with
+  the driver's delay left out. A chip driver that is much weaker or stronger
+  moves them.
+- ``rst_*_n`` and ``dsp_stop_req`` enter synchronizers, and the block bounds
+  them only by ``set_max_delay -ignore_clock_latency``. The models time them
+  as synchronous checks against their clock pins, which means nothing for
+  an asynchronous input, so the chip must bound them as asynchronous inputs
+  and ignore those arcs. The Liberty check leaves them out for that reason.
+
 Placement and pins
 ------------------
 
 Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells'
 own wiring and the rails.
 The block's grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
-The abstract LEF of the run at ``f7a0c1f`` obstructs Metal1 to TopMetal1
-across the whole width from y = 9 um to the north edge, so the chip crosses
-the block on TopMetal2 only.
+The abstract LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
+outline (``make handoff`` widens the obstructions that write_abstract_lef
+gives to the outline), so the chip crosses the block on TopMetal2 only.
 
-Pin positions are read from the final database of the run at ``f7a0c1f``. The
+Pin positions are read from the final database of the release build. The
 floorplan assigns each group to its edge and band, and the pin placer orders
 the pins inside a group, so bits of a bus are not in index order and can move
 in another run. The LEF gives each pin. Spans are pin centres, y on the west
@@ -147,8 +165,8 @@ and east edges and x on the north edge.
 The signal pins are 0.72 um deep and 0.20 um wide, at least 0.84 um apart on
 the west and east edges and 0.96 um apart on the north edge. ``clk_dsp`` is
 placed at the middle of the north edge with the root clock gate under it, and
-its pin is 0.30 x 0.60 um centred on the edge, so it reaches 0.30 um beyond
-the outline (y 1,320.18 to 1,320.78). The supply straps run from y 10.7 to
+its pin is 0.30 x 0.60 um on Metal2, inside the outline (x 990.57 to 990.87,
+y 1,319.88 to 1,320.48). The supply straps run from y 10.7 to
 1,308.5 um. Over each SRAM column three of them (VDD, VSS, VDD) stand 20, 45
 and 85 um from the column's pin edge.
 
@@ -171,14 +189,24 @@ latest and mean register arrival of every clock at every corner.
      - Run
    * - clk_dsp
      - 6.7817 ns
-     - 2.153 / 1.414 / 0.982 ns
-     - 0.348 / 0.264 / 0.199 ns
-     - ``f7a0c1f``
-   * - clk_conv, clk_sys, clk_ring
-     - 30.5176, 10, 40 ns
-     - in the clock-tree check's output
-     - 0.125 ns at most (clk_sys, slow)
-     - ``f7a0c1f``
+     - 1.982 / 1.297 / 0.926 ns
+     - 0.243 / 0.177 / 0.154 ns
+     - release build
+   * - clk_conv
+     - 30.5176 ns
+     - 1.088 / 0.690 / 0.462 ns
+     - 0.048 / 0.044 / 0.042 ns
+     - release build
+   * - clk_sys
+     - 10 ns
+     - 1.255 / 0.800 / 0.538 ns
+     - 0.132 / 0.087 / 0.059 ns
+     - release build
+   * - clk_ring
+     - 40 ns
+     - 0.679 / 0.432 / 0.287 ns
+     - 0.034 / 0.027 / 0.022 ns
+     - release build
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The SDC names as reference the register
@@ -249,9 +277,10 @@ stop handshake:
 
 SRAM contents and registers are kept through the stop. ``dsp_stop_ack`` is a
 clk_dsp output, so a reader in another clock domain must synchronize it. In
-the run at ``f7a0c1f`` the stop-and-restart bench met both limits on RTL and
-on the final netlist, with the gate closed 4 cycles after the last cancelled
-sample and the first cancelled sample 184 to 188 cycles after the restart.
+the release run the stop-and-restart runs of the bench passed on RTL and on
+the final netlist, so both limits held. The bench measures the gate closed 4
+cycles after the last cancelled sample and the first cancelled sample 184 to
+188 cycles after the restart.
 
 Resets
 ------
@@ -259,8 +288,8 @@ Resets
 Each domain has its own active-low reset pin. It is asserted asynchronously
 and released through the domain's synchronizer (two stages and a
 distribution stage), so the domain's clock must run at the pin when the
-reset is released. Release reached every flop within 3 cycles in the run at
-``f7a0c1f`` (``make reset-release``). A port accepts a transfer from the
+reset is released. Release reached every flop within 3 cycles in the release
+build (``make reset-release``). A port accepts a transfer from the
 fourth rising edge of its clock after the release. Any reset may be asserted
 alone at any time. Its full effect is given in Canastero-EC interface, Reset
 of one domain alone.
@@ -308,23 +337,23 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - 0, 1, 2, 3
      - clk_dsp, behind the root gate
      - 1,044, 1,045, 1,044, 1,045
-     - ``f7a0c1f``
+     - release build
    * - 4
      - clk_dsp, free-running
      - 138
-     - ``f7a0c1f``
+     - release build
    * - 5
      - clk_conv
      - 519
-     - ``f7a0c1f``
+     - release build
    * - 6
      - clk_sys
      - 149
-     - ``f7a0c1f``
+     - release build
    * - 7
      - clk_ring
      - 169
-     - ``f7a0c1f``
+     - release build
 
 Shifting uses the mode ``shift``:
 
@@ -335,7 +364,7 @@ Shifting uses the mode ``shift``:
 
 In test mode the root clock gate is open, whatever ``dsp_stop_req`` does. No
 chain has a lockup latch, and no chain mixes clocks, so the tester may pulse
-the clocks in phase. In the run at ``f7a0c1f`` the shift simulation on the
+the clocks in phase. In the release build the shift simulation on the
 final netlist returned all 1,061 bits of its pattern through every chain
 (``make scan-shift``), and ``shift`` met setup and hold (hold +0.062 ns).
 Only shift is timed. Capture, with ``scan_en`` low and
@@ -366,17 +395,17 @@ The static drops of the block and of the chip add, so the chip has 3% of the
      - Left to the chip
      - Run
    * - static drop on VDD
-     - 0.181% (2.18 mV)
-     - 2.819%
-     - ``f7a0c1f``, estimate
+     - 0.153% (1.84 mV)
+     - 2.847%
+     - release build, estimate
    * - static drop on VSS
-     - 0.241% (2.90 mV)
-     - 2.759%
-     - ``f7a0c1f``, estimate
+     - 0.208% (2.50 mV)
+     - 2.792%
+     - release build, estimate
    * - power on the bench workload, typical corner
-     - 91.22 mW (clock 31.4 mW, SRAMs 13.0 mW)
+     - 90.64 mW (clock 31.0 mW, SRAMs 13.0 mW)
      - 
-     - ``f7a0c1f``, estimate
+     - release build, estimate
 
 The drop was computed at that power, with the feed points above.
 
@@ -385,8 +414,9 @@ Fill and density
 
 The rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``). The block carries no decap cells and no metal fill. The
-sign-off DRC of the run at ``f7a0c1f`` ran 862 rules with no marker but did
-not check density, so the chip's metal fill and density checks must cover
+sign-off DRC found no marker on the release build, with the kit's 862 rules
+in a run of its own and with 590 in the release run, which leaves the extra
+rules out at this size, but it did not check density, so the chip's metal fill and density checks must cover
 the block's area.
 
 Not analyzed and estimated

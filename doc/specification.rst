@@ -356,7 +356,11 @@ Clock-tree budget for clk_dsp: the pin is at the middle of the north edge and
 the root gate beside it. The reach to the far corners is about 2,100 um. A
 trunk on upper metal at double width and spacing with buf_16 stages about
 400 um apart gives about 2.3 ns of insertion at the slow corner against the
-limit of 2.7 ns. The SRAM clock pins are clocked early, inside the skew limit
+limit of 2.7 ns. As built, the trunk is every clk_dsp tree net from the pin
+down to the inputs of the leaf buffers. These nets carry a rule of twice the
+layer width and spacing (0.4 um and 0.42 um on Metal2 to Metal5) and are
+routed on Metal4 and Metal5, and their buf_16 stages are the tree builder's,
+at a buffer distance of 500 um. The SRAM clock pins are clocked early, inside the skew limit
 of 0.6 ns, because the SRAM inputs have large hold times.
 
 SRAM clock window
@@ -449,16 +453,16 @@ and, in parentheses, the Liberty figure it rests on. A negative E means late.
      - 0.77 to 5.37
      - 0.50 to 3.18
      - 0.36 to 1.96
-   * - window measured at f7a0c1f
+   * - window measured on the release build
      - with padding and derates
-     - 0.046 to 2.324
-     - -0.008 to 2.918
-     - 0.037 to 1.773
-   * - E measured at f7a0c1f
+     - -0.078 to 2.069
+     - -0.044 to 2.935
+     - 0.000 to 1.786
+   * - E measured on the release build
      -
-     - 0.189
-     - 0.136
-     - 0.090
+     - 0.125
+     - 0.084
+     - 0.051
 
 The hold bound of the address inputs alone asks for more at the slow corner
 than the skew limit allows, so no fixed early arrival can close the hold side.
@@ -477,9 +481,12 @@ d from the other two, so the window is E - min(input hold slack, read setup
 slack) to E + min(input setup slack, read hold slack). The clock tree check
 (``make clock-tree``) measures it on the final database with the sign-off
 parasitics and the derates, and fails when E lies outside it at any corner.
-The measured rows come from the full run at f7a0c1f, where E stands closest
-to the hold side at every corner, with +0.143, +0.144 and +0.053 ns of input
-hold slack (slow, typical, fast).
+The measured rows come from the release build (runs, release 1.0), where E
+stands closest to the hold side at every corner, with +0.204,
++0.128 and +0.051 ns of input hold slack (slow, typical, fast). With the
+trunk on its wide rule the registers' branch is faster than at f7a0c1f, so E
+fell from 0.189, 0.136 and 0.090 ns there, and the padding in front of the
+SRAM inputs makes up the difference.
 
 Resets
 ------

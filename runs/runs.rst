@@ -8,8 +8,8 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the figures of the full run at commit
-``f7a0c1f``, written by a run limited to the checks that give them
+compares later runs with it. It holds the figures of the release build
+(runs release 1.0), written by a run limited to the checks that give them
 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
 
 .. list-table::
@@ -411,3 +411,58 @@ compares later runs with it. It holds the figures of the full run at commit
      - 82,827
      - 1,040,526 + 533,532
      - rc_corners
+   * - trunk rule, global route trial from f7a0c1f's scan database
+     - 0937e37 (8 threads)
+     - global route
+     - -0.451
+     - -19.1
+     - -0.116 fast
+     - 0
+     - not run
+     - 82,497
+     - 1,037,274 + 533,532
+     - clk_dsp_trunk
+   * - full run with the trunk rule and the clk_dsp pin inside the outline
+     - 71f39c4 (8 threads, 14 for routing and the ECO)
+     - second ECO round, stopped (DRT-0206 on 55 trunk nets)
+     - -0.614 at global route, -0.644 routed, -0.384 after the first ECO round
+     - -18.9 at global route, -8.6 routed, -2.1 after one round
+     - -0.045 fast after one round
+     - 0
+     - 0 router markers, 9 antenna nets left for the ECO
+     - 82,752
+     - 1,039,256 + 533,532
+     - clk_dsp_trunk
+   * - second ECO round, trunk nets rerouted (trial E2)
+     - from 71f39c4's first round (7 threads)
+     - ECO round
+     - +0.022
+     - 0.000
+     - +0.046 fast
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off routing check: no open
+     - 82,830
+     - 1,040,509 + 533,532
+     - clk_dsp_trunk
+   * - full run, make signoff in a clean clone with an empty build folder
+     - c04ba39 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - +0.190 after the tree, -0.614 at global route, -0.644 routed, -0.236, -0.027 and +0.020 after the three ECO rounds; sign-off +0.020 (func, slow)
+     - -18.9 at global route, -8.6 routed, 0.000 after the ECO
+     - sign-off +0.036
+     - 0
+     - 0 router markers; sign-off routing, antenna, DRC, LVS and clock slew clean; crossings failed on chain 5's end
+     - 82,770
+     - 1,039,551 + 533,532
+     - release_1_0
+   * - release build: the clean run's folder with the scan-end stage, sign-off --release
+     - d4dd0ff, sign-off at 533935c (14 threads for the stage)
+     - sign-off, both modes, release bars
+     - +0.020 (func, slow)
+     - 0.000
+     - +0.036 (func, fast)
+     - 0
+     - 0 router markers; SIGNOFF PASS with the release bars (31 passed), every check clean
+     - 82,770
+     - 1,039,551 + 533,532
+     - release_1_0
