@@ -151,5 +151,7 @@ What was not done
   release commit has not been made.
 - Setup has 20 ps of margin and hold 36 ps. The ECO needed all three of its
   rounds to reach it.
-- The density rules were not checked, and the release run left out the
-  kit's extra DRC rules (see the separate run below).
+- The density rules were not checked. The release run left out the kit's
+  extra DRC rules, so ``signoff run --only drc`` ran on the release build
+  alone: ``PASS  drc  3 of 3 items passed, 1484 s`` with 862 KLayout rules
+  and no marker.
