@@ -863,5 +863,7 @@ location into 8 chains: chains 0 to 3 hold the gated clk_dsp flops, chain 4
 the free-running clk_dsp flops, chain 5 clk_conv, chain 6 clk_sys and chain 7
 clk_ring. In test mode the root gate is open (its test enable is
 ``test_mode``) and the reset synchronizers are bypassed. No chain ends on a
-synchronizer's first stage. ``scan_out`` is tied low in the RTL until the
-chains are stitched.
+synchronizer stage other than the last, because such a stage must drive its
+next stage alone: stitching keeps first stages off a chain's end, and the
+scan-end stage after the ECO moves any other stage off it on the routed
+database. ``scan_out`` is tied low in the RTL until the chains are stitched.
