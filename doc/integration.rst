@@ -12,10 +12,9 @@ floorplan in Canastero-EC specification.
 
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
-figure names the run that made it. The release build is ``make signoff`` in a
-clean clone at ``c04ba39``, followed in a copy of its build folder by the
-scan-end stage of ``d4dd0ff``, and its sign-off is the release run at
-``533935c``.
+figure names the run that made it. The release build is one ``make signoff`` in a
+clean clone at ``0c5cc40`` with an empty build folder, whose sign-off run
+gave SIGNOFF PASS (runs, release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +29,8 @@ scan-end stage of ``d4dd0ff``, and its sign-off is the release run at
      - 1,960.80 x 1,296.54 um inside a margin of 10.08 um
      - release build
    * - sign-off
-     - SIGNOFF PASS with the release bars, 31 checks in both modes
-     - release run, ``533935c``
+     - SIGNOFF PASS, 31 checks in both modes; the release bars on the first clean build at the same commit
+     - release build, ``0c5cc40``
 
 Hand-off views
 --------------

@@ -1,8 +1,65 @@
 The clean run for release 1.0
 =============================
 
+The release build: one ``make signoff`` at ``0c5cc40``
+------------------------------------------------------
+
+``make signoff THREADS=8`` in a clean clone at ``0c5cc40`` with an empty
+build folder and the locked limits beside it (14 threads for detailed
+routing and the ECO), no stage reused. It ran from 11:45 to 13:50 on a new
+machine (2 hours 5 minutes): 16 minutes to global route, 32 in detailed
+routing with its antenna repair, 35 in the three ECO rounds, 5 in the
+scan-end stage, 8 for the hand-off set, 26 in the sign-off command and 4 in
+the own checks. Every stage report gave the figures of the clean run at
+``c04ba39`` and of the earlier release build below, and the scan-end stage
+moved chain 5's end as there.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  crossings    12 of 12 items passed, 98 s
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed        (862 KLayout rules, 0 markers; density not checked)
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... die_area_um2=2.6158e+06 ... wire_length_um=4.4376e+06 power_mw=90.638 period_ns=6.7817 setup_slack_ns=0.019544 hold_slack_ns=0.036306 timed_endpoints=22443 exceptions=16 excepted_endpoints=2276 ...
+   SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults
+   SCAN SHIFT PASS
+   CLOCK TREE PASS: skew and insertion delay within the limits and the SRAM clock pins inside their window at every corner
+   FOUR-STATE PASS
+   check_floorplan: all passed
+   RESET RELEASE PASS
+   UTILIZATION PASS
+   LIBERTY worst difference 1.4 ps (slow bus_in_data[35] hold)
+   LIBERTY CHECK PASS
+
+``runs/signoff.csv`` was written again from this build by ``signoff run
+--record`` limited to the checks that give its figures, with an output
+folder of its own; the layout picture was drawn again from its final
+database by ``make layout``.
+
+A first clean run at the same commit (09:44 to 11:48, in a folder without
+the locked limits beside it) gave the same figures and verdicts, with
+``lock`` not applicable: ``SIGNOFF PASS canastero_ec: 30 passed; not
+applicable: lock, frozen, levels, faults``. With the locked limits then
+copied beside that clone, ``signoff run --release`` on its build, in an
+output folder of its own (``-j 4``), gave ``SIGNOFF PASS canastero_ec: 31
+passed; not applicable: frozen, levels, faults`` with the release bars; its
+DRC ran 590 rules (the kit's extra rules are left out of a release of over
+10,000 cells), with no marker.
+
+The earlier release build
+-------------------------
+
+What follows is the history before ``0c5cc40``: the clean run at
+``c04ba39``, the scan-end stage added after it, and the build and release run
+at ``533935c`` whose views and record the release build reproduced.
+
 Clean run at ``c04ba39``
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` in a clean clone with an empty build folder (8 threads, 14
 for detailed routing and the ECO), with the trunk rule (``clk_dsp_trunk``),
@@ -67,7 +124,7 @@ The Liberty check passed on this build's models: 280 ports at each corner,
 worst difference 1.4 ps (``bus_in_data[35]`` hold, slow).
 
 Chain 5's end
--------------
+~~~~~~~~~~~~~
 
 Stitching by location had put the third stage of a Gray pointer
 synchronizer at the end of chain 5, so that stage drove ``scan_out[5]``
@@ -85,8 +142,8 @@ check found 79 trunk nets open and setup and hold missed (-0.024 and
 database are not routed correctly in place. The stage now routes the trunk's
 nets afresh, as each ECO round does.
 
-The release build
------------------
+The build at ``d4dd0ff``
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 In a copy of the clean run's build folder, at ``d4dd0ff``, only the
 scan-end stage and the stages after it ran again (``make final``, then
@@ -101,20 +158,20 @@ scan-end stage and the stages after it ran again (``make final``, then
    antenna violations: 0
 
 The trunk's nets came out of their new route exactly as the third ECO round
-had routed them: ``signoff run --record`` on the release build gave the
+had routed them: ``signoff run --record`` on that build gave the
 same setup (+0.019544 ns), hold (+0.036306 ns), wire length and power as the
 clean run, and its routing check found no open net. The views of ``make
 handoff`` and the record were committed at ``533935c``. The own checks all
-passed on the release build: scan shift (8 chains, 1,061 bits each), four-state
+passed on that build: scan shift (8 chains, 1,061 bits each), four-state
 reset, reset release (3 cycles), utilization (53.16%), the floorplan and scan
 targets (chain 5 now ends on ``u_fifo.g_rd_gray_sync[0].u_sync.q``) and the
 Liberty models (worst 1.4 ps).
 
-The release run
----------------
+The release run at ``533935c``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/canastero_ec.toml --release`` at ``533935c`` on the
-release build, with the locked limits beside the project (28 minutes):
+``signoff run signoff/canastero_ec.toml --release`` at ``533935c`` on that
+build, with the locked limits beside the project (28 minutes):
 
 .. code-block:: text
 
@@ -138,20 +195,16 @@ netlist. The clock-tree check on the release run's parasitics passed with
 the same figures as on the clean run's (clk_dsp 1.982 ns, skew 0.243 ns at
 the slow corner; the SRAM clock pins inside their window at every corner),
 and the failing cases ``sram-window-bad``, ``liberty-check-bad``,
-``handoff-sdc-bad`` and ``scan-check-bad`` failed on the release build as
+``handoff-sdc-bad`` and ``scan-check-bad`` failed on that build as
 they must.
 
 What was not done
 -----------------
 
-- The sign-off is not from one ``make signoff`` at one commit: the clean run
-  at ``c04ba39`` failed crossings, and the release build adds the scan-end
-  stage and the committed views and figures after it. The stamps show that
-  no stage before the scan-end stage ran again, but a clean run at the
-  release commit has not been made.
+- ``signoff run --release`` ran on the first clean build at ``0c5cc40``,
+  not on the release build itself; the two builds gave the same figures to
+  the last digit in every stage report and in the sign-off run.
 - Setup has 20 ps of margin and hold 36 ps. The ECO needed all three of its
-  rounds to reach it.
-- The density rules were not checked. The release run left out the kit's
-  extra DRC rules, so ``signoff run --only drc`` ran on the release build
-  alone: ``PASS  drc  3 of 3 items passed, 1484 s`` with 862 KLayout rules
-  and no marker.
+  rounds to reach it. A compact placement of the driver model's multiplier
+  was tried (``runs/driver_compact.rst``) and is not in the flow.
+- The density rules were not checked, and the block carries no fill.

@@ -9,7 +9,7 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
 compares later runs with it. It holds the figures of the release build
-(runs release 1.0), written by a run limited to the checks that give them
+(runs release 1.0, written again from the build at 0c5cc40 with no change), written by a run limited to the checks that give them
 (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
 
 .. list-table::
@@ -466,3 +466,25 @@ compares later runs with it. It holds the figures of the release build
      - 82,770
      - 1,039,551 + 533,532
      - release_1_0
+   * - release build: one make signoff in a clean clone, locked limits beside it
+     - 0c5cc40 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - +0.020 (func, slow)
+     - 0.000
+     - +0.036 (func, fast)
+     - 0
+     - 0 router markers; SIGNOFF PASS (31 passed) and every own check; an earlier clean run at the same commit gave the same figures, and --release on it passed
+     - 82,770
+     - 1,039,551 + 533,532
+     - release_1_0
+   * - trial F1: driver multiplier in a compact block (not committed)
+     - 0c5cc40 with a scratch place.tcl (8 threads, 6 for routing)
+     - second ECO round
+     - -0.342 at global route, -0.819 routed, +0.028 after two ECO rounds
+     - -9.1 at global route
+     - +0.046 fast after two rounds
+     - 0
+     - 1 router marker after routing, 0 after the ECO rounds
+     - 82,479 at global route
+     - 
+     - driver_compact

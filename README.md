@@ -21,23 +21,24 @@ west to east the basis SRAM column with the driver model, lane 0's column
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-The block is signed off at commit `533935c`: `signoff run
-signoff/canastero_ec.toml --release` on the release build gave
-`SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults`, with the locked limits beside it (lock, goals, rebuilt and record included). The release build is `make signoff` in a clean clone with an empty
-build folder at commit `c04ba39` (2 hours 5 minutes, 8 threads, 14 for
-detailed routing and the ECO), followed, in a copy of that build folder, by
-the scan-end stage added at `d4dd0ff` and the final database, GDS and
-hand-off set that follow it; no stage before the scan-end stage ran again.
-Its views and figures were then committed (`533935c`) and the release run
-compared them with the ones just built. So the sign-off is not yet from one
-`make signoff` at one commit: that run is the first step of the next work
+The block is signed off at commit `0c5cc40`. The release build is one `make
+signoff THREADS=8` at that commit, in a clean clone with an empty build
+folder and the locked limits beside it, with no stage reused (2 hours 5 minutes, 8
+threads, 14 for detailed routing and the ECO): every stage from synthesis to
+the GDS, the hand-off set, the sign-off command and the own checks. The
+sign-off command gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults` (lock, goals, rebuilt and record
+included), and every own check passed. A first clean run at the same commit, in
+a folder without the locked limits beside it, gave the same figures to the
+last digit (lock not applicable), and `signoff run --release` on that first
+build, with the locked limits then copied beside it and an output folder of
+its own, gave `SIGNOFF PASS canastero_ec: 31 passed` with the release bars
 (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-Figures come from the release build described above and from the sign-off
-command's release run on its GDS and database in both modes (commit
-`533935c`), unless a row says otherwise. Flow figures are at the slow corner with the flow's
+Figures come from the release build described above (commit `0c5cc40`)
+and from the sign-off command's run on its GDS and database in both modes,
+unless a row says otherwise. Flow figures are at the slow corner with the flow's
 estimated or extracted parasitics, which take the sign-off corners'
 capacitance scale (12% over nominal at the slow corner, 12% under at the
 fast one); placement timing is before the tree. SRAM figures rest on the
@@ -75,7 +76,7 @@ kit's abstract Liberty views of the macros and are estimates.
 | detailed routing | no marker | 0 markers after the router's rounds, after the antenna repair, after each of the three ECO rounds (-0.236, -0.027, +0.020 ns) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
 | routing, antennas | sign-off | 0 of 80,946 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
 | LVS | sign-off | 0 opens, 0 shorts; 166,577 instances, 81,178 nets and 293 ports compared | sign-off `lvs` | met |
-| DRC | sign-off | 0 markers: the release run's 590 KLayout rules (at a release of over 10,000 cells the command leaves the kit's extra rules out) and the kit's 862 rules with the extra ones in a run of its own (`signoff run --only drc`, 0 markers); density not checked (the command's note) | sign-off `drc` | met |
+| DRC | sign-off | 0 markers with the kit's 862 KLayout rules in the release build's sign-off run; the `--release` run on the first clean build ran 590 (the command leaves the kit's extra rules out of a release of over 10,000 cells), also 0 markers; density not checked (the command's note) | sign-off `drc` | met |
 | static IR drop | 3% a rail | VSS 0.208% (2.50 mV), VDD 0.153% (1.84 mV), fed at the 637 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
 | power | reported | 90.64 mW on the bench workload, typical corner (clock 31.0 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate, as above) |
 | hand-off views | committed views equal the built ones | LEF, 3 Liberty models, 2 SDCs: 6 of 6 equal | sign-off `rebuilt` | met |
@@ -84,9 +85,10 @@ kit's abstract Liberty views of the macros and are estimates.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README (the repository carries
-no tags). Its design and flow are those of `533935c`, on which the release run signed off
-the release build (`runs/release_1_0.rst`); the commits after it change only
-documents and records. What it holds:
+no tags). Its design and flow are those of `0c5cc40`, at which one `make
+signoff` from a clean clone signed off the release build
+(`runs/release_1_0.rst`); the commits after it change only documents,
+records and the experiment notes in `runs/`. What it holds:
 
 - the full-size RTL with `LANES` = 3, frozen, its reference model and the
   self-checking bench (11 runs, a test-mode run among them), passing on RTL,
@@ -114,7 +116,9 @@ Closed:
   bench's test-mode run reaches the test-mode branch of the reset
   multiplexers;
 - the flow from synthesis to the GDS as one `make signoff`, with the
-  locked outline goal met;
+  locked outline goal met: one run at `0c5cc40` from a clean clone and an
+  empty build folder, with the locked limits beside it, gave SIGNOFF PASS
+  (lock, goals, rebuilt and record included) and every own check passed;
 - the clk_dsp trunk on upper metal at double width and spacing
   (`runs/clk_dsp_trunk.rst`): insertion 1.982 ns and skew 0.243 ns at the
   slow corner, against 2.153 and 0.348 ns at `f7a0c1f`;
@@ -128,16 +132,17 @@ Closed:
   models within 1.4 ps of the flat timing.
 
 Open:
-- a single `make signoff` at one commit from an empty build folder that gives
-  SIGNOFF PASS: the release build needed the scan-end stage after its clean
-  run at `c04ba39`, and its views and figures were committed after it;
 - the requirements' estimate of about 32,000 cells: the block has 72,751, and
   the specification's size by unit is the corrected plan. Neither function
   nor area recovery was changed here;
 - the margins are thin: setup +0.020 ns and hold +0.036 ns at sign-off. The
   worst setup paths run through the driver model's multiplier, whose cells
-  the driver band spreads over about 640 um of height; a compact placement of
-  those cells near the basis column was not tried;
+  the driver band spreads over about 800 um of height. A trial that places
+  the multiplier's cells in a compact block at the foot of the band
+  (`runs/driver_compact.rst`) took clk_dsp at global route from -0.614 to
+  -0.342 ns and reached +0.028 ns after the second ECO round (-0.027 ns in
+  the release build), but it was worse after detailed routing and has no
+  sign-off figure yet; it is not in the flow;
 - the router cannot route the trunk's nets in place once an ECO round has
   written them: 55 broke in an ECO round (DRT-0206) and 79 were left open by
   the scan-end stage until those nets were routed afresh in every later
@@ -202,7 +207,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run with 8 threads (a clean clone, empty `HOME`) took 5 minutes 16 seconds at commit `575848f`.
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 7 minutes 5 seconds at commit `0c5cc40` on this machine.
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
@@ -219,7 +224,7 @@ placement are in `flow/config.mk`, those of scan and the clock trees in
 `flow/drt.mk`, and of the timing ECO in `flow/eco.mk`. `THREADS` (default 8)
 sets the thread count and is part of each stage's stamp, since results
 repeat only at a fixed count; detailed routing and the ECO use
-`ROUTE_THREADS` (default 14). On this machine the clean run at `c04ba39` took 2 hours 5 minutes: 14 from synthesis to global route, 28 in detailed routing with its antenna repair, 33 in three ECO rounds, 11 for the hand-off set, 28 in the sign-off command and 11 in the own checks. Run a stage by hand only with the
+`ROUTE_THREADS` (default 14). On this machine the release build took 2 hours 5 minutes: 16 from synthesis to global route, 32 in detailed routing with its antenna repair, 35 in three ECO rounds, 5 in the scan-end stage, 8 for the hand-off set, 26 in the sign-off command and 4 in the own checks. Run a stage by hand only with the
 thread count that built its folder: another count changes the stamps, and
 every later stage is built again.
 
