@@ -19,6 +19,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 TOOLS = $(OUT_DIR)/tools.txt
 
 export RC_SCALE_SLOW RC_SCALE_FAST
+export SYNTH_FLATTEN SYNTH_AREA_UNITS COMPACT_BLOCKS COMPACT_DENSITY TIE_FANOUT TIE_SPAN TIE_STRIP_ROWS
 export TOP DESIGN_FILES LANES THREADS FLOW_DIR OUT_DIR PLATFORM_DIR ABC_PERIOD_PS
 export TECH_LEF STDCELL_LEF SRAM_LEFS SLOW_STDCELL_LIB FAST_STDCELL_LIB SLOW_SRAM_LIBS FAST_SRAM_LIBS
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN
@@ -32,7 +33,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Detailed routing takes most of the run and has the machine to itself, so it has its own count.
 ROUTE_THREADS ?= 14
 
-.PHONY: unit-size wire-check-bad views eco scan-end clock-tree clock-tree-bad sram-window-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
+.PHONY: area-growth unit-size wire-check-bad views eco scan-end clock-tree clock-tree-bad sram-window-bad utilization utilization-bad feed-points scan-shift scan-shift-bad scan-check-bad signoff run-script global-place scan cts grt route final all synth floorplan pdn place check check-bad early layout ci clean-flow function four-state four-state-bad reset-release reset-release-bad
 .DELETE_ON_ERROR:
 FORCE:
 all: place
@@ -54,7 +55,7 @@ $(TOOLS): FORCE | $(LOG_DIR)
 	@( yosys -V; openroad -version ) > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call stamp,1_synth,$(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc_delay.script $(TOOLS),$(TOP) $(LANES) $(ABC_PERIOD_PS) $(SYNTH_DONT_USE_CELLS) $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)))
+$(eval $(call stamp,1_synth,$(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc_delay.script flow/abc_area.script $(TOOLS),$(TOP) $(LANES) $(ABC_PERIOD_PS) $(SYNTH_FLATTEN) $(SYNTH_AREA_UNITS) $(SYNTH_DONT_USE_CELLS) $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)))
 $(eval $(call stamp,2_floorplan,$(OUT_DIR)/1_synth.sha flow/config.mk flow/setup.tcl flow/floorplan.tcl $(SDC_FILES)))
 $(eval $(call stamp,3_pdn,$(OUT_DIR)/2_floorplan.sha flow/config.mk flow/setup.tcl flow/pdn.tcl))
 $(eval $(call stamp,4_1_place,$(OUT_DIR)/3_pdn.sha flow/config.mk flow/setup.tcl flow/place.tcl $(SDC_FILES),$(THREADS)))
@@ -421,6 +422,22 @@ utilization-bad: $(OUT_DIR)/$(CHECK_STAGE).odb | $(LOG_DIR)
 	if [ $$status -ne 0 ] && grep -q "^MISS utilization" $(LOG_DIR)/utilization_bad.log; \
 	then echo "utilization-bad: the check failed on the lower core, as it must"; \
 	else cat $(LOG_DIR)/utilization_bad.log; echo "utilization-bad: the check did not fail"; exit 1; fi
+
+# AREA GROWTH
+# Cells and area added from the synthesized netlist to the final database, by class, written to
+# $(OUT_DIR)/area_growth.rst from a cell list of each stage's database.
+GROWTH_STAGES = 2_floorplan 4_1_place 4_place 5_scan 6_cts 7_grt 8_route 8_1_eco 8_2_scan_end 9_final
+GROWTH_DIR = $(OUT_DIR)/growth
+area-growth: $(OUT_DIR)/9_final.odb | $(LOG_DIR)
+	@mkdir -p $(GROWTH_DIR)
+	@CELL_VERILOG=$(OUT_DIR)/1_synth.v CELL_LIST=$(GROWTH_DIR)/1_synth.txt \
+	    openroad -no_init -no_splash -exit -log $(GROWTH_DIR)/1_synth.log scripts/cell_list.tcl > /dev/null
+	@for stage in $(GROWTH_STAGES); do \
+	    CELL_DB=$(OUT_DIR)/$$stage.odb CELL_LIST=$(GROWTH_DIR)/$$stage.txt \
+	        openroad -no_init -no_splash -exit -log $(GROWTH_DIR)/$$stage.log scripts/cell_list.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/area_growth.py $(OUT_DIR)/area_growth.rst $(GROWTH_DIR)/1_synth.txt \
+	    $(foreach stage,$(GROWTH_STAGES),$(stage)=$(GROWTH_DIR)/$(stage).txt)
 
 # FEED POINTS
 # The sources of the static drop analysis, where the chip's TopMetal2 rails cross the block's

@@ -584,17 +584,21 @@ pointers for one cycle and pop an old entry.
 Size
 ----
 
-With ``LANES`` = 3 the frozen RTL synthesizes to 72,751 standard cells and 7
-SRAMs. The count leaves out the 2,902 ``sg13g2_buf`` cells of the netlist,
-because ABC adds them and the floorplan stage removes them. The table below is
-the planned size, by unit. ``make unit-size`` generates it: it repeats the
-synthesis of ``make synth`` with the same script, tags the cells of every
-mapped module with their unit just before the netlist is flattened, and counts
-the flat netlist by tag, so the rows add up exactly to the flat figures. A
-row holds all instances of its unit. The figures are from the RTL at commit
-a41e7d4, and the netlist of that run is byte for byte the one that ``make
-synth`` writes. Areas are from the slow Liberty. Each row is rounded to 1 um2,
-so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
+With ``LANES`` = 3 the frozen RTL synthesizes to 46,517 standard cells and 7
+SRAMs, with 620,158 um2 of standard cells (release 1.1; release 1.0 had 72,751
+cells and 818,018 um2). The count leaves out the 2,961 ``sg13g2_buf`` cells of
+the netlist, because ABC adds them and the floorplan stage removes them. The
+synthesis flattens the multipliers and carry-save trees into the lane, the
+driver model and the error unit before mapping, keeps every other module
+whole until the mapped netlist is flattened, and maps the converter port,
+ring node, framer stages, reset synchronizers, pair FIFO and clock control
+for area and the rest for delay (the flow's settings ``SYNTH_FLATTEN`` and
+``SYNTH_AREA_UNITS``). The table below is the planned size, by unit. ``make
+unit-size`` generates it: it repeats the synthesis of ``make synth`` with the
+same script, tags the cells of every mapped module with their unit just before
+the netlist is flattened, and counts the flat netlist by tag, so the rows add
+up exactly to the flat figures. A row holds all instances of its unit. Areas
+are from the slow Liberty. Each row is rounded to 1 um2.
 
 .. list-table::
    :header-rows: 1
@@ -609,31 +613,31 @@ so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
    * - driver model
      - ``driver_model``
      - 1
-     - 7,891
+     - 7,039
      - 738
      - 735
-     - 105,075
+     - 98,152
    * - lane
      - ``lane``
      - 3
-     - 48,370
-     - 4,482
-     - 2,611
-     - 547,805
+     - 26,773
+     - 2,400
+     - 2,515
+     - 367,240
    * - error unit
      - ``error_unit``
      - 1
-     - 3,638
-     - 516
-     - 566
-     - 55,845
+     - 2,586
+     - 482
+     - 564
+     - 48,397
    * - pass control
      - ``pass_control``
      - 1
-     - 767
+     - 761
      - 113
      - 266
-     - 19,194
+     - 19,100
    * - DSP core glue
      - ``dsp_core``
      - 1
@@ -644,31 +648,31 @@ so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
    * - clock control
      - ``clock_control``
      - 1
-     - 716
+     - 614
      - 3
      - 107
-     - 10,634
+     - 9,905
    * - converter port
      - ``conv_port``
      - 1
-     - 593
+     - 445
      - 144
      - 169
-     - 12,695
+     - 12,525
    * - pair FIFO
      - ``pair_fifo``
      - 1
-     - 1,749
+     - 1,488
      - 324
      - 370
-     - 31,938
+     - 30,900
    * - ring node
      - ``ring_node``
      - 1
-     - 724
+     - 634
      - 93
      - 166
-     - 13,580
+     - 12,765
    * - framer stage
      - ``framer_stage``
      - 2
@@ -679,10 +683,10 @@ so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
    * - reset synchronizer
      - ``reset_sync``
      - 4
-     - 43
+     - 33
      - 4
      - 17
-     - 1,087
+     - 1,011
    * - SRAM wrappers
      - ``sram_1p``, ``sram_2p``
      - 7
@@ -700,10 +704,10 @@ so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
    * - total
      - 
      - 
-     - 64,972
-     - 7,779
-     - 5,153
-     - 818,018
+     - 40,854
+     - 5,663
+     - 5,055
+     - 620,158
    * - SRAM macros (estimate)
      - 
      - 7
@@ -718,9 +722,15 @@ so the rows add up to 818,016 um2 against the exact 818,017.7 um2.
   macros' BIST, mask and delay pins.
 - The last lane has 131 cells fewer than the other two. Its hand-off register
   (32 flip-flops) and the logic in front of it have no next lane to feed, and
-  the flow removes them after flattening, together with the logic of 15
-  unused result bits of the driver model's multiplier (60 cells). Before
-  flattening the modules hold 72,942 cells.
+  the flow removes them after flattening. Before flattening the modules hold
+  46,648 cells. The unused result bits of the driver model's multiplier,
+  removed after flattening at release 1.0, now go before mapping, since the
+  multiplier is flattened into the driver model.
+- The synthesized netlist keeps one tie cell for each constant pin (5,663).
+  After placement the flow shares them: each tie cell drives up to 8 nearby
+  loads, the kit's fanout limit, and 992 remain (flow/place.tcl, TIE CELLS).
+- Compared with release 1.0, 98 flip-flops are gone: they held constants that
+  reach them across the flattened multiplier ports.
 - The SRAM area rests on the kit's abstract views and is an estimate.
 
 The first estimate was 32,600 cells for three lanes, with about 1,500 cells
@@ -732,34 +742,43 @@ cells and clock buffers apart. By the groups of that estimate:
 
    * - Group
      - Estimate
-     - Synthesized, with tie cells
+     - Release 1.0, with tie cells
+     - Release 1.1, with tie cells
    * - lanes (3)
      - 22,500
      - 52,852
+     - 29,173
    * - driver model
      - 5,000
      - 8,629
+     - 7,777
    * - error unit, pass control, clock control
      - 2,000
      - 5,753
+     - 4,559
    * - converter port and FIFO
      - 1,200
      - 2,810
+     - 2,401
    * - ring node and registers (the registers are in the clock control)
      - 1,500
      - 817
+     - 727
    * - framer pipeline, resets
      - 400
      - 337
+     - 327
    * - SRAM wrappers, DSP core and top glue
      - 
+     - 1,553
      - 1,553
    * - total
      - 32,600
      - 72,751
+     - 46,517
 
-We checked the causes of the difference against the netlist and against three
-trial syntheses of the same RTL, each of which changed the flow's script in one
+At release 1.0 the causes of the difference were checked against its netlist and
+against three trial syntheses of the same RTL, each of which changed the flow's script in one
 or two steps. The trials were counted the same way and were not timed, so they
 bound the causes and are not candidate netlists.
 
@@ -791,25 +810,32 @@ bound the causes and are not candidate netlists.
   much of the size of a product comes from the first two causes is not known
   by unit, because the cells that ABC maps in a flat design carry no unit.
 
-Flat and area-mapped, the block still has 46,143 cells, 1.4 times the
-estimate. The requirements' figure of about 32,000 cells is not met, and the
-table above takes the place of the estimate as the planned size.
+Release 1.1 takes the first and third causes in: the arithmetic is flattened
+into its unit before mapping, and the tie cells are shared after placement.
+Area mapping is kept to the units whose timing has room, since mapping every
+unit for area left clk_dsp 1.247 ns short after placement (runs/area_recovery.rst).
+The block has 46,517 cells at synthesis and 41,846 once the tie cells are
+shared, 1.3 to 1.4 times the estimate. The requirements' figure of about 32,000
+cells is not met, mostly because of the Booth multipliers, and the table above
+takes the place of the estimate as the planned size.
 
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle with its long edges north and south, with the
 core sized for a starting utilization of 53% (synthesized standard cells and
-macros over the core area). At the trial netlist (runs, trial netlist) the
-synthesized cells take 818,048 um2 and the seven SRAMs 533,532 um2, so the
-core needs 2.55 mm2. With a 10 um margin that gives a die of 1,981 x 1,320 um
-and a core of 1,960.8 x 1,296.5 um (53.2%). The stacked lane column is
-1,143.5 um high, so it fits the core height with 150 um to spare and the
-history SRAM stays under its coefficient SRAM. The history SRAM stands at the
-bottom of the core and the coefficient SRAM at its top, so that the spare
-height is one channel, about 130 um between the halos, in the middle of
-each lane column, free of cells, for the wires that cross the column (runs,
-routed pass). The SRAMs are rotated into columns so that their
+macros over the core area). The floorplan stage derives it from the
+synthesized area. At release 1.1 the synthesized cells take 620,209 um2 by
+their LEF outlines and the seven SRAMs 533,532 um2, so the core needs 2.18 mm2.
+With a 10.08 um margin that gives a die of 1,833.12 x 1,222.20 um (2,240,438
+um2) and a core of 1,812.96 x 1,198.26 um (53.1%). Release 1.0, from 818,048
+um2 of synthesized cells, had a die of 1,980.96 x 1,320.48 um. The stacked
+lane column is 1,143.5 um high, so it fits the core height with 55 um to spare
+and the history SRAM stays under its coefficient SRAM. The history SRAM stands
+at the bottom of the core and the coefficient SRAM at its top, so that the
+spare height is one channel, about 79 um between the SRAMs (55 um between
+their halos), in the middle of each lane column, free of cells, for the wires
+that cross the column (runs, routed pass). The SRAMs are rotated into columns so that their
 pin edge, which carries every signal pin on Metal2, faces the logic band of
 their unit. Each lane is one column, the coefficient SRAM (137 x 703 um
 rotated) above the history SRAM (119 x 417 um), with its logic band beside

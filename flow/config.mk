@@ -29,6 +29,10 @@ RC_SCALE_FAST = 0.88
 # SYNTHESIS
 LANES ?= 3
 ABC_PERIOD_PS = 6782
+# Modules flattened into their unit before mapping (flow/synth.tcl).
+SYNTH_FLATTEN ?= model_multiplier complex_multiplier carry_save_tree
+# Units mapped for area; the others are mapped for delay.
+SYNTH_AREA_UNITS ?= conv_port ring_node framer_stage reset_sync pair_fifo clock_control
 
 # FLOORPLAN
 CORE_UTILIZATION = 0.53
@@ -67,6 +71,15 @@ PLACE_DENSITY = 0.62
 # buffers add about a tenth to it later.
 STRIP_ROWS = 10
 STRIP_DENSITY = 0.70
+# Blocks placed compact at the foot of their unit's band: unit, then the pattern of the block's
+# registers (flow/place.tcl, COMPACT BLOCKS).
+COMPACT_BLOCKS = driver u_dsp.u_driver.u_multiplier.*
+COMPACT_DENSITY = 0.62
+# Tie cells are shared after placement, each by up to TIE_FANOUT loads within TIE_SPAN um in strips
+# of TIE_STRIP_ROWS rows (flow/place.tcl, TIE CELLS).
+TIE_FANOUT = 8
+TIE_SPAN = 60
+TIE_STRIP_ROWS = 10
 # Timing-driven placement runs with the scan flops and keeps its repairs, but it left clk_dsp
 # 2.2 ns worse than plain placement and bounded repair on the same netlist.
 PLACE_TIMING_DRIVEN = 0

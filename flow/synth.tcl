@@ -19,6 +19,18 @@ read_slang -D SYNTHESIS --keep-hierarchy --top $top -G LANES=$::env(LANES) --ign
 setattr -unset init
 hierarchy -check -top $top
 
+# ARITHMETIC INTO ITS UNIT
+# The multipliers and carry-save trees are flattened into the lane, the driver model and the error
+# unit before mapping, so that constants and logic cross their ports. Every other module stays
+# whole until the mapped netlist is flattened, since the floorplan finds the units by name.
+# 'yosys flatten' leaves the modules marked keep_hierarchy as they are.
+yosys proc
+setattr -mod -set keep_hierarchy 1 *
+foreach module $::env(SYNTH_FLATTEN) { setattr -mod -unset keep_hierarchy ${module}* }
+yosys flatten
+setattr -mod -unset keep_hierarchy *
+hierarchy -check -top $top
+
 # COARSE SYNTHESIS
 # The hierarchy stays until the cells are mapped, so that every cell keeps its unit's name: the
 # floorplan sizes its bands by unit, and the equal lanes are mapped once. Adders are mapped to
@@ -44,7 +56,16 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
-abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $slow_lib {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS)
+# Units whose timing has room are mapped for area, the rest for delay at the clk_dsp period.
+set area_units {}
+foreach module $::env(SYNTH_AREA_UNITS) { lappend area_units ${module}* }
+if {[llength $area_units]} {
+    select -set area_units {*}$area_units
+    abc -script $::env(FLOW_DIR)/abc_area.script -liberty $slow_lib {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS) @area_units
+    abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $slow_lib {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS) @area_units %n
+} else {
+    abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $slow_lib {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS)
+}
 splitnets
 opt_clean -purge
 
