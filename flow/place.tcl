@@ -119,6 +119,58 @@ dict for {unit cells} $members {
     spread $cells y [$core yMin] [$core yMax]
 }
 
+# COMPACT BLOCKS
+# A unit's cells fill the whole height of its band, so a multiplier that is a small part of a band
+# stands as a tall, narrow block in which partial-product nets run several hundred um. The cells of
+# each block in COMPACT_BLOCKS (its registers, found by name, and the logic in their fan-in cones
+# within the unit, found by tracing back to the next register) are spread again in the same order
+# in y over the foot of the band, as high as their area needs at COMPACT_DENSITY
+# (runs/driver_compact.rst).
+proc fan_in_cone {registers unit} {
+    set cone [dict create]
+    set queue $registers
+    while {[llength $queue]} {
+        set inst [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$master isBlock] || [$master isSequential] || [$source isFixed]} continue
+                if {[dict exists $cone [$source getName]] || [unit_of [$source getName]] ne $unit} continue
+                dict set cone [$source getName] $source
+                lappend queue $source
+            }
+        }
+    }
+    return [dict values $cone]
+}
+foreach {unit pattern} $::env(COMPACT_BLOCKS) {
+    set registers {}
+    foreach inst [dict get $members $unit] {
+        if {[[$inst getMaster] isSequential] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend registers $inst
+        }
+    }
+    if {![llength $registers]} { error "compact: no register of $unit matches $pattern" }
+    set block_cells [concat $registers [fan_in_cone $registers $unit]]
+    set block_area 0.0
+    foreach inst $block_cells {
+        set master [$inst getMaster]
+        set block_area [expr {$block_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    lassign [dict get $bands $unit] lx ux
+    set height [expr {round($block_area / (($ux - $lx) * $dbu * $::env(COMPACT_DENSITY)))}]
+    spread $block_cells y [$core yMin] [expr {[$core yMin] + $height}]
+    report_line $report [format "compact: %s, %d registers and %d cells of logic, %.0f um2, in %.1f um from the core foot" \
+        $pattern [llength $registers] [expr {[llength $block_cells] - [llength $registers]}] \
+        [expr {$block_area / ($dbu * $dbu)}] [expr {double($height) / $dbu}]]
+}
+
 set timing_driven {}
 if {$::env(PLACE_TIMING_DRIVEN)} { set timing_driven {-timing_driven -timing_driven_net_reweight_overflow 30} }
 global_placement -skip_initial_place -init_density_penalty 0.1 -density $::env(PLACE_DENSITY) {*}$timing_driven
@@ -257,6 +309,92 @@ foreach span $spans {
 }
 report_line $report [format "cells shifted away from a crowd (strips of %d rows, density %.2f): %d" \
     $::env(STRIP_ROWS) $::env(STRIP_DENSITY) $shifted]
+
+# TIE CELLS
+# Synthesis gives every constant pin a tie cell of its own. Here, with the loads placed, each
+# unit's loads of one constant are taken in strips of TIE_STRIP_ROWS rows, west to east, and
+# grouped by up to TIE_FANOUT (the kit's fanout limit of 8) within TIE_SPAN um of the group's first
+# load; each group gets one tie cell at its centre, named after its unit's first load.
+proc share_ties {report master_name pin_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set master [[ord::get_db] findMaster $master_name]
+    set strip [expr {$::env(TIE_STRIP_ROWS) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set span [expr {round($::env(TIE_SPAN) * $dbu)}]
+    set before 0
+    set kept 0
+    set loads [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        incr before
+        set output [$inst findITerm $pin_name]
+        set net [$output getNet]
+        # A tie that drives a port (scan_out until the chains are stitched) stays as it is.
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            incr kept
+            continue
+        }
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $output} continue
+                set load [$iterm getInst]
+                lassign [$load getLocation] x y
+                if {[[$load getMaster] isBlock]} {
+                    # An SRAM pin is taken where it lies on the macro's edge.
+                    set bbox [$iterm getBBox]
+                    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+                    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+                }
+                dict lappend loads [unit_of [$load getName]] [list $iterm $x $y [$load getName]]
+            }
+            odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+    }
+    set after $kept
+    dict for {unit entries} $loads {
+        set strips [dict create]
+        foreach entry $entries {
+            dict lappend strips [expr {[lindex $entry 2] / $strip}] $entry
+        }
+        set groups {}
+        foreach key [lsort -integer [dict keys $strips]] {
+            set group {}
+            foreach entry [lsort -integer -index 1 [dict get $strips $key]] {
+                if {[llength $group] == $::env(TIE_FANOUT) ||
+                    ([llength $group] && [lindex $entry 1] - [lindex $group 0 1] > $span)} {
+                    lappend groups $group
+                    set group {}
+                }
+                lappend group $entry
+            }
+            if {[llength $group]} { lappend groups $group }
+        }
+        foreach group $groups {
+            set first [split [lindex $group 0 3] .]
+            set base [join [concat [lrange $first 0 end-1] ${master_name}_shared] .]
+            set name $base
+            set index 0
+            while {[$block findInst $name] ne "NULL"} { set name ${base}_[incr index] }
+            set inst [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$inst findITerm $pin_name] connect $net
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                [lindex $entry 0] connect $net
+                set sx [expr {$sx + [lindex $entry 1]}]
+                set sy [expr {$sy + [lindex $entry 2]}]
+            }
+            $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $inst setPlacementStatus PLACED
+            incr after
+        }
+    }
+    report_line $report "tie cells $master_name: $before before, $after after sharing ($kept on ports kept)"
+}
+share_ties $report sg13g2_tiehi L_HI
+share_ties $report sg13g2_tielo L_LO
 detailed_placement
 step_done $report "global placement in bands, legalization"
 

@@ -1,6 +1,6 @@
 include = "signoff/canastero_ec.limits.toml"
 design = "design.json"
-# 82,000 cells and seven SRAMs: every tool gets three times its default time-out.
+# About 55,000 cells and seven SRAMs: every tool gets three times its default time-out.
 patience = 3
 
 [vars]
@@ -117,58 +117,53 @@ reason = "scan flops replace the synthesized flops at the floorplan and the chai
 # Feed points for the static IR drop check, written by scripts/feed_points.tcl from 3_pdn.odb.
 # Assumed chip rails: TopMetal2, horizontal, every 50.0 um, centred at y = 25.0 + 50.0 k um in the
 # block's coordinates, VDD for even k and VSS for odd k. The block is fed where a rail crosses a
-# TopMetal1 strap of its net: 27 VDD straps with 351 points, 22 VSS straps with 286 points.
+# TopMetal1 strap of its net: 25 VDD straps with 300 points, 19 VSS straps with 228 points.
 [power]
 sources.VDD = [
-    ["TopMetal1", 23.680, 25.000], ["TopMetal1", 23.680, 125.000], ["TopMetal1", 23.680, 225.000], ["TopMetal1", 23.680, 325.000], ["TopMetal1", 23.680, 425.000], ["TopMetal1", 23.680, 525.000], ["TopMetal1", 23.680, 625.000], ["TopMetal1", 23.680, 725.000], ["TopMetal1", 23.680, 825.000], ["TopMetal1", 23.680, 925.000], ["TopMetal1", 23.680, 1025.000], ["TopMetal1", 23.680, 1125.000], ["TopMetal1", 23.680, 1225.000],
-    ["TopMetal1", 99.280, 25.000], ["TopMetal1", 99.280, 125.000], ["TopMetal1", 99.280, 225.000], ["TopMetal1", 99.280, 325.000], ["TopMetal1", 99.280, 425.000], ["TopMetal1", 99.280, 525.000], ["TopMetal1", 99.280, 625.000], ["TopMetal1", 99.280, 725.000], ["TopMetal1", 99.280, 825.000], ["TopMetal1", 99.280, 925.000], ["TopMetal1", 99.280, 1025.000], ["TopMetal1", 99.280, 1125.000], ["TopMetal1", 99.280, 1225.000],
-    ["TopMetal1", 187.190, 25.000], ["TopMetal1", 187.190, 125.000], ["TopMetal1", 187.190, 225.000], ["TopMetal1", 187.190, 325.000], ["TopMetal1", 187.190, 425.000], ["TopMetal1", 187.190, 525.000], ["TopMetal1", 187.190, 625.000], ["TopMetal1", 187.190, 725.000], ["TopMetal1", 187.190, 825.000], ["TopMetal1", 187.190, 925.000], ["TopMetal1", 187.190, 1025.000], ["TopMetal1", 187.190, 1125.000], ["TopMetal1", 187.190, 1225.000],
-    ["TopMetal1", 252.190, 25.000], ["TopMetal1", 252.190, 125.000], ["TopMetal1", 252.190, 225.000], ["TopMetal1", 252.190, 325.000], ["TopMetal1", 252.190, 425.000], ["TopMetal1", 252.190, 525.000], ["TopMetal1", 252.190, 625.000], ["TopMetal1", 252.190, 725.000], ["TopMetal1", 252.190, 825.000], ["TopMetal1", 252.190, 925.000], ["TopMetal1", 252.190, 1025.000], ["TopMetal1", 252.190, 1125.000], ["TopMetal1", 252.190, 1225.000],
-    ["TopMetal1", 326.080, 25.000], ["TopMetal1", 326.080, 125.000], ["TopMetal1", 326.080, 225.000], ["TopMetal1", 326.080, 325.000], ["TopMetal1", 326.080, 425.000], ["TopMetal1", 326.080, 525.000], ["TopMetal1", 326.080, 625.000], ["TopMetal1", 326.080, 725.000], ["TopMetal1", 326.080, 825.000], ["TopMetal1", 326.080, 925.000], ["TopMetal1", 326.080, 1025.000], ["TopMetal1", 326.080, 1125.000], ["TopMetal1", 326.080, 1225.000],
-    ["TopMetal1", 401.680, 25.000], ["TopMetal1", 401.680, 125.000], ["TopMetal1", 401.680, 225.000], ["TopMetal1", 401.680, 325.000], ["TopMetal1", 401.680, 425.000], ["TopMetal1", 401.680, 525.000], ["TopMetal1", 401.680, 625.000], ["TopMetal1", 401.680, 725.000], ["TopMetal1", 401.680, 825.000], ["TopMetal1", 401.680, 925.000], ["TopMetal1", 401.680, 1025.000], ["TopMetal1", 401.680, 1125.000], ["TopMetal1", 401.680, 1225.000],
-    ["TopMetal1", 509.800, 25.000], ["TopMetal1", 509.800, 125.000], ["TopMetal1", 509.800, 225.000], ["TopMetal1", 509.800, 325.000], ["TopMetal1", 509.800, 425.000], ["TopMetal1", 509.800, 525.000], ["TopMetal1", 509.800, 625.000], ["TopMetal1", 509.800, 725.000], ["TopMetal1", 509.800, 825.000], ["TopMetal1", 509.800, 925.000], ["TopMetal1", 509.800, 1025.000], ["TopMetal1", 509.800, 1125.000], ["TopMetal1", 509.800, 1225.000],
-    ["TopMetal1", 574.800, 25.000], ["TopMetal1", 574.800, 125.000], ["TopMetal1", 574.800, 225.000], ["TopMetal1", 574.800, 325.000], ["TopMetal1", 574.800, 425.000], ["TopMetal1", 574.800, 525.000], ["TopMetal1", 574.800, 625.000], ["TopMetal1", 574.800, 725.000], ["TopMetal1", 574.800, 825.000], ["TopMetal1", 574.800, 925.000], ["TopMetal1", 574.800, 1025.000], ["TopMetal1", 574.800, 1125.000], ["TopMetal1", 574.800, 1225.000],
-    ["TopMetal1", 628.480, 25.000], ["TopMetal1", 628.480, 125.000], ["TopMetal1", 628.480, 225.000], ["TopMetal1", 628.480, 325.000], ["TopMetal1", 628.480, 425.000], ["TopMetal1", 628.480, 525.000], ["TopMetal1", 628.480, 625.000], ["TopMetal1", 628.480, 725.000], ["TopMetal1", 628.480, 825.000], ["TopMetal1", 628.480, 925.000], ["TopMetal1", 628.480, 1025.000], ["TopMetal1", 628.480, 1125.000], ["TopMetal1", 628.480, 1225.000],
-    ["TopMetal1", 704.080, 25.000], ["TopMetal1", 704.080, 125.000], ["TopMetal1", 704.080, 225.000], ["TopMetal1", 704.080, 325.000], ["TopMetal1", 704.080, 425.000], ["TopMetal1", 704.080, 525.000], ["TopMetal1", 704.080, 625.000], ["TopMetal1", 704.080, 725.000], ["TopMetal1", 704.080, 825.000], ["TopMetal1", 704.080, 925.000], ["TopMetal1", 704.080, 1025.000], ["TopMetal1", 704.080, 1125.000], ["TopMetal1", 704.080, 1225.000],
-    ["TopMetal1", 779.680, 25.000], ["TopMetal1", 779.680, 125.000], ["TopMetal1", 779.680, 225.000], ["TopMetal1", 779.680, 325.000], ["TopMetal1", 779.680, 425.000], ["TopMetal1", 779.680, 525.000], ["TopMetal1", 779.680, 625.000], ["TopMetal1", 779.680, 725.000], ["TopMetal1", 779.680, 825.000], ["TopMetal1", 779.680, 925.000], ["TopMetal1", 779.680, 1025.000], ["TopMetal1", 779.680, 1125.000], ["TopMetal1", 779.680, 1225.000],
-    ["TopMetal1", 855.280, 25.000], ["TopMetal1", 855.280, 125.000], ["TopMetal1", 855.280, 225.000], ["TopMetal1", 855.280, 325.000], ["TopMetal1", 855.280, 425.000], ["TopMetal1", 855.280, 525.000], ["TopMetal1", 855.280, 625.000], ["TopMetal1", 855.280, 725.000], ["TopMetal1", 855.280, 825.000], ["TopMetal1", 855.280, 925.000], ["TopMetal1", 855.280, 1025.000], ["TopMetal1", 855.280, 1125.000], ["TopMetal1", 855.280, 1225.000],
-    ["TopMetal1", 930.880, 25.000], ["TopMetal1", 930.880, 125.000], ["TopMetal1", 930.880, 225.000], ["TopMetal1", 930.880, 325.000], ["TopMetal1", 930.880, 425.000], ["TopMetal1", 930.880, 525.000], ["TopMetal1", 930.880, 625.000], ["TopMetal1", 930.880, 725.000], ["TopMetal1", 930.880, 825.000], ["TopMetal1", 930.880, 925.000], ["TopMetal1", 930.880, 1025.000], ["TopMetal1", 930.880, 1125.000], ["TopMetal1", 930.880, 1225.000],
-    ["TopMetal1", 1006.480, 25.000], ["TopMetal1", 1006.480, 125.000], ["TopMetal1", 1006.480, 225.000], ["TopMetal1", 1006.480, 325.000], ["TopMetal1", 1006.480, 425.000], ["TopMetal1", 1006.480, 525.000], ["TopMetal1", 1006.480, 625.000], ["TopMetal1", 1006.480, 725.000], ["TopMetal1", 1006.480, 825.000], ["TopMetal1", 1006.480, 925.000], ["TopMetal1", 1006.480, 1025.000], ["TopMetal1", 1006.480, 1125.000], ["TopMetal1", 1006.480, 1225.000],
-    ["TopMetal1", 1082.080, 25.000], ["TopMetal1", 1082.080, 125.000], ["TopMetal1", 1082.080, 225.000], ["TopMetal1", 1082.080, 325.000], ["TopMetal1", 1082.080, 425.000], ["TopMetal1", 1082.080, 525.000], ["TopMetal1", 1082.080, 625.000], ["TopMetal1", 1082.080, 725.000], ["TopMetal1", 1082.080, 825.000], ["TopMetal1", 1082.080, 925.000], ["TopMetal1", 1082.080, 1025.000], ["TopMetal1", 1082.080, 1125.000], ["TopMetal1", 1082.080, 1225.000],
-    ["TopMetal1", 1157.680, 25.000], ["TopMetal1", 1157.680, 125.000], ["TopMetal1", 1157.680, 225.000], ["TopMetal1", 1157.680, 325.000], ["TopMetal1", 1157.680, 425.000], ["TopMetal1", 1157.680, 525.000], ["TopMetal1", 1157.680, 625.000], ["TopMetal1", 1157.680, 725.000], ["TopMetal1", 1157.680, 825.000], ["TopMetal1", 1157.680, 925.000], ["TopMetal1", 1157.680, 1025.000], ["TopMetal1", 1157.680, 1125.000], ["TopMetal1", 1157.680, 1225.000],
-    ["TopMetal1", 1233.280, 25.000], ["TopMetal1", 1233.280, 125.000], ["TopMetal1", 1233.280, 225.000], ["TopMetal1", 1233.280, 325.000], ["TopMetal1", 1233.280, 425.000], ["TopMetal1", 1233.280, 525.000], ["TopMetal1", 1233.280, 625.000], ["TopMetal1", 1233.280, 725.000], ["TopMetal1", 1233.280, 825.000], ["TopMetal1", 1233.280, 925.000], ["TopMetal1", 1233.280, 1025.000], ["TopMetal1", 1233.280, 1125.000], ["TopMetal1", 1233.280, 1225.000],
-    ["TopMetal1", 1308.880, 25.000], ["TopMetal1", 1308.880, 125.000], ["TopMetal1", 1308.880, 225.000], ["TopMetal1", 1308.880, 325.000], ["TopMetal1", 1308.880, 425.000], ["TopMetal1", 1308.880, 525.000], ["TopMetal1", 1308.880, 625.000], ["TopMetal1", 1308.880, 725.000], ["TopMetal1", 1308.880, 825.000], ["TopMetal1", 1308.880, 925.000], ["TopMetal1", 1308.880, 1025.000], ["TopMetal1", 1308.880, 1125.000], ["TopMetal1", 1308.880, 1225.000],
-    ["TopMetal1", 1356.180, 25.000], ["TopMetal1", 1356.180, 125.000], ["TopMetal1", 1356.180, 225.000], ["TopMetal1", 1356.180, 325.000], ["TopMetal1", 1356.180, 425.000], ["TopMetal1", 1356.180, 525.000], ["TopMetal1", 1356.180, 625.000], ["TopMetal1", 1356.180, 725.000], ["TopMetal1", 1356.180, 825.000], ["TopMetal1", 1356.180, 925.000], ["TopMetal1", 1356.180, 1025.000], ["TopMetal1", 1356.180, 1125.000], ["TopMetal1", 1356.180, 1225.000],
-    ["TopMetal1", 1421.180, 25.000], ["TopMetal1", 1421.180, 125.000], ["TopMetal1", 1421.180, 225.000], ["TopMetal1", 1421.180, 325.000], ["TopMetal1", 1421.180, 425.000], ["TopMetal1", 1421.180, 525.000], ["TopMetal1", 1421.180, 625.000], ["TopMetal1", 1421.180, 725.000], ["TopMetal1", 1421.180, 825.000], ["TopMetal1", 1421.180, 925.000], ["TopMetal1", 1421.180, 1025.000], ["TopMetal1", 1421.180, 1125.000], ["TopMetal1", 1421.180, 1225.000],
-    ["TopMetal1", 1535.680, 25.000], ["TopMetal1", 1535.680, 125.000], ["TopMetal1", 1535.680, 225.000], ["TopMetal1", 1535.680, 325.000], ["TopMetal1", 1535.680, 425.000], ["TopMetal1", 1535.680, 525.000], ["TopMetal1", 1535.680, 625.000], ["TopMetal1", 1535.680, 725.000], ["TopMetal1", 1535.680, 825.000], ["TopMetal1", 1535.680, 925.000], ["TopMetal1", 1535.680, 1025.000], ["TopMetal1", 1535.680, 1125.000], ["TopMetal1", 1535.680, 1225.000],
-    ["TopMetal1", 1611.280, 25.000], ["TopMetal1", 1611.280, 125.000], ["TopMetal1", 1611.280, 225.000], ["TopMetal1", 1611.280, 325.000], ["TopMetal1", 1611.280, 425.000], ["TopMetal1", 1611.280, 525.000], ["TopMetal1", 1611.280, 625.000], ["TopMetal1", 1611.280, 725.000], ["TopMetal1", 1611.280, 825.000], ["TopMetal1", 1611.280, 925.000], ["TopMetal1", 1611.280, 1025.000], ["TopMetal1", 1611.280, 1125.000], ["TopMetal1", 1611.280, 1225.000],
-    ["TopMetal1", 1686.880, 25.000], ["TopMetal1", 1686.880, 125.000], ["TopMetal1", 1686.880, 225.000], ["TopMetal1", 1686.880, 325.000], ["TopMetal1", 1686.880, 425.000], ["TopMetal1", 1686.880, 525.000], ["TopMetal1", 1686.880, 625.000], ["TopMetal1", 1686.880, 725.000], ["TopMetal1", 1686.880, 825.000], ["TopMetal1", 1686.880, 925.000], ["TopMetal1", 1686.880, 1025.000], ["TopMetal1", 1686.880, 1125.000], ["TopMetal1", 1686.880, 1225.000],
-    ["TopMetal1", 1762.480, 25.000], ["TopMetal1", 1762.480, 125.000], ["TopMetal1", 1762.480, 225.000], ["TopMetal1", 1762.480, 325.000], ["TopMetal1", 1762.480, 425.000], ["TopMetal1", 1762.480, 525.000], ["TopMetal1", 1762.480, 625.000], ["TopMetal1", 1762.480, 725.000], ["TopMetal1", 1762.480, 825.000], ["TopMetal1", 1762.480, 925.000], ["TopMetal1", 1762.480, 1025.000], ["TopMetal1", 1762.480, 1125.000], ["TopMetal1", 1762.480, 1225.000],
-    ["TopMetal1", 1794.420, 25.000], ["TopMetal1", 1794.420, 125.000], ["TopMetal1", 1794.420, 225.000], ["TopMetal1", 1794.420, 325.000], ["TopMetal1", 1794.420, 425.000], ["TopMetal1", 1794.420, 525.000], ["TopMetal1", 1794.420, 625.000], ["TopMetal1", 1794.420, 725.000], ["TopMetal1", 1794.420, 825.000], ["TopMetal1", 1794.420, 925.000], ["TopMetal1", 1794.420, 1025.000], ["TopMetal1", 1794.420, 1125.000], ["TopMetal1", 1794.420, 1225.000],
-    ["TopMetal1", 1859.420, 25.000], ["TopMetal1", 1859.420, 125.000], ["TopMetal1", 1859.420, 225.000], ["TopMetal1", 1859.420, 325.000], ["TopMetal1", 1859.420, 425.000], ["TopMetal1", 1859.420, 525.000], ["TopMetal1", 1859.420, 625.000], ["TopMetal1", 1859.420, 725.000], ["TopMetal1", 1859.420, 825.000], ["TopMetal1", 1859.420, 925.000], ["TopMetal1", 1859.420, 1025.000], ["TopMetal1", 1859.420, 1125.000], ["TopMetal1", 1859.420, 1225.000],
-    ["TopMetal1", 1937.310, 25.000], ["TopMetal1", 1937.310, 125.000], ["TopMetal1", 1937.310, 225.000], ["TopMetal1", 1937.310, 325.000], ["TopMetal1", 1937.310, 425.000], ["TopMetal1", 1937.310, 525.000], ["TopMetal1", 1937.310, 625.000], ["TopMetal1", 1937.310, 725.000], ["TopMetal1", 1937.310, 825.000], ["TopMetal1", 1937.310, 925.000], ["TopMetal1", 1937.310, 1025.000], ["TopMetal1", 1937.310, 1125.000], ["TopMetal1", 1937.310, 1225.000],
+    ["TopMetal1", 23.680, 25.000], ["TopMetal1", 23.680, 125.000], ["TopMetal1", 23.680, 225.000], ["TopMetal1", 23.680, 325.000], ["TopMetal1", 23.680, 425.000], ["TopMetal1", 23.680, 525.000], ["TopMetal1", 23.680, 625.000], ["TopMetal1", 23.680, 725.000], ["TopMetal1", 23.680, 825.000], ["TopMetal1", 23.680, 925.000], ["TopMetal1", 23.680, 1025.000], ["TopMetal1", 23.680, 1125.000],
+    ["TopMetal1", 99.280, 25.000], ["TopMetal1", 99.280, 125.000], ["TopMetal1", 99.280, 225.000], ["TopMetal1", 99.280, 325.000], ["TopMetal1", 99.280, 425.000], ["TopMetal1", 99.280, 525.000], ["TopMetal1", 99.280, 625.000], ["TopMetal1", 99.280, 725.000], ["TopMetal1", 99.280, 825.000], ["TopMetal1", 99.280, 925.000], ["TopMetal1", 99.280, 1025.000], ["TopMetal1", 99.280, 1125.000],
+    ["TopMetal1", 196.790, 25.000], ["TopMetal1", 196.790, 125.000], ["TopMetal1", 196.790, 225.000], ["TopMetal1", 196.790, 325.000], ["TopMetal1", 196.790, 425.000], ["TopMetal1", 196.790, 525.000], ["TopMetal1", 196.790, 625.000], ["TopMetal1", 196.790, 725.000], ["TopMetal1", 196.790, 825.000], ["TopMetal1", 196.790, 925.000], ["TopMetal1", 196.790, 1025.000], ["TopMetal1", 196.790, 1125.000],
+    ["TopMetal1", 261.790, 25.000], ["TopMetal1", 261.790, 125.000], ["TopMetal1", 261.790, 225.000], ["TopMetal1", 261.790, 325.000], ["TopMetal1", 261.790, 425.000], ["TopMetal1", 261.790, 525.000], ["TopMetal1", 261.790, 625.000], ["TopMetal1", 261.790, 725.000], ["TopMetal1", 261.790, 825.000], ["TopMetal1", 261.790, 925.000], ["TopMetal1", 261.790, 1025.000], ["TopMetal1", 261.790, 1125.000],
+    ["TopMetal1", 326.080, 25.000], ["TopMetal1", 326.080, 125.000], ["TopMetal1", 326.080, 225.000], ["TopMetal1", 326.080, 325.000], ["TopMetal1", 326.080, 425.000], ["TopMetal1", 326.080, 525.000], ["TopMetal1", 326.080, 625.000], ["TopMetal1", 326.080, 725.000], ["TopMetal1", 326.080, 825.000], ["TopMetal1", 326.080, 925.000], ["TopMetal1", 326.080, 1025.000], ["TopMetal1", 326.080, 1125.000],
+    ["TopMetal1", 401.680, 25.000], ["TopMetal1", 401.680, 125.000], ["TopMetal1", 401.680, 225.000], ["TopMetal1", 401.680, 325.000], ["TopMetal1", 401.680, 425.000], ["TopMetal1", 401.680, 525.000], ["TopMetal1", 401.680, 625.000], ["TopMetal1", 401.680, 725.000], ["TopMetal1", 401.680, 825.000], ["TopMetal1", 401.680, 925.000], ["TopMetal1", 401.680, 1025.000], ["TopMetal1", 401.680, 1125.000],
+    ["TopMetal1", 533.320, 25.000], ["TopMetal1", 533.320, 125.000], ["TopMetal1", 533.320, 225.000], ["TopMetal1", 533.320, 325.000], ["TopMetal1", 533.320, 425.000], ["TopMetal1", 533.320, 525.000], ["TopMetal1", 533.320, 625.000], ["TopMetal1", 533.320, 725.000], ["TopMetal1", 533.320, 825.000], ["TopMetal1", 533.320, 925.000], ["TopMetal1", 533.320, 1025.000], ["TopMetal1", 533.320, 1125.000],
+    ["TopMetal1", 598.320, 25.000], ["TopMetal1", 598.320, 125.000], ["TopMetal1", 598.320, 225.000], ["TopMetal1", 598.320, 325.000], ["TopMetal1", 598.320, 425.000], ["TopMetal1", 598.320, 525.000], ["TopMetal1", 598.320, 625.000], ["TopMetal1", 598.320, 725.000], ["TopMetal1", 598.320, 825.000], ["TopMetal1", 598.320, 925.000], ["TopMetal1", 598.320, 1025.000], ["TopMetal1", 598.320, 1125.000],
+    ["TopMetal1", 628.480, 25.000], ["TopMetal1", 628.480, 125.000], ["TopMetal1", 628.480, 225.000], ["TopMetal1", 628.480, 325.000], ["TopMetal1", 628.480, 425.000], ["TopMetal1", 628.480, 525.000], ["TopMetal1", 628.480, 625.000], ["TopMetal1", 628.480, 725.000], ["TopMetal1", 628.480, 825.000], ["TopMetal1", 628.480, 925.000], ["TopMetal1", 628.480, 1025.000], ["TopMetal1", 628.480, 1125.000],
+    ["TopMetal1", 704.080, 25.000], ["TopMetal1", 704.080, 125.000], ["TopMetal1", 704.080, 225.000], ["TopMetal1", 704.080, 325.000], ["TopMetal1", 704.080, 425.000], ["TopMetal1", 704.080, 525.000], ["TopMetal1", 704.080, 625.000], ["TopMetal1", 704.080, 725.000], ["TopMetal1", 704.080, 825.000], ["TopMetal1", 704.080, 925.000], ["TopMetal1", 704.080, 1025.000], ["TopMetal1", 704.080, 1125.000],
+    ["TopMetal1", 779.680, 25.000], ["TopMetal1", 779.680, 125.000], ["TopMetal1", 779.680, 225.000], ["TopMetal1", 779.680, 325.000], ["TopMetal1", 779.680, 425.000], ["TopMetal1", 779.680, 525.000], ["TopMetal1", 779.680, 625.000], ["TopMetal1", 779.680, 725.000], ["TopMetal1", 779.680, 825.000], ["TopMetal1", 779.680, 925.000], ["TopMetal1", 779.680, 1025.000], ["TopMetal1", 779.680, 1125.000],
+    ["TopMetal1", 855.280, 25.000], ["TopMetal1", 855.280, 125.000], ["TopMetal1", 855.280, 225.000], ["TopMetal1", 855.280, 325.000], ["TopMetal1", 855.280, 425.000], ["TopMetal1", 855.280, 525.000], ["TopMetal1", 855.280, 625.000], ["TopMetal1", 855.280, 725.000], ["TopMetal1", 855.280, 825.000], ["TopMetal1", 855.280, 925.000], ["TopMetal1", 855.280, 1025.000], ["TopMetal1", 855.280, 1125.000],
+    ["TopMetal1", 930.880, 25.000], ["TopMetal1", 930.880, 125.000], ["TopMetal1", 930.880, 225.000], ["TopMetal1", 930.880, 325.000], ["TopMetal1", 930.880, 425.000], ["TopMetal1", 930.880, 525.000], ["TopMetal1", 930.880, 625.000], ["TopMetal1", 930.880, 725.000], ["TopMetal1", 930.880, 825.000], ["TopMetal1", 930.880, 925.000], ["TopMetal1", 930.880, 1025.000], ["TopMetal1", 930.880, 1125.000],
+    ["TopMetal1", 1006.480, 25.000], ["TopMetal1", 1006.480, 125.000], ["TopMetal1", 1006.480, 225.000], ["TopMetal1", 1006.480, 325.000], ["TopMetal1", 1006.480, 425.000], ["TopMetal1", 1006.480, 525.000], ["TopMetal1", 1006.480, 625.000], ["TopMetal1", 1006.480, 725.000], ["TopMetal1", 1006.480, 825.000], ["TopMetal1", 1006.480, 925.000], ["TopMetal1", 1006.480, 1025.000], ["TopMetal1", 1006.480, 1125.000],
+    ["TopMetal1", 1082.080, 25.000], ["TopMetal1", 1082.080, 125.000], ["TopMetal1", 1082.080, 225.000], ["TopMetal1", 1082.080, 325.000], ["TopMetal1", 1082.080, 425.000], ["TopMetal1", 1082.080, 525.000], ["TopMetal1", 1082.080, 625.000], ["TopMetal1", 1082.080, 725.000], ["TopMetal1", 1082.080, 825.000], ["TopMetal1", 1082.080, 925.000], ["TopMetal1", 1082.080, 1025.000], ["TopMetal1", 1082.080, 1125.000],
+    ["TopMetal1", 1157.680, 25.000], ["TopMetal1", 1157.680, 125.000], ["TopMetal1", 1157.680, 225.000], ["TopMetal1", 1157.680, 325.000], ["TopMetal1", 1157.680, 425.000], ["TopMetal1", 1157.680, 525.000], ["TopMetal1", 1157.680, 625.000], ["TopMetal1", 1157.680, 725.000], ["TopMetal1", 1157.680, 825.000], ["TopMetal1", 1157.680, 925.000], ["TopMetal1", 1157.680, 1025.000], ["TopMetal1", 1157.680, 1125.000],
+    ["TopMetal1", 1233.280, 25.000], ["TopMetal1", 1233.280, 125.000], ["TopMetal1", 1233.280, 225.000], ["TopMetal1", 1233.280, 325.000], ["TopMetal1", 1233.280, 425.000], ["TopMetal1", 1233.280, 525.000], ["TopMetal1", 1233.280, 625.000], ["TopMetal1", 1233.280, 725.000], ["TopMetal1", 1233.280, 825.000], ["TopMetal1", 1233.280, 925.000], ["TopMetal1", 1233.280, 1025.000], ["TopMetal1", 1233.280, 1125.000],
+    ["TopMetal1", 1268.340, 25.000], ["TopMetal1", 1268.340, 125.000], ["TopMetal1", 1268.340, 225.000], ["TopMetal1", 1268.340, 325.000], ["TopMetal1", 1268.340, 425.000], ["TopMetal1", 1268.340, 525.000], ["TopMetal1", 1268.340, 625.000], ["TopMetal1", 1268.340, 725.000], ["TopMetal1", 1268.340, 825.000], ["TopMetal1", 1268.340, 925.000], ["TopMetal1", 1268.340, 1025.000], ["TopMetal1", 1268.340, 1125.000],
+    ["TopMetal1", 1333.340, 25.000], ["TopMetal1", 1333.340, 125.000], ["TopMetal1", 1333.340, 225.000], ["TopMetal1", 1333.340, 325.000], ["TopMetal1", 1333.340, 425.000], ["TopMetal1", 1333.340, 525.000], ["TopMetal1", 1333.340, 625.000], ["TopMetal1", 1333.340, 725.000], ["TopMetal1", 1333.340, 825.000], ["TopMetal1", 1333.340, 925.000], ["TopMetal1", 1333.340, 1025.000], ["TopMetal1", 1333.340, 1125.000],
+    ["TopMetal1", 1460.080, 25.000], ["TopMetal1", 1460.080, 125.000], ["TopMetal1", 1460.080, 225.000], ["TopMetal1", 1460.080, 325.000], ["TopMetal1", 1460.080, 425.000], ["TopMetal1", 1460.080, 525.000], ["TopMetal1", 1460.080, 625.000], ["TopMetal1", 1460.080, 725.000], ["TopMetal1", 1460.080, 825.000], ["TopMetal1", 1460.080, 925.000], ["TopMetal1", 1460.080, 1025.000], ["TopMetal1", 1460.080, 1125.000],
+    ["TopMetal1", 1535.680, 25.000], ["TopMetal1", 1535.680, 125.000], ["TopMetal1", 1535.680, 225.000], ["TopMetal1", 1535.680, 325.000], ["TopMetal1", 1535.680, 425.000], ["TopMetal1", 1535.680, 525.000], ["TopMetal1", 1535.680, 625.000], ["TopMetal1", 1535.680, 725.000], ["TopMetal1", 1535.680, 825.000], ["TopMetal1", 1535.680, 925.000], ["TopMetal1", 1535.680, 1025.000], ["TopMetal1", 1535.680, 1125.000],
+    ["TopMetal1", 1611.280, 25.000], ["TopMetal1", 1611.280, 125.000], ["TopMetal1", 1611.280, 225.000], ["TopMetal1", 1611.280, 325.000], ["TopMetal1", 1611.280, 425.000], ["TopMetal1", 1611.280, 525.000], ["TopMetal1", 1611.280, 625.000], ["TopMetal1", 1611.280, 725.000], ["TopMetal1", 1611.280, 825.000], ["TopMetal1", 1611.280, 925.000], ["TopMetal1", 1611.280, 1025.000], ["TopMetal1", 1611.280, 1125.000],
+    ["TopMetal1", 1645.620, 25.000], ["TopMetal1", 1645.620, 125.000], ["TopMetal1", 1645.620, 225.000], ["TopMetal1", 1645.620, 325.000], ["TopMetal1", 1645.620, 425.000], ["TopMetal1", 1645.620, 525.000], ["TopMetal1", 1645.620, 625.000], ["TopMetal1", 1645.620, 725.000], ["TopMetal1", 1645.620, 825.000], ["TopMetal1", 1645.620, 925.000], ["TopMetal1", 1645.620, 1025.000], ["TopMetal1", 1645.620, 1125.000],
+    ["TopMetal1", 1710.620, 25.000], ["TopMetal1", 1710.620, 125.000], ["TopMetal1", 1710.620, 225.000], ["TopMetal1", 1710.620, 325.000], ["TopMetal1", 1710.620, 425.000], ["TopMetal1", 1710.620, 525.000], ["TopMetal1", 1710.620, 625.000], ["TopMetal1", 1710.620, 725.000], ["TopMetal1", 1710.620, 825.000], ["TopMetal1", 1710.620, 925.000], ["TopMetal1", 1710.620, 1025.000], ["TopMetal1", 1710.620, 1125.000],
+    ["TopMetal1", 1788.800, 25.000], ["TopMetal1", 1788.800, 125.000], ["TopMetal1", 1788.800, 225.000], ["TopMetal1", 1788.800, 325.000], ["TopMetal1", 1788.800, 425.000], ["TopMetal1", 1788.800, 525.000], ["TopMetal1", 1788.800, 625.000], ["TopMetal1", 1788.800, 725.000], ["TopMetal1", 1788.800, 825.000], ["TopMetal1", 1788.800, 925.000], ["TopMetal1", 1788.800, 1025.000], ["TopMetal1", 1788.800, 1125.000],
 ]
 sources.VSS = [
-    ["TopMetal1", 61.480, 75.000], ["TopMetal1", 61.480, 175.000], ["TopMetal1", 61.480, 275.000], ["TopMetal1", 61.480, 375.000], ["TopMetal1", 61.480, 475.000], ["TopMetal1", 61.480, 575.000], ["TopMetal1", 61.480, 675.000], ["TopMetal1", 61.480, 775.000], ["TopMetal1", 61.480, 875.000], ["TopMetal1", 61.480, 975.000], ["TopMetal1", 61.480, 1075.000], ["TopMetal1", 61.480, 1175.000], ["TopMetal1", 61.480, 1275.000],
-    ["TopMetal1", 227.190, 75.000], ["TopMetal1", 227.190, 175.000], ["TopMetal1", 227.190, 275.000], ["TopMetal1", 227.190, 375.000], ["TopMetal1", 227.190, 475.000], ["TopMetal1", 227.190, 575.000], ["TopMetal1", 227.190, 675.000], ["TopMetal1", 227.190, 775.000], ["TopMetal1", 227.190, 875.000], ["TopMetal1", 227.190, 975.000], ["TopMetal1", 227.190, 1075.000], ["TopMetal1", 227.190, 1175.000], ["TopMetal1", 227.190, 1275.000],
-    ["TopMetal1", 288.280, 75.000], ["TopMetal1", 288.280, 175.000], ["TopMetal1", 288.280, 275.000], ["TopMetal1", 288.280, 375.000], ["TopMetal1", 288.280, 475.000], ["TopMetal1", 288.280, 575.000], ["TopMetal1", 288.280, 675.000], ["TopMetal1", 288.280, 775.000], ["TopMetal1", 288.280, 875.000], ["TopMetal1", 288.280, 975.000], ["TopMetal1", 288.280, 1075.000], ["TopMetal1", 288.280, 1175.000], ["TopMetal1", 288.280, 1275.000],
-    ["TopMetal1", 363.880, 75.000], ["TopMetal1", 363.880, 175.000], ["TopMetal1", 363.880, 275.000], ["TopMetal1", 363.880, 375.000], ["TopMetal1", 363.880, 475.000], ["TopMetal1", 363.880, 575.000], ["TopMetal1", 363.880, 675.000], ["TopMetal1", 363.880, 775.000], ["TopMetal1", 363.880, 875.000], ["TopMetal1", 363.880, 975.000], ["TopMetal1", 363.880, 1075.000], ["TopMetal1", 363.880, 1175.000], ["TopMetal1", 363.880, 1275.000],
-    ["TopMetal1", 439.480, 75.000], ["TopMetal1", 439.480, 175.000], ["TopMetal1", 439.480, 275.000], ["TopMetal1", 439.480, 375.000], ["TopMetal1", 439.480, 475.000], ["TopMetal1", 439.480, 575.000], ["TopMetal1", 439.480, 675.000], ["TopMetal1", 439.480, 775.000], ["TopMetal1", 439.480, 875.000], ["TopMetal1", 439.480, 975.000], ["TopMetal1", 439.480, 1075.000], ["TopMetal1", 439.480, 1175.000], ["TopMetal1", 439.480, 1275.000],
-    ["TopMetal1", 549.800, 75.000], ["TopMetal1", 549.800, 175.000], ["TopMetal1", 549.800, 275.000], ["TopMetal1", 549.800, 375.000], ["TopMetal1", 549.800, 475.000], ["TopMetal1", 549.800, 575.000], ["TopMetal1", 549.800, 675.000], ["TopMetal1", 549.800, 775.000], ["TopMetal1", 549.800, 875.000], ["TopMetal1", 549.800, 975.000], ["TopMetal1", 549.800, 1075.000], ["TopMetal1", 549.800, 1175.000], ["TopMetal1", 549.800, 1275.000],
-    ["TopMetal1", 666.280, 75.000], ["TopMetal1", 666.280, 175.000], ["TopMetal1", 666.280, 275.000], ["TopMetal1", 666.280, 375.000], ["TopMetal1", 666.280, 475.000], ["TopMetal1", 666.280, 575.000], ["TopMetal1", 666.280, 675.000], ["TopMetal1", 666.280, 775.000], ["TopMetal1", 666.280, 875.000], ["TopMetal1", 666.280, 975.000], ["TopMetal1", 666.280, 1075.000], ["TopMetal1", 666.280, 1175.000], ["TopMetal1", 666.280, 1275.000],
-    ["TopMetal1", 741.880, 75.000], ["TopMetal1", 741.880, 175.000], ["TopMetal1", 741.880, 275.000], ["TopMetal1", 741.880, 375.000], ["TopMetal1", 741.880, 475.000], ["TopMetal1", 741.880, 575.000], ["TopMetal1", 741.880, 675.000], ["TopMetal1", 741.880, 775.000], ["TopMetal1", 741.880, 875.000], ["TopMetal1", 741.880, 975.000], ["TopMetal1", 741.880, 1075.000], ["TopMetal1", 741.880, 1175.000], ["TopMetal1", 741.880, 1275.000],
-    ["TopMetal1", 817.480, 75.000], ["TopMetal1", 817.480, 175.000], ["TopMetal1", 817.480, 275.000], ["TopMetal1", 817.480, 375.000], ["TopMetal1", 817.480, 475.000], ["TopMetal1", 817.480, 575.000], ["TopMetal1", 817.480, 675.000], ["TopMetal1", 817.480, 775.000], ["TopMetal1", 817.480, 875.000], ["TopMetal1", 817.480, 975.000], ["TopMetal1", 817.480, 1075.000], ["TopMetal1", 817.480, 1175.000], ["TopMetal1", 817.480, 1275.000],
-    ["TopMetal1", 893.080, 75.000], ["TopMetal1", 893.080, 175.000], ["TopMetal1", 893.080, 275.000], ["TopMetal1", 893.080, 375.000], ["TopMetal1", 893.080, 475.000], ["TopMetal1", 893.080, 575.000], ["TopMetal1", 893.080, 675.000], ["TopMetal1", 893.080, 775.000], ["TopMetal1", 893.080, 875.000], ["TopMetal1", 893.080, 975.000], ["TopMetal1", 893.080, 1075.000], ["TopMetal1", 893.080, 1175.000], ["TopMetal1", 893.080, 1275.000],
-    ["TopMetal1", 968.680, 75.000], ["TopMetal1", 968.680, 175.000], ["TopMetal1", 968.680, 275.000], ["TopMetal1", 968.680, 375.000], ["TopMetal1", 968.680, 475.000], ["TopMetal1", 968.680, 575.000], ["TopMetal1", 968.680, 675.000], ["TopMetal1", 968.680, 775.000], ["TopMetal1", 968.680, 875.000], ["TopMetal1", 968.680, 975.000], ["TopMetal1", 968.680, 1075.000], ["TopMetal1", 968.680, 1175.000], ["TopMetal1", 968.680, 1275.000],
-    ["TopMetal1", 1044.280, 75.000], ["TopMetal1", 1044.280, 175.000], ["TopMetal1", 1044.280, 275.000], ["TopMetal1", 1044.280, 375.000], ["TopMetal1", 1044.280, 475.000], ["TopMetal1", 1044.280, 575.000], ["TopMetal1", 1044.280, 675.000], ["TopMetal1", 1044.280, 775.000], ["TopMetal1", 1044.280, 875.000], ["TopMetal1", 1044.280, 975.000], ["TopMetal1", 1044.280, 1075.000], ["TopMetal1", 1044.280, 1175.000], ["TopMetal1", 1044.280, 1275.000],
-    ["TopMetal1", 1119.880, 75.000], ["TopMetal1", 1119.880, 175.000], ["TopMetal1", 1119.880, 275.000], ["TopMetal1", 1119.880, 375.000], ["TopMetal1", 1119.880, 475.000], ["TopMetal1", 1119.880, 575.000], ["TopMetal1", 1119.880, 675.000], ["TopMetal1", 1119.880, 775.000], ["TopMetal1", 1119.880, 875.000], ["TopMetal1", 1119.880, 975.000], ["TopMetal1", 1119.880, 1075.000], ["TopMetal1", 1119.880, 1175.000], ["TopMetal1", 1119.880, 1275.000],
-    ["TopMetal1", 1195.480, 75.000], ["TopMetal1", 1195.480, 175.000], ["TopMetal1", 1195.480, 275.000], ["TopMetal1", 1195.480, 375.000], ["TopMetal1", 1195.480, 475.000], ["TopMetal1", 1195.480, 575.000], ["TopMetal1", 1195.480, 675.000], ["TopMetal1", 1195.480, 775.000], ["TopMetal1", 1195.480, 875.000], ["TopMetal1", 1195.480, 975.000], ["TopMetal1", 1195.480, 1075.000], ["TopMetal1", 1195.480, 1175.000], ["TopMetal1", 1195.480, 1275.000],
-    ["TopMetal1", 1271.080, 75.000], ["TopMetal1", 1271.080, 175.000], ["TopMetal1", 1271.080, 275.000], ["TopMetal1", 1271.080, 375.000], ["TopMetal1", 1271.080, 475.000], ["TopMetal1", 1271.080, 575.000], ["TopMetal1", 1271.080, 675.000], ["TopMetal1", 1271.080, 775.000], ["TopMetal1", 1271.080, 875.000], ["TopMetal1", 1271.080, 975.000], ["TopMetal1", 1271.080, 1075.000], ["TopMetal1", 1271.080, 1175.000], ["TopMetal1", 1271.080, 1275.000],
-    ["TopMetal1", 1381.180, 75.000], ["TopMetal1", 1381.180, 175.000], ["TopMetal1", 1381.180, 275.000], ["TopMetal1", 1381.180, 375.000], ["TopMetal1", 1381.180, 475.000], ["TopMetal1", 1381.180, 575.000], ["TopMetal1", 1381.180, 675.000], ["TopMetal1", 1381.180, 775.000], ["TopMetal1", 1381.180, 875.000], ["TopMetal1", 1381.180, 975.000], ["TopMetal1", 1381.180, 1075.000], ["TopMetal1", 1381.180, 1175.000], ["TopMetal1", 1381.180, 1275.000],
-    ["TopMetal1", 1497.880, 75.000], ["TopMetal1", 1497.880, 175.000], ["TopMetal1", 1497.880, 275.000], ["TopMetal1", 1497.880, 375.000], ["TopMetal1", 1497.880, 475.000], ["TopMetal1", 1497.880, 575.000], ["TopMetal1", 1497.880, 675.000], ["TopMetal1", 1497.880, 775.000], ["TopMetal1", 1497.880, 875.000], ["TopMetal1", 1497.880, 975.000], ["TopMetal1", 1497.880, 1075.000], ["TopMetal1", 1497.880, 1175.000], ["TopMetal1", 1497.880, 1275.000],
-    ["TopMetal1", 1573.480, 75.000], ["TopMetal1", 1573.480, 175.000], ["TopMetal1", 1573.480, 275.000], ["TopMetal1", 1573.480, 375.000], ["TopMetal1", 1573.480, 475.000], ["TopMetal1", 1573.480, 575.000], ["TopMetal1", 1573.480, 675.000], ["TopMetal1", 1573.480, 775.000], ["TopMetal1", 1573.480, 875.000], ["TopMetal1", 1573.480, 975.000], ["TopMetal1", 1573.480, 1075.000], ["TopMetal1", 1573.480, 1175.000], ["TopMetal1", 1573.480, 1275.000],
-    ["TopMetal1", 1649.080, 75.000], ["TopMetal1", 1649.080, 175.000], ["TopMetal1", 1649.080, 275.000], ["TopMetal1", 1649.080, 375.000], ["TopMetal1", 1649.080, 475.000], ["TopMetal1", 1649.080, 575.000], ["TopMetal1", 1649.080, 675.000], ["TopMetal1", 1649.080, 775.000], ["TopMetal1", 1649.080, 875.000], ["TopMetal1", 1649.080, 975.000], ["TopMetal1", 1649.080, 1075.000], ["TopMetal1", 1649.080, 1175.000], ["TopMetal1", 1649.080, 1275.000],
-    ["TopMetal1", 1724.680, 75.000], ["TopMetal1", 1724.680, 175.000], ["TopMetal1", 1724.680, 275.000], ["TopMetal1", 1724.680, 375.000], ["TopMetal1", 1724.680, 475.000], ["TopMetal1", 1724.680, 575.000], ["TopMetal1", 1724.680, 675.000], ["TopMetal1", 1724.680, 775.000], ["TopMetal1", 1724.680, 875.000], ["TopMetal1", 1724.680, 975.000], ["TopMetal1", 1724.680, 1075.000], ["TopMetal1", 1724.680, 1175.000], ["TopMetal1", 1724.680, 1275.000],
-    ["TopMetal1", 1819.420, 75.000], ["TopMetal1", 1819.420, 175.000], ["TopMetal1", 1819.420, 275.000], ["TopMetal1", 1819.420, 375.000], ["TopMetal1", 1819.420, 475.000], ["TopMetal1", 1819.420, 575.000], ["TopMetal1", 1819.420, 675.000], ["TopMetal1", 1819.420, 775.000], ["TopMetal1", 1819.420, 875.000], ["TopMetal1", 1819.420, 975.000], ["TopMetal1", 1819.420, 1075.000], ["TopMetal1", 1819.420, 1175.000], ["TopMetal1", 1819.420, 1275.000],
-    ["TopMetal1", 1955.860, 75.000], ["TopMetal1", 1955.860, 175.000], ["TopMetal1", 1955.860, 275.000], ["TopMetal1", 1955.860, 375.000], ["TopMetal1", 1955.860, 475.000], ["TopMetal1", 1955.860, 575.000], ["TopMetal1", 1955.860, 675.000], ["TopMetal1", 1955.860, 775.000], ["TopMetal1", 1955.860, 875.000], ["TopMetal1", 1955.860, 975.000], ["TopMetal1", 1955.860, 1075.000], ["TopMetal1", 1955.860, 1175.000], ["TopMetal1", 1955.860, 1275.000],
+    ["TopMetal1", 61.480, 75.000], ["TopMetal1", 61.480, 175.000], ["TopMetal1", 61.480, 275.000], ["TopMetal1", 61.480, 375.000], ["TopMetal1", 61.480, 475.000], ["TopMetal1", 61.480, 575.000], ["TopMetal1", 61.480, 675.000], ["TopMetal1", 61.480, 775.000], ["TopMetal1", 61.480, 875.000], ["TopMetal1", 61.480, 975.000], ["TopMetal1", 61.480, 1075.000], ["TopMetal1", 61.480, 1175.000],
+    ["TopMetal1", 236.790, 75.000], ["TopMetal1", 236.790, 175.000], ["TopMetal1", 236.790, 275.000], ["TopMetal1", 236.790, 375.000], ["TopMetal1", 236.790, 475.000], ["TopMetal1", 236.790, 575.000], ["TopMetal1", 236.790, 675.000], ["TopMetal1", 236.790, 775.000], ["TopMetal1", 236.790, 875.000], ["TopMetal1", 236.790, 975.000], ["TopMetal1", 236.790, 1075.000], ["TopMetal1", 236.790, 1175.000],
+    ["TopMetal1", 363.880, 75.000], ["TopMetal1", 363.880, 175.000], ["TopMetal1", 363.880, 275.000], ["TopMetal1", 363.880, 375.000], ["TopMetal1", 363.880, 475.000], ["TopMetal1", 363.880, 575.000], ["TopMetal1", 363.880, 675.000], ["TopMetal1", 363.880, 775.000], ["TopMetal1", 363.880, 875.000], ["TopMetal1", 363.880, 975.000], ["TopMetal1", 363.880, 1075.000], ["TopMetal1", 363.880, 1175.000],
+    ["TopMetal1", 439.480, 75.000], ["TopMetal1", 439.480, 175.000], ["TopMetal1", 439.480, 275.000], ["TopMetal1", 439.480, 375.000], ["TopMetal1", 439.480, 475.000], ["TopMetal1", 439.480, 575.000], ["TopMetal1", 439.480, 675.000], ["TopMetal1", 439.480, 775.000], ["TopMetal1", 439.480, 875.000], ["TopMetal1", 439.480, 975.000], ["TopMetal1", 439.480, 1075.000], ["TopMetal1", 439.480, 1175.000],
+    ["TopMetal1", 573.320, 75.000], ["TopMetal1", 573.320, 175.000], ["TopMetal1", 573.320, 275.000], ["TopMetal1", 573.320, 375.000], ["TopMetal1", 573.320, 475.000], ["TopMetal1", 573.320, 575.000], ["TopMetal1", 573.320, 675.000], ["TopMetal1", 573.320, 775.000], ["TopMetal1", 573.320, 875.000], ["TopMetal1", 573.320, 975.000], ["TopMetal1", 573.320, 1075.000], ["TopMetal1", 573.320, 1175.000],
+    ["TopMetal1", 666.280, 75.000], ["TopMetal1", 666.280, 175.000], ["TopMetal1", 666.280, 275.000], ["TopMetal1", 666.280, 375.000], ["TopMetal1", 666.280, 475.000], ["TopMetal1", 666.280, 575.000], ["TopMetal1", 666.280, 675.000], ["TopMetal1", 666.280, 775.000], ["TopMetal1", 666.280, 875.000], ["TopMetal1", 666.280, 975.000], ["TopMetal1", 666.280, 1075.000], ["TopMetal1", 666.280, 1175.000],
+    ["TopMetal1", 741.880, 75.000], ["TopMetal1", 741.880, 175.000], ["TopMetal1", 741.880, 275.000], ["TopMetal1", 741.880, 375.000], ["TopMetal1", 741.880, 475.000], ["TopMetal1", 741.880, 575.000], ["TopMetal1", 741.880, 675.000], ["TopMetal1", 741.880, 775.000], ["TopMetal1", 741.880, 875.000], ["TopMetal1", 741.880, 975.000], ["TopMetal1", 741.880, 1075.000], ["TopMetal1", 741.880, 1175.000],
+    ["TopMetal1", 817.480, 75.000], ["TopMetal1", 817.480, 175.000], ["TopMetal1", 817.480, 275.000], ["TopMetal1", 817.480, 375.000], ["TopMetal1", 817.480, 475.000], ["TopMetal1", 817.480, 575.000], ["TopMetal1", 817.480, 675.000], ["TopMetal1", 817.480, 775.000], ["TopMetal1", 817.480, 875.000], ["TopMetal1", 817.480, 975.000], ["TopMetal1", 817.480, 1075.000], ["TopMetal1", 817.480, 1175.000],
+    ["TopMetal1", 893.080, 75.000], ["TopMetal1", 893.080, 175.000], ["TopMetal1", 893.080, 275.000], ["TopMetal1", 893.080, 375.000], ["TopMetal1", 893.080, 475.000], ["TopMetal1", 893.080, 575.000], ["TopMetal1", 893.080, 675.000], ["TopMetal1", 893.080, 775.000], ["TopMetal1", 893.080, 875.000], ["TopMetal1", 893.080, 975.000], ["TopMetal1", 893.080, 1075.000], ["TopMetal1", 893.080, 1175.000],
+    ["TopMetal1", 968.680, 75.000], ["TopMetal1", 968.680, 175.000], ["TopMetal1", 968.680, 275.000], ["TopMetal1", 968.680, 375.000], ["TopMetal1", 968.680, 475.000], ["TopMetal1", 968.680, 575.000], ["TopMetal1", 968.680, 675.000], ["TopMetal1", 968.680, 775.000], ["TopMetal1", 968.680, 875.000], ["TopMetal1", 968.680, 975.000], ["TopMetal1", 968.680, 1075.000], ["TopMetal1", 968.680, 1175.000],
+    ["TopMetal1", 1044.280, 75.000], ["TopMetal1", 1044.280, 175.000], ["TopMetal1", 1044.280, 275.000], ["TopMetal1", 1044.280, 375.000], ["TopMetal1", 1044.280, 475.000], ["TopMetal1", 1044.280, 575.000], ["TopMetal1", 1044.280, 675.000], ["TopMetal1", 1044.280, 775.000], ["TopMetal1", 1044.280, 875.000], ["TopMetal1", 1044.280, 975.000], ["TopMetal1", 1044.280, 1075.000], ["TopMetal1", 1044.280, 1175.000],
+    ["TopMetal1", 1119.880, 75.000], ["TopMetal1", 1119.880, 175.000], ["TopMetal1", 1119.880, 275.000], ["TopMetal1", 1119.880, 375.000], ["TopMetal1", 1119.880, 475.000], ["TopMetal1", 1119.880, 575.000], ["TopMetal1", 1119.880, 675.000], ["TopMetal1", 1119.880, 775.000], ["TopMetal1", 1119.880, 875.000], ["TopMetal1", 1119.880, 975.000], ["TopMetal1", 1119.880, 1075.000], ["TopMetal1", 1119.880, 1175.000],
+    ["TopMetal1", 1195.480, 75.000], ["TopMetal1", 1195.480, 175.000], ["TopMetal1", 1195.480, 275.000], ["TopMetal1", 1195.480, 375.000], ["TopMetal1", 1195.480, 475.000], ["TopMetal1", 1195.480, 575.000], ["TopMetal1", 1195.480, 675.000], ["TopMetal1", 1195.480, 775.000], ["TopMetal1", 1195.480, 875.000], ["TopMetal1", 1195.480, 975.000], ["TopMetal1", 1195.480, 1075.000], ["TopMetal1", 1195.480, 1175.000],
+    ["TopMetal1", 1293.340, 75.000], ["TopMetal1", 1293.340, 175.000], ["TopMetal1", 1293.340, 275.000], ["TopMetal1", 1293.340, 375.000], ["TopMetal1", 1293.340, 475.000], ["TopMetal1", 1293.340, 575.000], ["TopMetal1", 1293.340, 675.000], ["TopMetal1", 1293.340, 775.000], ["TopMetal1", 1293.340, 875.000], ["TopMetal1", 1293.340, 975.000], ["TopMetal1", 1293.340, 1075.000], ["TopMetal1", 1293.340, 1175.000],
+    ["TopMetal1", 1422.280, 75.000], ["TopMetal1", 1422.280, 175.000], ["TopMetal1", 1422.280, 275.000], ["TopMetal1", 1422.280, 375.000], ["TopMetal1", 1422.280, 475.000], ["TopMetal1", 1422.280, 575.000], ["TopMetal1", 1422.280, 675.000], ["TopMetal1", 1422.280, 775.000], ["TopMetal1", 1422.280, 875.000], ["TopMetal1", 1422.280, 975.000], ["TopMetal1", 1422.280, 1075.000], ["TopMetal1", 1422.280, 1175.000],
+    ["TopMetal1", 1497.880, 75.000], ["TopMetal1", 1497.880, 175.000], ["TopMetal1", 1497.880, 275.000], ["TopMetal1", 1497.880, 375.000], ["TopMetal1", 1497.880, 475.000], ["TopMetal1", 1497.880, 575.000], ["TopMetal1", 1497.880, 675.000], ["TopMetal1", 1497.880, 775.000], ["TopMetal1", 1497.880, 875.000], ["TopMetal1", 1497.880, 975.000], ["TopMetal1", 1497.880, 1075.000], ["TopMetal1", 1497.880, 1175.000],
+    ["TopMetal1", 1573.480, 75.000], ["TopMetal1", 1573.480, 175.000], ["TopMetal1", 1573.480, 275.000], ["TopMetal1", 1573.480, 375.000], ["TopMetal1", 1573.480, 475.000], ["TopMetal1", 1573.480, 575.000], ["TopMetal1", 1573.480, 675.000], ["TopMetal1", 1573.480, 775.000], ["TopMetal1", 1573.480, 875.000], ["TopMetal1", 1573.480, 975.000], ["TopMetal1", 1573.480, 1075.000], ["TopMetal1", 1573.480, 1175.000],
+    ["TopMetal1", 1670.620, 75.000], ["TopMetal1", 1670.620, 175.000], ["TopMetal1", 1670.620, 275.000], ["TopMetal1", 1670.620, 375.000], ["TopMetal1", 1670.620, 475.000], ["TopMetal1", 1670.620, 575.000], ["TopMetal1", 1670.620, 675.000], ["TopMetal1", 1670.620, 775.000], ["TopMetal1", 1670.620, 875.000], ["TopMetal1", 1670.620, 975.000], ["TopMetal1", 1670.620, 1075.000], ["TopMetal1", 1670.620, 1175.000],
+    ["TopMetal1", 1807.740, 75.000], ["TopMetal1", 1807.740, 175.000], ["TopMetal1", 1807.740, 275.000], ["TopMetal1", 1807.740, 375.000], ["TopMetal1", 1807.740, 475.000], ["TopMetal1", 1807.740, 575.000], ["TopMetal1", 1807.740, 675.000], ["TopMetal1", 1807.740, 775.000], ["TopMetal1", 1807.740, 875.000], ["TopMetal1", 1807.740, 975.000], ["TopMetal1", 1807.740, 1075.000], ["TopMetal1", 1807.740, 1175.000],
 ]
