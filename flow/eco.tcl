@@ -119,9 +119,13 @@ dict for {name reason} $weak_pins {
 global_connect
 report_line $report "weak drivers buffered: $weak_count"
 
+# Pin swaps are left out: a swapped pin loses its place in the extracted parasitics, so the
+# repair judged the swapped nets by wire load. At the views run of release 1.1 the third round's
+# repair read the worst path at +0.106 ns after five swaps and one resize, and the new extraction
+# gave -0.014 ns (runs/area_recovery.rst).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-    -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
+    -max_passes $::env(REPAIR_PASSES) -skip_last_gasp -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 step_done $report "repair on extracted parasitics"
