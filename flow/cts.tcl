@@ -114,7 +114,11 @@ proc leaf_sinks {net} {
 set stray_limit [expr {round($::env(STRAY_DISTANCE) * [$block getDefUnits])}]
 set leaves [dict create]
 foreach net [$block getNets] {
-    if {![regexp {^clknet_(\d+)_\d+__leaf_(.*)$} [$net getName] -> depth root] || $depth < 3} continue
+    # The builder names a leaf net clknet_D_I__leaf_ROOT, or clknet_D_I_0_ROOT where it adds no leaf
+    # level: at release 1.1 every clk_sys leaf had the second form, so neither step below saw one,
+    # and a leaf buffer at x 1,225 um drove a framer stage 1 register at x 113 um with four stage 2
+    # registers at x 1,778 to 1,806 um (173.9 ps of clock slew at the typical corner).
+    if {![regexp {^clknet_(\d+)_\d+_(?:_leaf|\d+)_(.*)$} [$net getName] -> depth root] || $depth < 3} continue
     dict lappend leaves $root $net
 }
 set strays 0
