@@ -488,3 +488,69 @@ compares later runs with it. It holds the figures of the release build
      - 82,479 at global route
      - 
      - driver_compact
+   * - rebuild of release 1.0 for the growth table and the wire estimate
+     - 0c5cc40 (8 threads, 14 for routing and the ECO)
+     - final database
+     - +0.185 placement estimate after the tree, -0.614 at global route, -0.644 routed, +0.020 after the scan-end stage
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 82,770
+     - 1,039,551 + 533,532
+     - area_recovery
+   * - trials A, C: synthesis all for delay (A), all for area (C) (not committed)
+     - before e9f7092 (4 threads)
+     - placement and repair; stopped at the scan stage on the tie cells of the scan_out ports
+     - A +0.001, C -1.247 after placement repair
+     - C -26.2
+     - 
+     - 
+     - 
+     - A 47,326, C 46,292 placed
+     - A 721,384, C 708,500 placed
+     - area_recovery
+   * - trial D: area mapping of the slow-clock and small units, ties shared, compact driver multiplier (not committed)
+     - before e9f7092 (4 threads)
+     - placement; stopped at the scan stage on the tie cells of the scan_out ports
+     - +0.001 after placement repair
+     - 0.000
+     - 
+     - 
+     - 
+     - 46,459 placed
+     - 713,749 placed
+     - area_recovery
+   * - views run E: the new synthesis, ties, compact multiplier, new outline
+     - 9910085 content (8 threads, 14 for routing and the ECO)
+     - sign-off (stopped before the own checks)
+     - +0.118 after the tree, -0.310 at global route, -0.253 routed, -0.020 after three ECO rounds; sign-off -0.020 (driver multiplier ``digits_1[7]`` to ``sum_1[10]``)
+     - -5.4 at global route
+     - +0.059 fast
+     - 0
+     - 1 router marker after routing, 0 after the ECO rounds; DRC and LVS clean; clock slew 173.9 ps (typical) on one clk_sys register
+     - 50,544 at global route
+     - 785,134 + 533,532 at global route
+     - area_recovery
+   * - run F: a fourth ECO round on E's result with a second, worst-path repair (not committed)
+     - 9910085 content
+     - one ECO round
+     - -0.014 (the repair read +0.106 after five pin swaps)
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - 
+     - area_recovery
+   * - run G: E's route, ECO repair without pin swaps
+     - 4e76e53 content
+     - sign-off
+     - -0.408, +0.107 and +0.107 after the three ECO rounds
+     - 0.000
+     - +0.059 fast
+     - 0
+     - 0 router markers
+     - 
+     - 
+     - area_recovery
