@@ -122,7 +122,10 @@ passed on the design.
        ``f7a0c1f`` (runs rc corners). With the trunk built on upper metal
        at double width and spacing, the release build gave 1.982 ns and
        0.243 ns (0.926 ns and 0.154 ns at the fast corner) on its sign-off
-       parasitics (runs clk_dsp trunk, release 1.0).
+       parasitics (runs clk_dsp trunk, release 1.0). On the smaller outline
+       of release 1.1 (die 1,833 x 1,222 um) the release build gave 1.812 ns
+       and 0.231 ns at the slow corner (0.844 ns and 0.134 ns at the fast
+       corner) on its sign-off parasitics (runs release 1.1).
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest

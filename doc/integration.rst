@@ -13,8 +13,10 @@ floorplan in Canastero-EC specification.
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
 figure names the run that made it. The release build is one ``make signoff`` in a
-clean clone at ``0c5cc40`` with an empty build folder, whose sign-off run
-gave SIGNOFF PASS (runs, release 1.0).
+clean clone at ``f77baa1`` (release 1.1) with an empty build folder and the
+locked limits beside it, whose sign-off run gave SIGNOFF PASS (runs, release
+1.1). Release 1.0 (``0c5cc40``) had a die of 1,980.96 x 1,320.48 um; the notes
+at commit ``5e5850c`` describe that release.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +25,14 @@ gave SIGNOFF PASS (runs, release 1.0).
      - Value
      - Run
    * - die
-     - 1,980.96 x 1,320.48 um (2.616 mm2)
+     - 1,833.12 x 1,222.20 um (2.240 mm2)
      - release build
    * - core
-     - 1,960.80 x 1,296.54 um inside a margin of 10.08 um
+     - 1,812.96 x 1,198.26 um inside a margin of 10.08 um
      - release build
    * - sign-off
-     - SIGNOFF PASS, 31 checks in both modes; the release bars on the first clean build at the same commit
-     - release build, ``0c5cc40``
+     - SIGNOFF PASS, 31 checks in both modes; the release bars (``--release``) on the same build
+     - release build, ``f77baa1``
 
 Hand-off views
 --------------
@@ -68,7 +70,7 @@ The corners are those of sign-off: slow at 1.08 V and 125 C with the
 extracted capacitance 12% over nominal, typical at 1.20 V and 25 C, and fast
 at 1.32 V and -40 C with the capacitance 12% under nominal. Because the
 flow's extraction takes the same scale, the flow and the sign-off command
-read the same slack (both +0.020 ns setup in the release build).
+read the same slack (both +0.102 ns setup in the release build).
 
 The committed LEF, Liberty models and SDCs are generated files. The sign-off
 command's ``rebuilt`` check compares each of them with the view just built,
@@ -103,7 +105,8 @@ The abstract LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
 outline (``make handoff`` widens the obstructions that write_abstract_lef
 gives to the outline), so the chip crosses the block on TopMetal2 only.
 
-Pin positions are read from the final database of the release build. The
+Pin positions are read from the final database of the release build
+(``scripts/pin_spans.tcl``). The
 floorplan assigns each group to its edge and band, and the pin placer orders
 the pins inside a group, so bits of a bus are not in index order and can move
 in another run. The LEF gives each pin. Spans are pin centres, y on the west
@@ -120,53 +123,52 @@ and east edges and x on the north edge.
      - Metal3
      - ``conv_tx_data[31:0]``, ``conv_rx_data[31:0]``, interleaved, with
        ``conv_rx_valid`` and ``conv_tx_valid``
-     - 604.80 to 659.40 (valids at 623.28 and 632.52)
+     - 555.24 to 609.84 (valids at 573.72 and 582.96)
    * - west
      - Metal3
      - ``bus_in_data[71:0]``, ``bus_in_valid``
-     - 660.24 to 720.72 (valid at 719.88)
+     - 610.68 to 671.16 (valid at 670.32)
    * - east
      - Metal3
      - ``canc_data[31:0]``, ``canc_valid``, ``bus_out_data[71:0]``,
        ``bus_out_valid``, interleaved
-     - 594.72 to 682.92 (``canc_data`` 596.40 to 682.08, ``canc_valid``
-       595.56, ``bus_out_valid`` 675.36)
+     - 567.00 to 655.20 (``canc_valid`` 617.40, ``bus_out_valid`` 610.68)
    * - north
      - Metal2
      - ``clk_conv``, ``rst_conv_n``, ``rst_sys_n``, ``clk_sys``
-     - 443.52, 444.48, 445.44, 446.40
+     - 466.56, 467.52, 468.48, 469.44
    * - north
      - Metal2
      - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
        ``ring_out_frame``, ``clk_ring``, ``rst_ring_n``
-     - 975.36 to 1,006.08 (``clk_ring`` 1,006.08, ``rst_ring_n`` 979.20)
+     - 901.44 to 932.16 (``clk_ring`` 932.16, ``rst_ring_n`` 905.28)
    * - north
      - Metal2
      - ``dsp_stop_ack``, ``dsp_stop_req``, ``rst_dsp_n``, ``clk_dsp``
-     - 976.32, 982.08, 984.96, 990.72
+     - 902.40, 908.16, 911.04, 916.80
    * - north
      - Metal2
      - ``scan_out[7:0]``, ``test_mode``
-     - 978.24 to 1,005.12 (``test_mode`` 994.56)
+     - 904.32 to 931.20 (``test_mode`` 920.64)
    * - north
      - Metal2
      - ``scan_in[7:0]``, ``scan_en``
-     - 1,035.84 to 1,043.52 (``scan_en`` 1,043.52)
+     - 1,008.00 to 1,015.68 (``scan_en`` 1,015.68)
    * - over the core
      - TopMetal1
-     - ``VDD``, 27 vertical straps 2.2 um wide
-     - 23.68 to 1,937.31
+     - ``VDD``, 25 vertical straps 2.2 um wide
+     - 23.68 to 1,788.80
    * - over the core
      - TopMetal1
-     - ``VSS``, 22 vertical straps 2.2 um wide
-     - 61.48 to 1,955.86
+     - ``VSS``, 19 vertical straps 2.2 um wide
+     - 61.48 to 1,807.74
 
 The signal pins are 0.72 um deep and 0.20 um wide, at least 0.84 um apart on
 the west and east edges and 0.96 um apart on the north edge. ``clk_dsp`` is
 placed at the middle of the north edge with the root clock gate under it, and
-its pin is 0.30 x 0.60 um on Metal2, inside the outline (x 990.57 to 990.87,
-y 1,319.88 to 1,320.48). The supply straps run from y 10.7 to
-1,308.5 um. Over each SRAM column three of them (VDD, VSS, VDD) stand 20, 45
+its pin is 0.30 x 0.60 um on Metal2, inside the outline (x 916.65 to 916.95,
+y 1,221.60 to 1,222.20). The supply straps run from y 10.7 to
+1,210.2 um. Over each SRAM column three of them (VDD, VSS, VDD) stand 20, 45
 and 85 um from the column's pin edge.
 
 Clocks and port budgets
@@ -188,23 +190,23 @@ latest and mean register arrival of every clock at every corner.
      - Run
    * - clk_dsp
      - 6.7817 ns
-     - 1.982 / 1.297 / 0.926 ns
-     - 0.243 / 0.177 / 0.154 ns
+     - 1.812 / 1.187 / 0.844 ns
+     - 0.231 / 0.157 / 0.134 ns
      - release build
    * - clk_conv
      - 30.5176 ns
-     - 1.088 / 0.690 / 0.462 ns
-     - 0.048 / 0.044 / 0.042 ns
+     - 1.167 / 0.733 / 0.484 ns
+     - 0.032 / 0.027 / 0.025 ns
      - release build
    * - clk_sys
      - 10 ns
-     - 1.255 / 0.800 / 0.538 ns
-     - 0.132 / 0.087 / 0.059 ns
+     - 1.168 / 0.761 / 0.527 ns
+     - 0.133 / 0.090 / 0.066 ns
      - release build
    * - clk_ring
      - 40 ns
-     - 0.679 / 0.432 / 0.287 ns
-     - 0.034 / 0.027 / 0.022 ns
+     - 0.618 / 0.393 / 0.262 ns
+     - 0.020 / 0.017 / 0.017 ns
      - release build
 
 Every port budget counts from the mean arrival of its clock at the block's
@@ -335,7 +337,7 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - Run
    * - 0, 1, 2, 3
      - clk_dsp, behind the root gate
-     - 1,044, 1,045, 1,044, 1,045
+     - 1,020, 1,020, 1,020, 1,020
      - release build
    * - 4
      - clk_dsp, free-running
@@ -364,8 +366,8 @@ Shifting uses the mode ``shift``:
 In test mode the root clock gate is open, whatever ``dsp_stop_req`` does. No
 chain has a lockup latch, and no chain mixes clocks, so the tester may pulse
 the clocks in phase. In the release build the shift simulation on the
-final netlist returned all 1,061 bits of its pattern through every chain
-(``make scan-shift``), and ``shift`` met setup and hold (hold +0.062 ns).
+final netlist returned all 1,036 bits of its pattern through every chain
+(``make scan-shift``), and ``shift`` met setup and hold (hold +0.059 ns).
 Only shift is timed. Capture, with ``scan_en`` low and
 ``test_mode`` high, was not timed.
 
@@ -376,7 +378,7 @@ The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, listed with the
 pins above. We assume that the chip's TopMetal2 rails cross the block
 horizontally every 50 um, centred at y = 25 + 50 k um, VDD for even k and VSS
 for odd k, and that the chip connects each rail to every strap of its net
-that it crosses. That gives 637 feed points, 351 on the VDD straps and 286 on
+that it crosses. That gives 528 feed points, 300 on the VDD straps and 228 on
 the VSS straps, which stand in the ``[power]`` table of the sign-off
 configuration as printed by ``make feed-points``. A chip grid of another
 pitch or offset changes the points. ``FEED_RAIL_PITCH`` and
@@ -394,15 +396,15 @@ The static drops of the block and of the chip add, so the chip has 3% of the
      - Left to the chip
      - Run
    * - static drop on VDD
-     - 0.153% (1.84 mV)
-     - 2.847%
+     - 0.303% (3.64 mV)
+     - 2.697%
      - release build, estimate
    * - static drop on VSS
-     - 0.208% (2.50 mV)
-     - 2.792%
+     - 0.310% (3.72 mV)
+     - 2.690%
      - release build, estimate
    * - power on the bench workload, typical corner
-     - 90.64 mW (clock 31.0 mW, SRAMs 13.0 mW)
+     - 84.42 mW (clock 29.3 mW, SRAMs 13.0 mW)
      - 
      - release build, estimate
 
@@ -414,7 +416,7 @@ Fill and density
 The rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``). The block carries no decap cells and no metal fill. The
 sign-off DRC found no marker on the release build, with the kit's 862 rules
-in a run of its own and with 590 in the release run, which leaves the extra
+in its sign-off run and with 590 in its release run, which leaves the extra
 rules out at this size, but it did not check density, so the chip's metal fill and density checks must cover
 the block's area.
 

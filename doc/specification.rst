@@ -455,14 +455,14 @@ and, in parentheses, the Liberty figure it rests on. A negative E means late.
      - 0.36 to 1.96
    * - window measured on the release build
      - with padding and derates
-     - -0.078 to 2.069
-     - -0.044 to 2.935
-     - 0.000 to 1.786
+     - -0.081 to 2.281
+     - -0.070 to 2.875
+     - -0.025 to 1.733
    * - E measured on the release build
      -
-     - 0.125
-     - 0.084
-     - 0.051
+     - -0.007
+     - 0.022
+     - 0.027
 
 The hold bound of the address inputs alone asks for more at the slow corner
 than the skew limit allows, so no fixed early arrival can close the hold side.
@@ -481,12 +481,12 @@ d from the other two, so the window is E - min(input hold slack, read setup
 slack) to E + min(input setup slack, read hold slack). The clock tree check
 (``make clock-tree``) measures it on the final database with the sign-off
 parasitics and the derates, and fails when E lies outside it at any corner.
-The measured rows come from the release build (runs, release 1.0), where E
-stands closest to the hold side at every corner, with +0.204,
-+0.128 and +0.051 ns of input hold slack (slow, typical, fast). With the
-trunk on its wide rule the registers' branch is faster than at f7a0c1f, so E
-fell from 0.189, 0.136 and 0.090 ns there, and the padding in front of the
-SRAM inputs makes up the difference.
+The measured rows come from the release 1.1 build (runs, release 1.1), where E
+stands closest to the hold side at every corner, with +0.074, +0.093 and
++0.052 ns of input hold slack (slow, typical, fast); at the slow corner the
+SRAM clock pins arrive 7 ps after the registers' mean, inside the window.
+Release 1.0 measured E at 0.125, 0.084 and 0.051 ns. The padding in front of
+the SRAM inputs makes up the difference.
 
 Resets
 ------

@@ -161,9 +161,188 @@ resistance and capacitance per um for the whole block does not fit such a
 local cause: 1.1 times moved the estimate's WNS from +0.185 to -0.147 ns, and
 1.2 times to -0.627 ns, for every path of the block at once.
 
-So the estimate was not changed in release 1.1. The compact multiplier
-shortens the nets where the detours were; the repair after the tree keeps
-its margin of 0.3 ns (``TREE_SETUP_MARGIN``), and the ECO rounds on the
-routed database finish the work. The estimate by region (a detour factor
-for dense logic), or a repair on the global routes' parasitics, remains
-open.
+So the estimate was not changed in release 1.1, and this part of the job is
+open. The compact multiplier shortens the nets where the detours were; the
+repair after the tree keeps its margin of 0.3 ns (``TREE_SETUP_MARGIN``), and
+the ECO rounds on the routed database finish the work. An estimate by region
+(a detour factor for dense logic), or a repair on the global routes'
+parasitics, was not tried. The comparison was not repeated on the release 1.1
+design, so the "after" side of the estimate against global route and routing
+is only the flow's own stage figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_dsp setup WNS, slow corner
+     - release 1.0 (rebuild of ``0c5cc40``)
+     - release 1.1 (views run H)
+   * - after the tree (placement estimate)
+     - +0.190 ns
+     - +0.118 ns
+   * - global route
+     - -0.614 ns (TNS -18.9)
+     - -0.316 ns (TNS -4.9)
+   * - routed, before the ECO rounds
+     - -0.644 ns
+     - -0.219 ns (TNS -1.0)
+   * - after the three ECO rounds
+     - -0.027, then +0.020 after the scan-end stage
+     - +0.060, +0.102, +0.102 ns
+   * - sign-off
+     - +0.020 ns
+     - +0.102 ns
+
+The loss from the tree to routing fell from 0.83 to 0.34 ns with the compact
+multiplier and the smaller outline.
+
+Closure
+-------
+
+Views run E, with the new synthesis, the shared ties, the compact multiplier
+and the new outline, reached sign-off with every check passing but three:
+``rebuilt`` and ``record`` (the views and the record were still release
+1.0's, as expected), ``slack`` and ``clocks``.
+
+- Setup missed by 0.020 ns on one endpoint, in the driver model's
+  multiplier (``digits_1[7]`` to ``sum_1[10]``, 20 stages of small cells).
+  Its ECO rounds went from -0.253 ns routed to -0.375, -0.018 and -0.020 ns;
+  the third changed only 4 cells. Run F repeated a round on E's result with a
+  second, worst-path repair: the repair read +0.106 ns after one resize and
+  five pin swaps, and the new extraction gave -0.014 ns. A swapped pin loses
+  its place in the extracted parasitics, so the repair had judged those nets
+  by wire load (``EST-0027``). The ECO's setup repair now runs with
+  ``-skip_pin_swap``. Run G, the same route with that change, went -0.408,
+  +0.107, +0.107 ns through its rounds, and sign-off's ``slack`` passed.
+- Clock slew: one clk_sys register, ``u_framer_in.out_data[69]`` in the west
+  band, had 173.9 ps of clock slew at the typical corner (limit 150). Its
+  leaf net, ``clknet_5_18_0_clk_sys``, drove it from a buffer at x 1,225 um
+  together with four framer stage 2 registers at x 1,778 to 1,806 um. The
+  clock-tree stage moves such stray sinks and far leaf buffers, but it found
+  leaf nets by the name ``clknet_D_I__leaf_ROOT`` only, and at this outline
+  every clk_sys leaf was named ``clknet_D_I_0_ROOT``. With both forms, views
+  run H moved 6 stray sinks and 39 far leaf buffers (E: 2 and 7), and
+  sign-off's ``clocks`` passed.
+
+Views run H (the content of ``3b0688b``, restarted from E's scan stage, 8
+threads and 14 for routing and the ECO) gave setup +0.102 ns and hold
++0.052 ns at sign-off, wrote the committed views, and ``signoff run --record``
+on its database wrote ``runs/signoff.csv``. Its sign-off run gave
+``SIGNOFF FAIL canastero_ec (not signed off): 29 passed; failed: rebuilt``:
+the views in its copy of the sources were still release 1.0's. The make that
+ran it had been stopped by mistake while the sign-off run went on, and its
+own checks were then run by hand on its database (all passed). The release
+build at ``f77baa1`` ran everything again from an empty folder
+(``runs/release_1_1.rst``).
+
+From synthesis to the final database
+------------------------------------
+
+``make area-growth`` lists each stage's cells and classes the ones that each
+stage adds or removes by their names (OpenROAD's repair names its buffers
+``fanout``, ``wire``, ``load_slew``, ``max_cap``, ``rebuffer``, ``split``,
+``hold``) and by the stage; a changed master adds its difference in area.
+Areas are LEF outlines. Release 1.0 is a rebuild of ``0c5cc40`` with the
+release build's thread counts, which reproduced its final database (82,770
+cells, 1,039,551 um2); release 1.1 is views run H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 cells
+     - Release 1.0 area (um2)
+     - Release 1.1 cells
+     - Release 1.1 area (um2)
+   * - scan flops and port buffers
+     - 8
+     - 74,869
+     - 8
+     - 73,447
+   * - tie cells
+     - -8
+     - -58
+     - -4,679
+     - -33,958
+   * - design repair buffers
+     - 6,053
+     - 73,510
+     - 5,272
+     - 60,184
+   * - timing repair buffers
+     - 179
+     - 2,872
+     - 91
+     - 1,377
+   * - timing repair sizing
+     - 0
+     - 833
+     - 0
+     - 697
+   * - clock tree
+     - 1,175
+     - 49,477
+     - 1,125
+     - 47,731
+   * - hold buffers
+     - 348
+     - 5,683
+     - 308
+     - 5,030
+   * - antenna diodes
+     - 2,094
+     - 11,398
+     - 2,040
+     - 11,104
+   * - ECO rounds
+     - 170
+     - 2,919
+     - 290
+     - 4,592
+   * - scan chain ends
+     - 0
+     - 0
+     - 0
+     - 0
+   * - other
+     - 0
+     - 0
+     - 0
+     - 0
+   * - synthesized netlist
+     - 72,751
+     - 818,048
+     - 46,517
+     - 620,209
+   * - final database
+     - 82,770
+     - 1,039,551
+     - 50,972
+     - 790,413
+
+- Scan flops are a fixed cost: each flop takes a scan flop's area.
+- The design repair's buffers are mostly fanout buffers for the kit's
+  fanout limit of 8 (``fanout`` 3,802 of 4,835 at release 1.0's placement
+  stage), with a 20% slew and capacitance margin.
+- The clock tree is buf_8 and buf_16 stages, chosen at release 1.0 to meet
+  the insertion limit.
+- The tie cells are the one class that this job cut in the flow.
+
+Nothing else was recovered between synthesis and the final database: the
+growth is 27.4% against 27.1% at release 1.0. Downsizing cells on paths with
+slack (``repair_timing -recover_power``), a design repair with smaller
+margins, and smaller leaf clock buffers were not tried, so what they would
+give is not known.
+
+What failed or was not checked
+------------------------------
+
+- Trials B and C first stopped on a placement script changed under them;
+  trials A, C and D stopped at the scan stage on the shared tie cells of the
+  ``scan_out`` ports (above).
+- Views run E missed setup by 0.020 ns and clock slew on one register
+  (above).
+- The placement estimate was measured, not corrected.
+- The synthesis trials were judged at placement only, at 4 threads; only the
+  adopted choice went through routing.
+- The requirements' figure of about 32,000 cells is not met (46,517 at
+  synthesis).

@@ -8,9 +8,11 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the figures of the release build
-(runs release 1.0, written again from the build at 0c5cc40 with no change), written by a run limited to the checks that give them
-(``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``).
+compares later runs with it. It holds the figures of release 1.1's views run
+H (the content of 3b0688b), written by a run limited to the checks that give
+them (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``);
+the release build at f77baa1 compared its own figures with them (runs
+release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -554,3 +556,25 @@ compares later runs with it. It holds the figures of the release build
      - 
      - 
      - area_recovery
+   * - views run H: clk_sys leaves in the tree's stray-sink and far-leaf steps, ECO without pin swaps
+     - 3b0688b content (8 threads, 14 for routing and the ECO), from E's scan stage
+     - sign-off, views and record written
+     - +0.118 after the tree, -0.316 at global route, -0.219 routed, +0.060, +0.102, +0.102 after the ECO rounds; sign-off +0.102
+     - -4.9 at global route
+     - +0.052 (func, fast)
+     - 0
+     - 0 router markers; sign-off 29 passed, failed rebuilt only (views not yet committed); own checks passed
+     - 50,972
+     - 790,413 + 533,532
+     - area_recovery
+   * - release 1.1 build: one make signoff in a clean clone, locked limits beside it
+     - f77baa1 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - +0.102 (func, slow)
+     - 0.000
+     - +0.052 (func, fast)
+     - 0
+     - 0 router markers; SIGNOFF PASS (31 passed) with lock, rebuilt and record, and every own check; --release on the same build also SIGNOFF PASS
+     - 50,972
+     - 790,413 + 533,532
+     - release_1_1

@@ -14,29 +14,29 @@ runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 
 ![Routed design](doc/layout.png)
 
-The picture is the final database of the release build
+The picture is the final database of the release 1.1 build
 (`make layout`, signal wires on Metal2 to Metal5, supply grid hidden): from
 west to east the basis SRAM column with the driver model, lane 0's column
 (coefficient SRAM above history SRAM) with its logic band to the east, the
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-The block is signed off at commit `0c5cc40`. The release build is one `make
+Release 1.1 is signed off at commit `f77baa1`. Its release build is one `make
 signoff THREADS=8` at that commit, in a clean clone with an empty build
-folder and the locked limits beside it, with no stage reused (2 hours 5 minutes, 8
+folder and the locked limits beside it, with no stage reused (1 hour 30 minutes, 8
 threads, 14 for detailed routing and the ECO): every stage from synthesis to
 the GDS, the hand-off set, the sign-off command and the own checks. The
-sign-off command gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults` (lock, goals, rebuilt and record
-included), and every own check passed. A first clean run at the same commit, in
-a folder without the locked limits beside it, gave the same figures to the
-last digit (lock not applicable), and `signoff run --release` on that first
-build, with the locked limits then copied beside it and an output folder of
-its own, gave `SIGNOFF PASS canastero_ec: 31 passed` with the release bars
-(`runs/release_1_0.rst`).
+sign-off command gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults` (lock, goals, rebuilt and record included),
+and every own check passed (scan shift, clock tree, four-state reset, the floorplan and scan targets, reset release, utilization and the Liberty check). `signoff run --release` on that build, with an output
+folder of its own, gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults` (`runs/release_1_1.rst`).
+
+Release 1.0 (`0c5cc40`) is described below; `git checkout 0c5cc40` and `make
+signoff THREADS=8` build it again (a rebuild in this job reproduced its final
+database: 82,770 cells, 1,039,551 um2, +0.020 ns after the scan-end stage).
 
 ## Targets and results
 
-Figures come from the release build described above (commit `0c5cc40`)
+Figures come from the release 1.1 build described above (commit `f77baa1`)
 and from the sign-off command's run on its GDS and database in both modes,
 unless a row says otherwise. Flow figures are at the slow corner with the flow's
 estimated or extracted parasitics, which take the sign-off corners'
@@ -54,41 +54,108 @@ kit's abstract Liberty views of the macros and are estimates.
 | coverage | 90% of lines and branches | 99.70% lines, 99.53% branches | sign-off `coverage`, also in CI | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
 | equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
-| cells | about 32,000 (an estimate) | 72,751 synthesized with 3 lanes (without ABC's buffers; sign-off counts 75,653); 82,770 in the final database | `make synth`, `make unit-size`, `make final` | estimate corrected: the specification's size by unit is the planned size |
-| outline | 3:2, long edges north and south; die area at most 2,616,000 um2 | die 1,980.96 x 1,320.48 um, 2,615,818 um2 | floorplan, sign-off `goals` | met |
-| starting utilization | 53% | 53.16% (61.88% placed) | `make utilization CHECK_STAGE=9_final` | met |
-| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | -0.062 ns, TNS -0.290 ns | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.982 ns slow, 1.297 typ, 0.926 fast | `make clock-tree` with the sign-off run's SPEF | met |
-| clk_dsp skew | 0.6 ns at most | 0.243 ns slow, SRAM pins included; 0.177 typ, 0.154 fast | same | met |
-| other clocks' skew | 0.8 ns at most | 0.132 ns at most (clk_sys, slow) | same | met |
-| clk_dsp trunk | upper metal, double width and spacing | 186 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
-| SRAM clock pins early | inside the window derived per corner | 0.125 ns in -0.078 to 2.069 (slow), 0.084 in -0.044 to 2.935 (typ), 0.051 in 0.000 to 1.786 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
-| clock slew | sign-off's 150 ps at the registers | 70.8 ps at most at the typical corner; SRAM clock pins 240 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
-| setup | 0 ns at every corner | func: +0.020 ns at the slow corner (the driver model's multiplier, `digits_1[16]` to `carry_1[20]`), more than 2.3 ns at the typical and fast corners; shift met | sign-off `slack` | met, 20 ps of margin |
-| hold | 0 ns at every corner | +0.036 ns at the fast corner (lane 1's coefficient SRAM `B_DIN[24]`), +0.086 typical, +0.166 slow; shift the same | sign-off `slack` | met |
-| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.543 ns against 0.595 (lane 0's history SRAM `A_DIN[1]`), worst capacitance 62.0 fF against 64 (basis SRAM `B_DOUT[18]`), fanout 8 of 8 at most | sign-off `electrical` | met |
+| cells | about 32,000 (an estimate) | 46,517 synthesized with 3 lanes (without ABC's buffers; sign-off counts 49,478), 5,663 of them tie cells; 41,846 once the tie cells are shared; 50,972 in the final database | `make synth`, `make unit-size`, `make area-growth` | estimate corrected: the specification's size by unit is the planned size |
+| standard-cell area at synthesis | at most 695,000 um2 (15% under release 1.0) | 620,158 um2 (24.2% under 818,018) | `make unit-size` | met |
+| outline | 3:2, long edges north and south; die area at most 2,616,000 um2 | die 1,833.12 x 1,222.20 um, 2,240,438 um2 | floorplan, sign-off `goals` | met |
+| starting utilization | 53% | 53.11% (60.94% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
+| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | +0.001 ns, TNS 0 | `make place` | met |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.812 ns slow, 1.187 typ, 0.844 fast | `make clock-tree` with the sign-off run's SPEF | met |
+| clk_dsp skew | 0.6 ns at most | 0.231 ns slow, SRAM pins included; 0.157 typ, 0.134 fast | same | met |
+| other clocks' skew | 0.8 ns at most | 0.133 ns at most (clk_sys, slow) | same | met |
+| clk_dsp trunk | upper metal, double width and spacing | 165 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
+| SRAM clock pins early | inside the window derived per corner | -0.007 ns in -0.081 to 2.281 (slow), 0.022 in -0.070 to 2.875 (typ), 0.027 in -0.025 to 1.733 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
+| clock slew | sign-off's 150 ps at the registers | 74.0 ps at most at the typical corner (clk_sys); SRAM clock pins 194 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
+| setup | 0 ns at every corner; no smaller margin than release 1.0's +0.020 ns | func: +0.102 ns at the slow corner (lane 1's multiplier, `one_i[7]` to `acc_rows_i[63]`), more than 2.4 ns at the typical and fast corners); shift met | sign-off `slack` | met, 102 ps of margin |
+| hold | 0 ns at every corner; no smaller margin than release 1.0's +0.036 ns | +0.052 ns at the fast corner (the basis SRAM's `A_DIN[15]`), +0.093 typical, +0.074 slow; shift +0.059 at the fast corner) | sign-off `slack` | met |
+| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.521 ns against 0.595 (lane 0's coefficient SRAM `B_DIN[9]`), worst capacitance 57.6 fF against 64 (lane 2's history SRAM `A_DOUT[22]`), fanout 8 of 8 at most | sign-off `electrical` | met |
 | recovery and removal | met at both corners | met | sign-off `slack` | met |
-| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,153 flops checked | `make reset-release CHECK_STAGE=9_final` | met |
+| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,055 flops checked (4,396 without reset, tied off) | `make reset-release CHECK_STAGE=9_final` | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
-| scan shift | every chain flushes | 8 chains, 1,061 bits each, none lost, on the final netlist | `make scan-shift` | met |
+| scan shift | every chain flushes | 8 chains (4 of 1,020 flops, then 138, 519, 149 and 169), a 1,036-bit pattern returned whole through each, on the final netlist | `make scan-shift` | met |
 | floorplan and scan targets | the CI script's | all pass on the final database, no chain ending on a synchronizer stage but the last | `make check CHECK_STAGE=9_final` | met |
-| global route overflow | none | 0; clk_dsp -0.614 ns, TNS -18.9 ns at global route | `make grt` | met |
-| detailed routing | no marker | 0 markers after the router's rounds, after the antenna repair, after each of the three ECO rounds (-0.236, -0.027, +0.020 ns) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
-| routing, antennas | sign-off | 0 of 80,946 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
-| LVS | sign-off | 0 opens, 0 shorts; 166,577 instances, 81,178 nets and 293 ports compared | sign-off `lvs` | met |
-| DRC | sign-off | 0 markers with the kit's 862 KLayout rules in the release build's sign-off run; the `--release` run on the first clean build ran 590 (the command leaves the kit's extra rules out of a release of over 10,000 cells), also 0 markers; density not checked (the command's note) | sign-off `drc` | met |
-| static IR drop | 3% a rail | VSS 0.208% (2.50 mV), VDD 0.153% (1.84 mV), fed at the 637 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
-| power | reported | 90.64 mW on the bench workload, typical corner (clock 31.0 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate, as above) |
+| global route overflow | none | 0; clk_dsp -0.316 ns, TNS -4.9 ns at global route | `make grt` | met |
+| detailed routing | no marker | 0 markers after the router's rounds, after the antenna repair, after each of the three ECO rounds (+0.060, +0.102, +0.102 ns) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
+| routing, antennas | sign-off | 0 of 49,216 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
+| LVS | sign-off | 0 opens, 0 shorts; 119,408 instances, 49,435 nets and 293 ports compared | sign-off `lvs` | met |
+| DRC | sign-off | 0 markers with the kit's 862 KLayout rules in the release build's sign-off run; the `--release` run on the same build ran 590 (the command leaves the kit's extra rules out of a release of over 10,000 cells), also 0 markers; density not checked (the command's note) | sign-off `drc` | met |
+| static IR drop | 3% a rail | VSS 0.310% (3.72 mV), VDD 0.303% (3.64 mV), fed at the 528 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
+| power | reported | 84.42 mW on the bench workload, typical corner (clock 29.3 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate, as above) |
 | hand-off views | committed views equal the built ones | LEF, 3 Liberty models, 2 SDCs: 6 of 6 equal | sign-off `rebuilt` | met |
-| Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 1.4 ps (`bus_in_data[35]` hold, slow) | `make liberty-check` | met |
+| Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 1.8 ps (`bus_in_data[54]` hold, slow) | `make liberty-check` | met |
+
+## Release 1.1
+
+Release 1.1 recovers area in synthesis and the flow with the RTL, the bench
+and the reference model unchanged, and derives a smaller outline from it
+(`runs/area_recovery.rst`):
+
+- synthesis flattens the multipliers and carry-save trees into the lane, the
+  driver model and the error unit before mapping, and maps the converter
+  port, ring node, framer stages, reset synchronizers, pair FIFO and clock
+  control for area; the lanes, the driver model, the error unit, the pass
+  control and the DSP core stay on the delay script, since mapping them for
+  area left clk_dsp 1.247 ns short after placement;
+- the tie cells are shared after placement, each driving up to 8 nearby loads;
+- the driver model's multiplier is placed in a compact block at the foot of
+  its band;
+- the outline follows the new synthesized area at 53%;
+- the clock tree's stray-sink and far-leaf steps now see the clk_sys leaves,
+  and the ECO's setup repair no longer swaps pins, whose nets it then judged
+  without their extracted parasitics.
+
+| Figure | Release 1.0 (`0c5cc40`) | Release 1.1 (`f77baa1`) |
+|---|---|---|
+| cells at synthesis (without ABC's buffers) | 72,751 | 46,517 |
+| standard-cell area at synthesis | 818,018 um2 | 620,158 um2 |
+| tie cells at synthesis / in the final database | 7,779 / 7,771 | 5,663 / 984 (992 after sharing, 8 of them replaced by the scan output buffers) |
+| cells in the final database | 82,770 | 50,972 |
+| standard-cell area in the final database | 1,039,551 um2 | 790,413 um2 |
+| growth from synthesis to the final database | +27.1% | +27.4% |
+| die | 1,980.96 x 1,320.48 um, 2,615,818 um2 | 1,833.12 x 1,222.20 um, 2,240,438 um2 |
+| core | 1,960.80 x 1,296.54 um, 2,542,256 um2 | 1,812.96 x 1,198.26 um, 2,172,397 um2 |
+| utilization after placement (placed cells and macros over the core) | 58.7% | 57.3% |
+| wire length | 4.4376 m | 3.1136 m |
+| power on the bench workload, typical corner | 90.64 mW | 84.42 mW |
+| setup at sign-off | +0.020 ns | +0.102 ns |
+| hold at sign-off | +0.036 ns | +0.052 ns |
+| release build's run time, 8 threads (14 for routing and the ECO) | 2 h 5 min | 1 hour 30 minutes |
+
+Where the area between synthesis and the final database goes, by class
+(`make area-growth`; release 1.0 from a rebuild of `0c5cc40` with the release
+build's thread counts, which reproduced its final database):
+
+| Class | Release 1.0 cells | Release 1.0 area (um2) | Release 1.1 cells | Release 1.1 area (um2) |
+|---|---|---|---|---|
+| scan flops and port buffers | 8 | 74,869 | 8 | 73,447 |
+| tie cells | -8 | -58 | -4,679 | -33,958 |
+| design repair buffers | 6,053 | 73,510 | 5,272 | 60,184 |
+| timing repair buffers | 179 | 2,872 | 91 | 1,377 |
+| timing repair sizing | 0 | 833 | 0 | 697 |
+| clock tree | 1,175 | 49,477 | 1,125 | 47,731 |
+| hold buffers | 348 | 5,683 | 308 | 5,030 |
+| antenna diodes | 2,094 | 11,398 | 2,040 | 11,104 |
+| ECO rounds | 170 | 2,919 | 290 | 4,592 |
+| scan chain ends | 0 | 0 | 0 | 0 |
+| other | 0 | 0 | 0 | 0 |
+| synthesized netlist | 72,751 | 818,048 | 46,517 | 620,209 |
+| final database | 82,770 | 1,039,551 | 50,972 | 790,413 |
+
+Areas here are the cells' LEF outlines, so the synthesized netlist reads 620,209 um2
+against 620,158 from the slow Liberty. The flow does not yet recover area between
+synthesis and the final database: the growth is the same share as at release 1.0
+(see What is open).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README (the repository carries
-no tags). Its design and flow are those of `0c5cc40`, at which one `make
-signoff` from a clean clone signed off the release build
-(`runs/release_1_0.rst`); the commits after it change only documents,
-records and the experiment notes in `runs/`. What it holds:
+Release 1.0 is commit `5e5850c` (the repository carries no tags). Its design
+and flow are those of `0c5cc40`, at which one `make signoff` from a clean
+clone signed off its release build (`runs/release_1_0.rst`): 72,751 cells at
+synthesis, a die of 1,980.96 x 1,320.48 um, setup +0.020 ns and hold +0.036 ns
+at sign-off. To build it again, check out `0c5cc40` in a clean clone and run
+`make signoff THREADS=8` (about 2 hours on this machine); its committed views
+and `runs/signoff.csv` belong to that commit.
+
+Both releases hold:
 
 - the full-size RTL with `LANES` = 3, frozen, its reference model and the
   self-checking bench (11 runs, a test-mode run among them), passing on RTL,
@@ -99,29 +166,33 @@ records and the experiment notes in `runs/`. What it holds:
   scan-end stage;
 - the hand-off set and its committed views under `views/`.
 
-Open items are listed under "What is closed and what is open". To rebuild
-the hand-off set from a clean checkout, run `make signoff` (or `make final
-handoff`); it lands in `build/flow/handoff`, and `doc/integration.rst`
-describes it.
+To rebuild the hand-off set from a clean checkout, run `make signoff` (or
+`make final handoff`); it lands in `build/flow/handoff`, and
+`doc/integration.rst` describes it.
 
 ## What is closed and what is open
 
 Closed:
 - the specification, the interface document (test mode at the ports
   included), the design review table and the integration notes in `doc/`;
-- the planned size: the specification's table by unit from the frozen
+- the planned size: the specification's table by unit from the release 1.1
   synthesis (`make unit-size`) replaces the requirements' estimate, with the
   causes of the difference checked against the netlist;
+- the synthesized standard-cell area: 620,158 um2 against the bar of 695,000
+  um2 (release 1.0: 818,018), and the outline derived from it at 53%;
 - the full-size RTL, frozen, with the bench, coverage and mutants in CI; the
   bench's test-mode run reaches the test-mode branch of the reset
   multiplexers;
-- the flow from synthesis to the GDS as one `make signoff`, with the
-  locked outline goal met: one run at `0c5cc40` from a clean clone and an
-  empty build folder, with the locked limits beside it, gave SIGNOFF PASS
-  (lock, goals, rebuilt and record included) and every own check passed;
+- the flow from synthesis to the GDS as one `make signoff`, with the locked
+  outline goal met: one run at `f77baa1` from a clean clone and an empty
+  build folder, with the locked limits beside it, gave SIGNOFF PASS (lock,
+  goals, rebuilt and record included) and every own check passed;
+- the driver model's multiplier in a compact block at the foot of its band
+  (trial F1 of release 1.0, `runs/driver_compact.rst`), now in the flow;
+- margins at sign-off larger than release 1.0's: setup +0.102 ns and hold
+  +0.052 ns against +0.020 and +0.036 ns;
 - the clk_dsp trunk on upper metal at double width and spacing
-  (`runs/clk_dsp_trunk.rst`): insertion 1.982 ns and skew 0.243 ns at the
-  slow corner, against 2.153 and 0.348 ns at `f7a0c1f`;
+  (`runs/clk_dsp_trunk.rst`);
 - the SRAM clock arrival: the specification derives the window for each
   corner, and the clock-tree check places the pins inside it at every
   corner;
@@ -129,44 +200,42 @@ Closed:
   LVS clean, at sign-off;
 - the hand-off set, its committed views equal to the built ones, the
   standalone SDCs checked against the mode constraints, and the Liberty
-  models within 1.4 ps of the flat timing.
+  models checked against the flat timing.
 
 Open:
-- the requirements' estimate of about 32,000 cells: the block has 72,751, and
-  the specification's size by unit is the corrected plan. Neither function
-  nor area recovery was changed here;
-- the margins are thin: setup +0.020 ns and hold +0.036 ns at sign-off. The
-  worst setup paths run through the driver model's multiplier, whose cells
-  the driver band spreads over about 800 um of height. A trial that places
-  the multiplier's cells in a compact block at the foot of the band
-  (`runs/driver_compact.rst`) took clk_dsp at global route from -0.614 to
-  -0.342 ns and reached +0.028 ns after the second ECO round (-0.027 ns in
-  the release build), but it was worse after detailed routing and has no
-  sign-off figure yet; it is not in the flow;
+- the requirements' estimate of about 32,000 cells: the block has 46,517 at
+  synthesis and 50,972 in the final database, mostly because of the Booth
+  multipliers (the specification's Size section);
+- area between synthesis and the final database is not recovered: it grows
+  by 27.4% (release 1.0: 27.1%), most of it in the scan flops, the design
+  repair's fanout buffers (the kit's fanout limit of 8) and the clock tree's
+  buf_16 stages. Downsizing on paths with slack and a design repair with
+  smaller margins were not tried;
+- the placement estimate of the wires is not corrected. `runs/area_recovery.rst`
+  measured it against the global routes and the routed wires: its wire
+  capacitance is within 1.3% of the routed wires' over all nets, and the
+  0.83 ns that release 1.0's worst path lost from the tree to routing sits on
+  a few detoured nets inside the driver model's multiplier, which a scale for
+  the whole block does not fit. Repair before routing therefore still
+  works on estimated wires, and the ECO rounds close the rest (-0.219 ns
+  routed to +0.102 ns in release 1.1);
 - the router cannot route the trunk's nets in place once an ECO round has
-  written them: 55 broke in an ECO round (DRT-0206) and 79 were left open by
-  the scan-end stage until those nets were routed afresh in every later
-  stage (`runs/clk_dsp_trunk.rst`). The cause inside the router was not
-  found. Sign-off does not check the rule's double spacing. 55 trunk hops
-  are longer than 400 um, up to 822 um, with no repeater;
+  written them, so they are routed afresh in every later stage
+  (`runs/clk_dsp_trunk.rst`). Sign-off does not check the rule's double
+  spacing. Trunk hops longer than 400 um have no repeater;
 - scan stitching still keeps only a synchronizer's first stage off a chain's
   end; the scan-end stage corrects the rest on the routed database;
-- the SRAM clock pins' slew is 307, 240 and 192 ps (slow, typical, fast),
-  within their Liberty limits but above the registers' 150 ps bar, which
-  sign-off applies to registers only;
+- the SRAM clock pins' slew is above the registers' 150 ps bar, which
+  sign-off applies to registers only (265, 194 and 151 ps at the slow, typical and fast corners);
 - two mutants survive, and the sign-off command's proofs of them did not
   finish. The first holds lane 2's local reset inactive. The second inverts
   the pass-start copy of lane 2's shift amounts, so that the lane latches
   them one cycle late and goes on following their source. Before the
   test-mode run was added, a scratch copy of the bench on the command's
   mutated netlist compared every port event of the ten bench runs and of
-  further runs (reset at 14 points of a pass and during a cold start,
-  `ENABLE` cleared at 16 points of a pass with `STEP` changed before
-  re-enabling, ring writes to lane 2 racing the reset) and found none that
-  differed. The shift amounts cannot change while a pass runs (`STEP` and
-  cold start are refused while busy), and the reset mutant shows only where
-  the interface document leaves the result open (a write racing a clk_dsp
-  reset, SRAM contents at power-on), so no test was added;
+  further runs and found none that differed; the shift amounts cannot change
+  while a pass runs, and the reset mutant shows only where the interface
+  document leaves the result open, so no test was added;
 - coverage misses two points (`clock_control.sv:131`,
   `driver_model.sv:151`); in test mode the open root gate cannot be seen at
   the ports, and the number of pairs discarded around a clk_conv reset in
@@ -184,14 +253,14 @@ The RTL is frozen at commit `1d05494` (the files under `rtl/` have not
 changed since). After freeze, an RTL change needs a reason from a report, a
 review or a failing test, given in its commit and in `runs/`.
 
-At freeze, synthesis gives 818,048 um2 of standard cells (72,751 cells
-without ABC's buffers, 72,758 instances with the SRAMs) and 533,532 um2 of
-SRAMs (four `RM_IHPSG13_2P_256x32_c2_bm_bist`, three
-`RM_IHPSG13_1P_256x32_c2_bm_bist`), 1,351,580 um2 together. At the starting
-utilization of 53% that needs a core of 2.55 mm2. The 3:2 outline with a
-10.08 um margin is a die of 1,980.96 x 1,320.48 um (2.616 mm2, the locked
-outline goal) and a core of 1,960.80 x 1,296.54 um (2.542 mm2), 53.2%
-(`make utilization`).
+At release 1.1, synthesis gives 620,209 um2 of standard cells by their LEF
+outlines (46,517 cells without ABC's buffers) and 533,532 um2 of SRAMs (four
+`RM_IHPSG13_2P_256x32_c2_bm_bist`, three `RM_IHPSG13_1P_256x32_c2_bm_bist`).
+At the starting utilization of 53% that needs a core of 2.18 mm2. The 3:2
+outline with a 10.08 um margin is a die of 1,833.12 x 1,222.20 um (2.240 mm2,
+under the locked outline goal of 2.616 mm2) and a core of 1,812.96 x
+1,198.26 um (2.172 mm2), 53.1% (`make utilization`). Release 1.0 had 818,048
+um2 of cells and a die of 1,980.96 x 1,320.48 um.
 
 ## Using the repository
 
@@ -207,7 +276,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 7 minutes 5 seconds at commit `0c5cc40` on this machine.
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 5 minutes 33 seconds at commit `f77baa1` on this machine, at low priority beside the release build (9 of 9 steps passed).
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
@@ -224,7 +293,7 @@ placement are in `flow/config.mk`, those of scan and the clock trees in
 `flow/drt.mk`, and of the timing ECO in `flow/eco.mk`. `THREADS` (default 8)
 sets the thread count and is part of each stage's stamp, since results
 repeat only at a fixed count; detailed routing and the ECO use
-`ROUTE_THREADS` (default 14). On this machine the release build took 2 hours 5 minutes: 16 from synthesis to global route, 32 in detailed routing with its antenna repair, 35 in three ECO rounds, 5 in the scan-end stage, 8 for the hand-off set, 26 in the sign-off command and 4 in the own checks. Run a stage by hand only with the
+`ROUTE_THREADS` (default 14). On this machine the release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
 thread count that built its folder: another count changes the stamps, and
 every later stage is built again.
 
@@ -251,7 +320,12 @@ a failing case on a damaged input (`check-bad`, `scan-check-bad`,
 `sram-window-bad`, `utilization-bad`, `liberty-check-bad`, `handoff-sdc-bad`
 for the written SDCs, and `wire-check-bad` for the wire layers on a routed
 database), and each was seen to fail on it. `make unit-size` writes the
-specification's size table by unit.
+specification's size table by unit, and `make area-growth` the table of
+cells and area added from synthesis to the final database, by class.
+`scripts/wire_estimate.tcl` (through `make run-script`) compares the
+placement estimate of the wires with the global routes and the routed
+wires, and `scripts/pin_spans.tcl` prints the pin spans of the integration
+notes.
 
 Documents: `doc/specification.rst` (the plan as the block's specification,
 with floorplan, clocking and the size by unit), `doc/interface.rst` (ports,
