@@ -276,7 +276,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 5 minutes 33 seconds at commit `f77baa1` on this machine, at low priority beside the release build (9 of 9 steps passed).
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 4 minutes 38 seconds at commit `a224a7b` on this machine (9 of 9 steps passed); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds.
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
