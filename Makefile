@@ -25,7 +25,7 @@ export TECH_LEF STDCELL_LEF SRAM_LEFS SLOW_STDCELL_LIB FAST_STDCELL_LIB SLOW_SRA
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN
 export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY STRIP_ROWS STRIP_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
 export PINS_WEST PINS_EAST PINS_NORTH CLOCK_PIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export STRAY_DISTANCE LEAF_DISTANCE SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_RULE_LAYERS TRUNK_LAYERS TREE_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export SKEW_SINKS SKEW_BUFFER STRAY_DISTANCE LEAF_DISTANCE SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_RULE_LAYERS TRUNK_LAYERS TREE_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export REPAIR_DONT_USE ROUTING_ADJUSTMENT ECO_REPAIR ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION ECO_ROUNDS ECO_SETUP_MARGIN ECO_WEAK_STAGE ECO_WEAK_BUFFER
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -218,6 +218,11 @@ function:
 four-state:
 	bash scripts/four_state.sh
 
+# The testbench's cancellation run on a copy of the top with four lanes, built in build/bench_lanes.
+.PHONY: bench-lanes
+bench-lanes:
+	bash tests/bench_lanes.sh +test=cancel
+
 # Left without reset, the block's control outputs must be unknown and the check must fail.
 four-state-bad:
 	@if bash scripts/four_state.sh +skip_reset > build/four_state_bad.log 2>&1; \
@@ -226,19 +231,26 @@ four-state-bad:
 	then echo "four-state-bad: the check failed without reset, as it must"; \
 	else cat build/four_state_bad.log; echo "four-state-bad: the run did not reach its check"; exit 1; fi
 
-# Every flop's reset must come from a synchronizer's distribution stage; the damaged copy must fail.
+# Every flop's functional reset must come through a distribution stage within the release limit.
 reset-release: $(OUT_DIR)/$(CHECK_STAGE).odb
 	RESET_DB=$(OUT_DIR)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_reset_release.tcl
 
+# Each case damages one flop's reset in a copy, and the check must miss on that flop by name.
 reset-release-bad: $(OUT_DIR)/$(CHECK_STAGE).odb
-	@RESET_DB=$(OUT_DIR)/$(CHECK_STAGE).odb RESET_BAD_DB=$(OUT_DIR)/reset_bad.odb \
-	    $(OPENROAD) tests/cases/reset_from_data_flop.tcl > $(LOG_DIR)/reset_bad.log 2>&1
-	@RESET_DB=$(OUT_DIR)/reset_bad.odb $(OPENROAD) scripts/check_reset_release.tcl >> $(LOG_DIR)/reset_bad.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "RESET RELEASE FAIL" $(LOG_DIR)/reset_bad.log; \
-	then echo "reset-release-bad: the check failed on the damaged copy, as it must"; \
-	else cat $(LOG_DIR)/reset_bad.log; echo "reset-release-bad: the check did not fail"; exit 1; fi
+	@for case in reset_from_data_flop reset_from_pin_net reset_from_first_sync_stage; do \
+	    log=$(LOG_DIR)/$$case.log; copy=$(OUT_DIR)/$$case.odb; \
+	    if ! RESET_DB=$(OUT_DIR)/$(CHECK_STAGE).odb RESET_BAD_DB=$$copy $(OPENROAD) tests/cases/$$case.tcl > $$log 2>&1; \
+	    then cat $$log; echo "reset-release-bad: $$case wrote no damaged copy"; exit 1; fi; \
+	    victim=$$(sed -n 's/^reset of \(.*\) now from .*/\1/p' $$log); \
+	    RESET_DB=$$copy $(OPENROAD) scripts/check_reset_release.tcl >> $$log 2>&1; status=$$?; \
+	    rm -f $$copy; \
+	    if [ $$status -ne 0 ] && [ -n "$$victim" ] && grep -qF "MISS $$victim:" $$log \
+	        && grep -Eq "^RESET RELEASE FAIL: [0-9]+ misses$$" $$log; \
+	    then echo "reset-release-bad: $$case missed on $$victim, as it must"; \
+	    else cat $$log; echo "reset-release-bad: $$case did not miss on its damaged flop"; exit 1; fi; \
+	done
 
-ci: function four-state four-state-bad global-place check check-bad reset-release reset-release-bad early
+ci: function bench-lanes four-state four-state-bad global-place check check-bad reset-release reset-release-bad early
 
 clean-flow:
 	rm -rf $(OUT_DIR)
@@ -251,7 +263,7 @@ run-script:
 # Everything from a clean checkout to the GDS, the sign-off command on it, and the project's own
 # checks of what the command does not measure. Every step runs, and the target fails at the end
 # if any of them failed.
-OWN_CHECKS = scan-shift clock-tree four-state
+OWN_CHECKS = scan-shift clock-tree four-state bench-lanes
 # The clock check reads the parasitics that the sign-off run extracted from the final layout.
 SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
 SIGNOFF_SPEF = CLOCK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \

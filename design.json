@@ -9,6 +9,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",
+    "rtl/update_term.sv",
     "rtl/driver_model.sv",
     "rtl/lane.sv",
     "rtl/error_unit.sv",
@@ -87,7 +88,8 @@
       "+test=commission",
       "+test=ring_races",
       "+test=corners",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=cancel"
     ]
   },
   "spec": "doc/specification.rst",

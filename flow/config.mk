@@ -30,7 +30,7 @@ RC_SCALE_FAST = 0.88
 LANES ?= 3
 ABC_PERIOD_PS = 6782
 # Modules flattened into their unit before mapping (flow/synth.tcl).
-SYNTH_FLATTEN ?= model_multiplier complex_multiplier carry_save_tree
+SYNTH_FLATTEN ?= model_multiplier complex_multiplier carry_save_tree update_term
 # Units mapped for area; the others are mapped for delay.
 SYNTH_AREA_UNITS ?= conv_port ring_node framer_stage reset_sync pair_fifo clock_control
 

@@ -20,7 +20,7 @@ setattr -unset init
 hierarchy -check -top $top
 
 # ARITHMETIC INTO ITS UNIT
-# The multipliers and carry-save trees are flattened into the lane, the driver model and the error
+# The multipliers, carry-save trees and update terms are flattened into the lane, the driver model and the error
 # unit before mapping, so that constants and logic cross their ports. Every other module stays
 # whole until the mapped netlist is flattened, since the floorplan finds the units by name.
 # 'yosys flatten' leaves the modules marked keep_hierarchy as they are.

@@ -47,12 +47,19 @@ package ec_model_pkg;
     return result;
   endfunction
 
+  // x / 2**shift rounded to nearest, halves away from zero
+  function automatic longint rnd(longint x, int shift);
+    if (shift == 0) return x;
+    if (x < 0) return -asr(-x + (longint'(1) << (shift - 1)), shift);
+    return asr(x + (longint'(1) << (shift - 1)), shift);
+  endfunction
+
   function automatic longint term(int x, quant_t q, int step);
     int shift;
     if (q.zero) return 0;
     shift = 15 + step - q.exponent;
-    if (q.negative) return -asr(x, shift);
-    return asr(x, shift);
+    if (q.negative) return -rnd(x, shift);
+    return rnd(x, shift);
   endfunction
 
   function automatic int word_i(bit [31:0] word);

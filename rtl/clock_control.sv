@@ -223,8 +223,6 @@ module clock_control #(
       settled        <= 1'b0;
       armed          <= 1'b0;
       ring_ack       <= 1'b0;
-      ring_status    <= STATUS_REFUSED;
-      ring_rdata     <= '0;
       access_active  <= 1'b0;
       access_dropped <= 1'b0;
       enable         <= 1'b0;
@@ -258,24 +256,15 @@ module clock_control #(
         if (coef_ack) begin
           access_active <= 1'b0;
           if (req_seen && !access_dropped) begin
-            ring_ack    <= 1'b1;
-            ring_status <= STATUS_DONE;
-            ring_rdata  <= coef_write ? coef_wdata : coef_rdata;
+            ring_ack <= 1'b1;
           end
         end
       end else if (req_seen) begin
-        ring_ack    <= 1'b1;
-        ring_status <= STATUS_REFUSED;
-        ring_rdata  <= '0;
+        ring_ack <= 1'b1;
         if (armed && running) begin
-          if (is_register) begin
-            if (!ring_write) begin
-              ring_status <= STATUS_DONE;
-              ring_rdata  <= read_word;
-            end else if (ring_addr[2:0] == REG_CTRL) begin
+          if (is_register && ring_write) begin
+            if (ring_addr[2:0] == REG_CTRL) begin
               if (!busy || (ring_wdata[1:0] == 2'b00)) begin
-                ring_status <= STATUS_DONE;
-                ring_rdata  <= ring_wdata;
                 if (ring_wdata[1]) begin
                   cold_start <= 1'b1;
                 end else begin
@@ -284,10 +273,8 @@ module clock_control #(
               end
             end else if (ring_addr[2:0] == REG_STEP) begin
               if (!busy) begin
-                ring_status <= STATUS_DONE;
-                ring_rdata  <= ring_wdata;
-                step_lane   <= ring_wdata[3:0];
-                step_model  <= ring_wdata[11:8];
+                step_lane  <= ring_wdata[3:0];
+                step_model <= ring_wdata[11:8];
               end
             end
           end else if (is_lane || is_basis) begin
@@ -301,11 +288,54 @@ module clock_control #(
               coef_word      <= ring_addr[7:0];
               coef_wdata     <= saturated;
             end
-          end else begin
-            ring_status <= STATUS_UNMAPPED;
           end
         end
       end
+    end
+  end
+
+  // ANSWER WORDS
+  // The answer words have no reset. The ring node may still take them for two clk_ring
+  // edges after a clk_dsp reset clears the acknowledge, so they keep the answer given.
+  logic        answer_load;
+  logic [3:0]  answer_status;
+  logic [31:0] answer_word;
+
+  always_comb begin
+    answer_load   = 1'b0;
+    answer_status = STATUS_REFUSED;
+    answer_word   = '0;
+    if (ring_ack) begin
+      answer_load = 1'b0;
+    end else if (access_active) begin
+      answer_load   = coef_ack && req_seen && !access_dropped;
+      answer_status = STATUS_DONE;
+      answer_word   = coef_write ? coef_wdata : coef_rdata;
+    end else if (req_seen) begin
+      answer_load = 1'b1;
+      if (armed && running) begin
+        if (is_register) begin
+          if (!ring_write) begin
+            answer_status = STATUS_DONE;
+            answer_word   = read_word;
+          end else if ((ring_addr[2:0] == REG_CTRL) && (!busy || (ring_wdata[1:0] == 2'b00))) begin
+            answer_status = STATUS_DONE;
+            answer_word   = ring_wdata;
+          end else if ((ring_addr[2:0] == REG_STEP) && !busy) begin
+            answer_status = STATUS_DONE;
+            answer_word   = ring_wdata;
+          end
+        end else if (!is_lane && !is_basis) begin
+          answer_status = STATUS_UNMAPPED;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_load) begin
+      ring_status <= answer_status;
+      ring_rdata  <= answer_word;
     end
   end
 

@@ -58,17 +58,8 @@ module driver_model (
     return {saturate(24'(signed'(word[31:16]))), saturate(24'(signed'(word[15:0])))};
   endfunction
 
-  function automatic logic [3:0] shift_amount(input logic [3:0] step_size, input logic [3:0] exponent);
-    logic [4:0] amount;
-    amount = 5'd15 + {1'b0, step_size} - {1'b0, exponent};
-    return (amount > 5'd15) ? 4'd15 : amount[3:0];
-  endfunction
-
-  // Shifted term of the update, before its sign is applied
-  function automatic logic [15:0] shifted_term(input logic [15:0] x, input logic [3:0] shift, input logic zero);
-    logic signed [15:0] shifted;
-    shifted = signed'(x) >>> shift;
-    return zero ? 16'd0 : shifted;
+  function automatic logic [4:0] shift_amount(input logic [3:0] step_size, input logic [3:0] exponent);
+    return 5'd15 + {1'b0, step_size} - {1'b0, exponent};
   endfunction
 
   // STATE
@@ -403,8 +394,8 @@ module driver_model (
   end
 
   // UPDATE DATAPATH
-  logic [3:0]         shift_re;
-  logic [3:0]         shift_im;
+  logic [4:0]         shift_re;
+  logic [4:0]         shift_im;
   logic               negative_re;
   logic               negative_im;
   logic               zero_re;
@@ -438,31 +429,39 @@ module driver_model (
     end
   end
 
-  // e * conj(x), each product replaced by its shifted term. Negation is an
+  // e * conj(x), each product replaced by its term. Negation is an
   // inversion here and a carry into the adder of the next cycle.
-  logic [15:0] term_re_re;
-  logic [15:0] term_im_im;
-  logic [15:0] term_re_im;
-  logic [15:0] term_im_re;
-  logic        invert_re;
-  logic        invert_im;
-  logic        subtract_re;
+  logic [3:0][15:0] term_words;
+  logic [3:0]       term_carry;
+  logic [3:0][15:0] term_x;
+  logic [3:0][4:0]  term_shift;
+  logic [3:0]       term_zero;
+  logic [3:0]       term_invert;
 
-  assign term_re_re = shifted_term(basis_re, shift_re, zero_re);
-  assign term_im_im = shifted_term(basis_im, shift_im, zero_im);
-  assign term_re_im = shifted_term(basis_re, shift_im, zero_im);
-  assign term_im_re = shifted_term(basis_im, shift_re, zero_re);
-  assign invert_re = negative_re && !zero_re;
-  assign invert_im = negative_im && !zero_im;
-  assign subtract_re = !negative_re && !zero_re;
+  assign term_x      = {basis_re, basis_im, basis_re, basis_im};   // re_re, im_im, re_im, im_re
+  assign term_shift  = {shift_re, shift_im, shift_im, shift_re};
+  assign term_zero   = {zero_re, zero_im, zero_im, zero_re};
+  assign term_invert = {negative_re && !zero_re, negative_im && !zero_im, negative_im && !zero_im,
+                        !negative_re && !zero_re};
+
+  for (genvar index = 0; index < 4; index++) begin : g_term
+    update_term u_term (
+      .x      (term_x[index]),
+      .shift  (term_shift[index]),
+      .zero   (term_zero[index]),
+      .invert (term_invert[index]),
+      .bits   (term_words[index]),
+      .carry  (term_carry[index])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if ((state == UPDATE) && phase[0]) begin
-      held_re_re <= term_re_re ^ {16{invert_re}};
-      held_im_im <= term_im_im ^ {16{invert_im}};
-      held_re_im <= term_re_im ^ {16{invert_im}};
-      held_im_re <= term_im_re ^ {16{subtract_re}};
-      held_carry <= {invert_re, invert_im, invert_im, subtract_re};
+      held_re_re <= term_words[3];
+      held_im_im <= term_words[2];
+      held_re_im <= term_words[1];
+      held_im_re <= term_words[0];
+      held_carry <= term_carry;
     end
   end
 

@@ -206,26 +206,32 @@ module lane (
   end
 
   // UPDATE TERMS
-  // Each term is asr(x, s), negated for a negative error component and zero
-  // for a zero one. A negation is done as an inversion here and its +1 is
-  // added with the tap in the next cycle, so the update has one carry chain.
-  logic [3:0][15:0] shifted;
-  logic [3:0]       term_zero;
-  logic [3:0]       term_negative;
+  // A negated term is an inversion here and a carry added with the tap in
+  // the next cycle, so the update has one carry chain.
+  logic [3:0][15:0] term_words;
   logic [3:0][16:0] term_bits;
   logic [3:0]       term_carry;
+  logic [3:0][15:0] term_x;
+  logic [3:0][4:0]  term_shift;
+  logic [3:0]       term_zero;
+  logic [3:0]       term_negative;
 
-  assign shifted[0] = $signed(hist_word[31:16]) >>> shift_i;   // xI, eI
-  assign shifted[1] = $signed(hist_word[15:0])  >>> shift_q;   // xQ, eQ
-  assign shifted[2] = $signed(hist_word[31:16]) >>> shift_q;   // xI, eQ
-  assign shifted[3] = $signed(hist_word[15:0])  >>> shift_i;   // xQ, eI, subtracted
-
+  assign term_x        = {hist_word[15:0], hist_word[31:16], hist_word[15:0], hist_word[31:16]};
+  assign term_shift    = {shift_i, shift_q, shift_q, shift_i};   // xQ eI subtracted, xI eQ, xQ eQ, xI eI
   assign term_zero     = {error[11], error[5], error[5], error[11]};
   assign term_negative = {~error[10], error[4], error[4], error[10]};
 
   for (genvar index = 0; index < 4; index++) begin : g_term
-    assign term_carry[index] = term_negative[index] & ~term_zero[index];
-    assign term_bits[index]  = (17'($signed(shifted[index])) & {17{~term_zero[index]}}) ^ {17{term_carry[index]}};
+    update_term u_term (
+      .x      (term_x[index]),
+      .shift  (term_shift[index]),
+      .zero   (term_zero[index]),
+      .invert (term_negative[index] & ~term_zero[index]),
+      .bits   (term_words[index]),
+      .carry  (term_carry[index])
+    );
+
+    assign term_bits[index] = 17'($signed(term_words[index]));
   end
 
   always_ff @(posedge clk) begin

@@ -91,8 +91,9 @@ module pass_control #(
   // keeps the head multiplexer out of the driver model's paths. The register
   // belongs to the FIFO side: it is emptied whenever the DSP stops
   // accepting or the FIFO is flushed, so that it never holds a pair that the
-  // FIFO would have dropped.
-  assign fifo_pop = accepting & fifo_valid & ~intake_valid;
+  // FIFO would have dropped. A cold start pops and drops every pair in the
+  // FIFO, marked or not.
+  assign fifo_pop = fifo_valid & ((accepting & ~intake_valid) | cold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -96,7 +96,7 @@ reason = "held request words, loaded before the request rises and read only whil
 [[crossing]]
 scheme = "qualified"
 from = ["u_clock.ring_status", "u_clock.ring_rdata"]
-reason = "held answer words, loaded before the acknowledge rises and taken only once the synchronized acknowledge is high"
+reason = "held answer words, loaded before the acknowledge rises and taken only once the synchronized acknowledge is high; they have no reset, so a clk_dsp reset, which clears the acknowledge at once, leaves them unchanged while the ring node may still take them"
 
 [[crossing]]
 scheme = "reset"
@@ -117,18 +117,17 @@ reason = "scan flops replace the synthesized flops at the floorplan and the chai
 # Feed points for the static IR drop check, written by scripts/feed_points.tcl from 3_pdn.odb.
 # Assumed chip rails: TopMetal2, horizontal, every 50.0 um, centred at y = 25.0 + 50.0 k um in the
 # block's coordinates, VDD for even k and VSS for odd k. The block is fed where a rail crosses a
-# TopMetal1 strap of its net: 25 VDD straps with 300 points, 19 VSS straps with 228 points.
+# TopMetal1 strap of its net: 24 VDD straps with 288 points, 19 VSS straps with 228 points.
 [power]
 sources.VDD = [
     ["TopMetal1", 23.680, 25.000], ["TopMetal1", 23.680, 125.000], ["TopMetal1", 23.680, 225.000], ["TopMetal1", 23.680, 325.000], ["TopMetal1", 23.680, 425.000], ["TopMetal1", 23.680, 525.000], ["TopMetal1", 23.680, 625.000], ["TopMetal1", 23.680, 725.000], ["TopMetal1", 23.680, 825.000], ["TopMetal1", 23.680, 925.000], ["TopMetal1", 23.680, 1025.000], ["TopMetal1", 23.680, 1125.000],
     ["TopMetal1", 99.280, 25.000], ["TopMetal1", 99.280, 125.000], ["TopMetal1", 99.280, 225.000], ["TopMetal1", 99.280, 325.000], ["TopMetal1", 99.280, 425.000], ["TopMetal1", 99.280, 525.000], ["TopMetal1", 99.280, 625.000], ["TopMetal1", 99.280, 725.000], ["TopMetal1", 99.280, 825.000], ["TopMetal1", 99.280, 925.000], ["TopMetal1", 99.280, 1025.000], ["TopMetal1", 99.280, 1125.000],
-    ["TopMetal1", 196.790, 25.000], ["TopMetal1", 196.790, 125.000], ["TopMetal1", 196.790, 225.000], ["TopMetal1", 196.790, 325.000], ["TopMetal1", 196.790, 425.000], ["TopMetal1", 196.790, 525.000], ["TopMetal1", 196.790, 625.000], ["TopMetal1", 196.790, 725.000], ["TopMetal1", 196.790, 825.000], ["TopMetal1", 196.790, 925.000], ["TopMetal1", 196.790, 1025.000], ["TopMetal1", 196.790, 1125.000],
-    ["TopMetal1", 261.790, 25.000], ["TopMetal1", 261.790, 125.000], ["TopMetal1", 261.790, 225.000], ["TopMetal1", 261.790, 325.000], ["TopMetal1", 261.790, 425.000], ["TopMetal1", 261.790, 525.000], ["TopMetal1", 261.790, 625.000], ["TopMetal1", 261.790, 725.000], ["TopMetal1", 261.790, 825.000], ["TopMetal1", 261.790, 925.000], ["TopMetal1", 261.790, 1025.000], ["TopMetal1", 261.790, 1125.000],
+    ["TopMetal1", 196.310, 25.000], ["TopMetal1", 196.310, 125.000], ["TopMetal1", 196.310, 225.000], ["TopMetal1", 196.310, 325.000], ["TopMetal1", 196.310, 425.000], ["TopMetal1", 196.310, 525.000], ["TopMetal1", 196.310, 625.000], ["TopMetal1", 196.310, 725.000], ["TopMetal1", 196.310, 825.000], ["TopMetal1", 196.310, 925.000], ["TopMetal1", 196.310, 1025.000], ["TopMetal1", 196.310, 1125.000],
+    ["TopMetal1", 261.310, 25.000], ["TopMetal1", 261.310, 125.000], ["TopMetal1", 261.310, 225.000], ["TopMetal1", 261.310, 325.000], ["TopMetal1", 261.310, 425.000], ["TopMetal1", 261.310, 525.000], ["TopMetal1", 261.310, 625.000], ["TopMetal1", 261.310, 725.000], ["TopMetal1", 261.310, 825.000], ["TopMetal1", 261.310, 925.000], ["TopMetal1", 261.310, 1025.000], ["TopMetal1", 261.310, 1125.000],
     ["TopMetal1", 326.080, 25.000], ["TopMetal1", 326.080, 125.000], ["TopMetal1", 326.080, 225.000], ["TopMetal1", 326.080, 325.000], ["TopMetal1", 326.080, 425.000], ["TopMetal1", 326.080, 525.000], ["TopMetal1", 326.080, 625.000], ["TopMetal1", 326.080, 725.000], ["TopMetal1", 326.080, 825.000], ["TopMetal1", 326.080, 925.000], ["TopMetal1", 326.080, 1025.000], ["TopMetal1", 326.080, 1125.000],
     ["TopMetal1", 401.680, 25.000], ["TopMetal1", 401.680, 125.000], ["TopMetal1", 401.680, 225.000], ["TopMetal1", 401.680, 325.000], ["TopMetal1", 401.680, 425.000], ["TopMetal1", 401.680, 525.000], ["TopMetal1", 401.680, 625.000], ["TopMetal1", 401.680, 725.000], ["TopMetal1", 401.680, 825.000], ["TopMetal1", 401.680, 925.000], ["TopMetal1", 401.680, 1025.000], ["TopMetal1", 401.680, 1125.000],
-    ["TopMetal1", 533.320, 25.000], ["TopMetal1", 533.320, 125.000], ["TopMetal1", 533.320, 225.000], ["TopMetal1", 533.320, 325.000], ["TopMetal1", 533.320, 425.000], ["TopMetal1", 533.320, 525.000], ["TopMetal1", 533.320, 625.000], ["TopMetal1", 533.320, 725.000], ["TopMetal1", 533.320, 825.000], ["TopMetal1", 533.320, 925.000], ["TopMetal1", 533.320, 1025.000], ["TopMetal1", 533.320, 1125.000],
-    ["TopMetal1", 598.320, 25.000], ["TopMetal1", 598.320, 125.000], ["TopMetal1", 598.320, 225.000], ["TopMetal1", 598.320, 325.000], ["TopMetal1", 598.320, 425.000], ["TopMetal1", 598.320, 525.000], ["TopMetal1", 598.320, 625.000], ["TopMetal1", 598.320, 725.000], ["TopMetal1", 598.320, 825.000], ["TopMetal1", 598.320, 925.000], ["TopMetal1", 598.320, 1025.000], ["TopMetal1", 598.320, 1125.000],
-    ["TopMetal1", 628.480, 25.000], ["TopMetal1", 628.480, 125.000], ["TopMetal1", 628.480, 225.000], ["TopMetal1", 628.480, 325.000], ["TopMetal1", 628.480, 425.000], ["TopMetal1", 628.480, 525.000], ["TopMetal1", 628.480, 625.000], ["TopMetal1", 628.480, 725.000], ["TopMetal1", 628.480, 825.000], ["TopMetal1", 628.480, 925.000], ["TopMetal1", 628.480, 1025.000], ["TopMetal1", 628.480, 1125.000],
+    ["TopMetal1", 535.240, 25.000], ["TopMetal1", 535.240, 125.000], ["TopMetal1", 535.240, 225.000], ["TopMetal1", 535.240, 325.000], ["TopMetal1", 535.240, 425.000], ["TopMetal1", 535.240, 525.000], ["TopMetal1", 535.240, 625.000], ["TopMetal1", 535.240, 725.000], ["TopMetal1", 535.240, 825.000], ["TopMetal1", 535.240, 925.000], ["TopMetal1", 535.240, 1025.000], ["TopMetal1", 535.240, 1125.000],
+    ["TopMetal1", 600.240, 25.000], ["TopMetal1", 600.240, 125.000], ["TopMetal1", 600.240, 225.000], ["TopMetal1", 600.240, 325.000], ["TopMetal1", 600.240, 425.000], ["TopMetal1", 600.240, 525.000], ["TopMetal1", 600.240, 625.000], ["TopMetal1", 600.240, 725.000], ["TopMetal1", 600.240, 825.000], ["TopMetal1", 600.240, 925.000], ["TopMetal1", 600.240, 1025.000], ["TopMetal1", 600.240, 1125.000],
     ["TopMetal1", 704.080, 25.000], ["TopMetal1", 704.080, 125.000], ["TopMetal1", 704.080, 225.000], ["TopMetal1", 704.080, 325.000], ["TopMetal1", 704.080, 425.000], ["TopMetal1", 704.080, 525.000], ["TopMetal1", 704.080, 625.000], ["TopMetal1", 704.080, 725.000], ["TopMetal1", 704.080, 825.000], ["TopMetal1", 704.080, 925.000], ["TopMetal1", 704.080, 1025.000], ["TopMetal1", 704.080, 1125.000],
     ["TopMetal1", 779.680, 25.000], ["TopMetal1", 779.680, 125.000], ["TopMetal1", 779.680, 225.000], ["TopMetal1", 779.680, 325.000], ["TopMetal1", 779.680, 425.000], ["TopMetal1", 779.680, 525.000], ["TopMetal1", 779.680, 625.000], ["TopMetal1", 779.680, 725.000], ["TopMetal1", 779.680, 825.000], ["TopMetal1", 779.680, 925.000], ["TopMetal1", 779.680, 1025.000], ["TopMetal1", 779.680, 1125.000],
     ["TopMetal1", 855.280, 25.000], ["TopMetal1", 855.280, 125.000], ["TopMetal1", 855.280, 225.000], ["TopMetal1", 855.280, 325.000], ["TopMetal1", 855.280, 425.000], ["TopMetal1", 855.280, 525.000], ["TopMetal1", 855.280, 625.000], ["TopMetal1", 855.280, 725.000], ["TopMetal1", 855.280, 825.000], ["TopMetal1", 855.280, 925.000], ["TopMetal1", 855.280, 1025.000], ["TopMetal1", 855.280, 1125.000],
@@ -137,21 +136,21 @@ sources.VDD = [
     ["TopMetal1", 1082.080, 25.000], ["TopMetal1", 1082.080, 125.000], ["TopMetal1", 1082.080, 225.000], ["TopMetal1", 1082.080, 325.000], ["TopMetal1", 1082.080, 425.000], ["TopMetal1", 1082.080, 525.000], ["TopMetal1", 1082.080, 625.000], ["TopMetal1", 1082.080, 725.000], ["TopMetal1", 1082.080, 825.000], ["TopMetal1", 1082.080, 925.000], ["TopMetal1", 1082.080, 1025.000], ["TopMetal1", 1082.080, 1125.000],
     ["TopMetal1", 1157.680, 25.000], ["TopMetal1", 1157.680, 125.000], ["TopMetal1", 1157.680, 225.000], ["TopMetal1", 1157.680, 325.000], ["TopMetal1", 1157.680, 425.000], ["TopMetal1", 1157.680, 525.000], ["TopMetal1", 1157.680, 625.000], ["TopMetal1", 1157.680, 725.000], ["TopMetal1", 1157.680, 825.000], ["TopMetal1", 1157.680, 925.000], ["TopMetal1", 1157.680, 1025.000], ["TopMetal1", 1157.680, 1125.000],
     ["TopMetal1", 1233.280, 25.000], ["TopMetal1", 1233.280, 125.000], ["TopMetal1", 1233.280, 225.000], ["TopMetal1", 1233.280, 325.000], ["TopMetal1", 1233.280, 425.000], ["TopMetal1", 1233.280, 525.000], ["TopMetal1", 1233.280, 625.000], ["TopMetal1", 1233.280, 725.000], ["TopMetal1", 1233.280, 825.000], ["TopMetal1", 1233.280, 925.000], ["TopMetal1", 1233.280, 1025.000], ["TopMetal1", 1233.280, 1125.000],
-    ["TopMetal1", 1268.340, 25.000], ["TopMetal1", 1268.340, 125.000], ["TopMetal1", 1268.340, 225.000], ["TopMetal1", 1268.340, 325.000], ["TopMetal1", 1268.340, 425.000], ["TopMetal1", 1268.340, 525.000], ["TopMetal1", 1268.340, 625.000], ["TopMetal1", 1268.340, 725.000], ["TopMetal1", 1268.340, 825.000], ["TopMetal1", 1268.340, 925.000], ["TopMetal1", 1268.340, 1025.000], ["TopMetal1", 1268.340, 1125.000],
-    ["TopMetal1", 1333.340, 25.000], ["TopMetal1", 1333.340, 125.000], ["TopMetal1", 1333.340, 225.000], ["TopMetal1", 1333.340, 325.000], ["TopMetal1", 1333.340, 425.000], ["TopMetal1", 1333.340, 525.000], ["TopMetal1", 1333.340, 625.000], ["TopMetal1", 1333.340, 725.000], ["TopMetal1", 1333.340, 825.000], ["TopMetal1", 1333.340, 925.000], ["TopMetal1", 1333.340, 1025.000], ["TopMetal1", 1333.340, 1125.000],
+    ["TopMetal1", 1271.700, 25.000], ["TopMetal1", 1271.700, 125.000], ["TopMetal1", 1271.700, 225.000], ["TopMetal1", 1271.700, 325.000], ["TopMetal1", 1271.700, 425.000], ["TopMetal1", 1271.700, 525.000], ["TopMetal1", 1271.700, 625.000], ["TopMetal1", 1271.700, 725.000], ["TopMetal1", 1271.700, 825.000], ["TopMetal1", 1271.700, 925.000], ["TopMetal1", 1271.700, 1025.000], ["TopMetal1", 1271.700, 1125.000],
+    ["TopMetal1", 1336.700, 25.000], ["TopMetal1", 1336.700, 125.000], ["TopMetal1", 1336.700, 225.000], ["TopMetal1", 1336.700, 325.000], ["TopMetal1", 1336.700, 425.000], ["TopMetal1", 1336.700, 525.000], ["TopMetal1", 1336.700, 625.000], ["TopMetal1", 1336.700, 725.000], ["TopMetal1", 1336.700, 825.000], ["TopMetal1", 1336.700, 925.000], ["TopMetal1", 1336.700, 1025.000], ["TopMetal1", 1336.700, 1125.000],
     ["TopMetal1", 1460.080, 25.000], ["TopMetal1", 1460.080, 125.000], ["TopMetal1", 1460.080, 225.000], ["TopMetal1", 1460.080, 325.000], ["TopMetal1", 1460.080, 425.000], ["TopMetal1", 1460.080, 525.000], ["TopMetal1", 1460.080, 625.000], ["TopMetal1", 1460.080, 725.000], ["TopMetal1", 1460.080, 825.000], ["TopMetal1", 1460.080, 925.000], ["TopMetal1", 1460.080, 1025.000], ["TopMetal1", 1460.080, 1125.000],
     ["TopMetal1", 1535.680, 25.000], ["TopMetal1", 1535.680, 125.000], ["TopMetal1", 1535.680, 225.000], ["TopMetal1", 1535.680, 325.000], ["TopMetal1", 1535.680, 425.000], ["TopMetal1", 1535.680, 525.000], ["TopMetal1", 1535.680, 625.000], ["TopMetal1", 1535.680, 725.000], ["TopMetal1", 1535.680, 825.000], ["TopMetal1", 1535.680, 925.000], ["TopMetal1", 1535.680, 1025.000], ["TopMetal1", 1535.680, 1125.000],
     ["TopMetal1", 1611.280, 25.000], ["TopMetal1", 1611.280, 125.000], ["TopMetal1", 1611.280, 225.000], ["TopMetal1", 1611.280, 325.000], ["TopMetal1", 1611.280, 425.000], ["TopMetal1", 1611.280, 525.000], ["TopMetal1", 1611.280, 625.000], ["TopMetal1", 1611.280, 725.000], ["TopMetal1", 1611.280, 825.000], ["TopMetal1", 1611.280, 925.000], ["TopMetal1", 1611.280, 1025.000], ["TopMetal1", 1611.280, 1125.000],
-    ["TopMetal1", 1645.620, 25.000], ["TopMetal1", 1645.620, 125.000], ["TopMetal1", 1645.620, 225.000], ["TopMetal1", 1645.620, 325.000], ["TopMetal1", 1645.620, 425.000], ["TopMetal1", 1645.620, 525.000], ["TopMetal1", 1645.620, 625.000], ["TopMetal1", 1645.620, 725.000], ["TopMetal1", 1645.620, 825.000], ["TopMetal1", 1645.620, 925.000], ["TopMetal1", 1645.620, 1025.000], ["TopMetal1", 1645.620, 1125.000],
-    ["TopMetal1", 1710.620, 25.000], ["TopMetal1", 1710.620, 125.000], ["TopMetal1", 1710.620, 225.000], ["TopMetal1", 1710.620, 325.000], ["TopMetal1", 1710.620, 425.000], ["TopMetal1", 1710.620, 525.000], ["TopMetal1", 1710.620, 625.000], ["TopMetal1", 1710.620, 725.000], ["TopMetal1", 1710.620, 825.000], ["TopMetal1", 1710.620, 925.000], ["TopMetal1", 1710.620, 1025.000], ["TopMetal1", 1710.620, 1125.000],
-    ["TopMetal1", 1788.800, 25.000], ["TopMetal1", 1788.800, 125.000], ["TopMetal1", 1788.800, 225.000], ["TopMetal1", 1788.800, 325.000], ["TopMetal1", 1788.800, 425.000], ["TopMetal1", 1788.800, 525.000], ["TopMetal1", 1788.800, 625.000], ["TopMetal1", 1788.800, 725.000], ["TopMetal1", 1788.800, 825.000], ["TopMetal1", 1788.800, 925.000], ["TopMetal1", 1788.800, 1025.000], ["TopMetal1", 1788.800, 1125.000],
+    ["TopMetal1", 1651.380, 25.000], ["TopMetal1", 1651.380, 125.000], ["TopMetal1", 1651.380, 225.000], ["TopMetal1", 1651.380, 325.000], ["TopMetal1", 1651.380, 425.000], ["TopMetal1", 1651.380, 525.000], ["TopMetal1", 1651.380, 625.000], ["TopMetal1", 1651.380, 725.000], ["TopMetal1", 1651.380, 825.000], ["TopMetal1", 1651.380, 925.000], ["TopMetal1", 1651.380, 1025.000], ["TopMetal1", 1651.380, 1125.000],
+    ["TopMetal1", 1716.380, 25.000], ["TopMetal1", 1716.380, 125.000], ["TopMetal1", 1716.380, 225.000], ["TopMetal1", 1716.380, 325.000], ["TopMetal1", 1716.380, 425.000], ["TopMetal1", 1716.380, 525.000], ["TopMetal1", 1716.380, 625.000], ["TopMetal1", 1716.380, 725.000], ["TopMetal1", 1716.380, 825.000], ["TopMetal1", 1716.380, 925.000], ["TopMetal1", 1716.380, 1025.000], ["TopMetal1", 1716.380, 1125.000],
+    ["TopMetal1", 1794.560, 25.000], ["TopMetal1", 1794.560, 125.000], ["TopMetal1", 1794.560, 225.000], ["TopMetal1", 1794.560, 325.000], ["TopMetal1", 1794.560, 425.000], ["TopMetal1", 1794.560, 525.000], ["TopMetal1", 1794.560, 625.000], ["TopMetal1", 1794.560, 725.000], ["TopMetal1", 1794.560, 825.000], ["TopMetal1", 1794.560, 925.000], ["TopMetal1", 1794.560, 1025.000], ["TopMetal1", 1794.560, 1125.000],
 ]
 sources.VSS = [
     ["TopMetal1", 61.480, 75.000], ["TopMetal1", 61.480, 175.000], ["TopMetal1", 61.480, 275.000], ["TopMetal1", 61.480, 375.000], ["TopMetal1", 61.480, 475.000], ["TopMetal1", 61.480, 575.000], ["TopMetal1", 61.480, 675.000], ["TopMetal1", 61.480, 775.000], ["TopMetal1", 61.480, 875.000], ["TopMetal1", 61.480, 975.000], ["TopMetal1", 61.480, 1075.000], ["TopMetal1", 61.480, 1175.000],
-    ["TopMetal1", 236.790, 75.000], ["TopMetal1", 236.790, 175.000], ["TopMetal1", 236.790, 275.000], ["TopMetal1", 236.790, 375.000], ["TopMetal1", 236.790, 475.000], ["TopMetal1", 236.790, 575.000], ["TopMetal1", 236.790, 675.000], ["TopMetal1", 236.790, 775.000], ["TopMetal1", 236.790, 875.000], ["TopMetal1", 236.790, 975.000], ["TopMetal1", 236.790, 1075.000], ["TopMetal1", 236.790, 1175.000],
+    ["TopMetal1", 236.310, 75.000], ["TopMetal1", 236.310, 175.000], ["TopMetal1", 236.310, 275.000], ["TopMetal1", 236.310, 375.000], ["TopMetal1", 236.310, 475.000], ["TopMetal1", 236.310, 575.000], ["TopMetal1", 236.310, 675.000], ["TopMetal1", 236.310, 775.000], ["TopMetal1", 236.310, 875.000], ["TopMetal1", 236.310, 975.000], ["TopMetal1", 236.310, 1075.000], ["TopMetal1", 236.310, 1175.000],
     ["TopMetal1", 363.880, 75.000], ["TopMetal1", 363.880, 175.000], ["TopMetal1", 363.880, 275.000], ["TopMetal1", 363.880, 375.000], ["TopMetal1", 363.880, 475.000], ["TopMetal1", 363.880, 575.000], ["TopMetal1", 363.880, 675.000], ["TopMetal1", 363.880, 775.000], ["TopMetal1", 363.880, 875.000], ["TopMetal1", 363.880, 975.000], ["TopMetal1", 363.880, 1075.000], ["TopMetal1", 363.880, 1175.000],
     ["TopMetal1", 439.480, 75.000], ["TopMetal1", 439.480, 175.000], ["TopMetal1", 439.480, 275.000], ["TopMetal1", 439.480, 375.000], ["TopMetal1", 439.480, 475.000], ["TopMetal1", 439.480, 575.000], ["TopMetal1", 439.480, 675.000], ["TopMetal1", 439.480, 775.000], ["TopMetal1", 439.480, 875.000], ["TopMetal1", 439.480, 975.000], ["TopMetal1", 439.480, 1075.000], ["TopMetal1", 439.480, 1175.000],
-    ["TopMetal1", 573.320, 75.000], ["TopMetal1", 573.320, 175.000], ["TopMetal1", 573.320, 275.000], ["TopMetal1", 573.320, 375.000], ["TopMetal1", 573.320, 475.000], ["TopMetal1", 573.320, 575.000], ["TopMetal1", 573.320, 675.000], ["TopMetal1", 573.320, 775.000], ["TopMetal1", 573.320, 875.000], ["TopMetal1", 573.320, 975.000], ["TopMetal1", 573.320, 1075.000], ["TopMetal1", 573.320, 1175.000],
+    ["TopMetal1", 575.240, 75.000], ["TopMetal1", 575.240, 175.000], ["TopMetal1", 575.240, 275.000], ["TopMetal1", 575.240, 375.000], ["TopMetal1", 575.240, 475.000], ["TopMetal1", 575.240, 575.000], ["TopMetal1", 575.240, 675.000], ["TopMetal1", 575.240, 775.000], ["TopMetal1", 575.240, 875.000], ["TopMetal1", 575.240, 975.000], ["TopMetal1", 575.240, 1075.000], ["TopMetal1", 575.240, 1175.000],
     ["TopMetal1", 666.280, 75.000], ["TopMetal1", 666.280, 175.000], ["TopMetal1", 666.280, 275.000], ["TopMetal1", 666.280, 375.000], ["TopMetal1", 666.280, 475.000], ["TopMetal1", 666.280, 575.000], ["TopMetal1", 666.280, 675.000], ["TopMetal1", 666.280, 775.000], ["TopMetal1", 666.280, 875.000], ["TopMetal1", 666.280, 975.000], ["TopMetal1", 666.280, 1075.000], ["TopMetal1", 666.280, 1175.000],
     ["TopMetal1", 741.880, 75.000], ["TopMetal1", 741.880, 175.000], ["TopMetal1", 741.880, 275.000], ["TopMetal1", 741.880, 375.000], ["TopMetal1", 741.880, 475.000], ["TopMetal1", 741.880, 575.000], ["TopMetal1", 741.880, 675.000], ["TopMetal1", 741.880, 775.000], ["TopMetal1", 741.880, 875.000], ["TopMetal1", 741.880, 975.000], ["TopMetal1", 741.880, 1075.000], ["TopMetal1", 741.880, 1175.000],
     ["TopMetal1", 817.480, 75.000], ["TopMetal1", 817.480, 175.000], ["TopMetal1", 817.480, 275.000], ["TopMetal1", 817.480, 375.000], ["TopMetal1", 817.480, 475.000], ["TopMetal1", 817.480, 575.000], ["TopMetal1", 817.480, 675.000], ["TopMetal1", 817.480, 775.000], ["TopMetal1", 817.480, 875.000], ["TopMetal1", 817.480, 975.000], ["TopMetal1", 817.480, 1075.000], ["TopMetal1", 817.480, 1175.000],
@@ -160,10 +159,10 @@ sources.VSS = [
     ["TopMetal1", 1044.280, 75.000], ["TopMetal1", 1044.280, 175.000], ["TopMetal1", 1044.280, 275.000], ["TopMetal1", 1044.280, 375.000], ["TopMetal1", 1044.280, 475.000], ["TopMetal1", 1044.280, 575.000], ["TopMetal1", 1044.280, 675.000], ["TopMetal1", 1044.280, 775.000], ["TopMetal1", 1044.280, 875.000], ["TopMetal1", 1044.280, 975.000], ["TopMetal1", 1044.280, 1075.000], ["TopMetal1", 1044.280, 1175.000],
     ["TopMetal1", 1119.880, 75.000], ["TopMetal1", 1119.880, 175.000], ["TopMetal1", 1119.880, 275.000], ["TopMetal1", 1119.880, 375.000], ["TopMetal1", 1119.880, 475.000], ["TopMetal1", 1119.880, 575.000], ["TopMetal1", 1119.880, 675.000], ["TopMetal1", 1119.880, 775.000], ["TopMetal1", 1119.880, 875.000], ["TopMetal1", 1119.880, 975.000], ["TopMetal1", 1119.880, 1075.000], ["TopMetal1", 1119.880, 1175.000],
     ["TopMetal1", 1195.480, 75.000], ["TopMetal1", 1195.480, 175.000], ["TopMetal1", 1195.480, 275.000], ["TopMetal1", 1195.480, 375.000], ["TopMetal1", 1195.480, 475.000], ["TopMetal1", 1195.480, 575.000], ["TopMetal1", 1195.480, 675.000], ["TopMetal1", 1195.480, 775.000], ["TopMetal1", 1195.480, 875.000], ["TopMetal1", 1195.480, 975.000], ["TopMetal1", 1195.480, 1075.000], ["TopMetal1", 1195.480, 1175.000],
-    ["TopMetal1", 1293.340, 75.000], ["TopMetal1", 1293.340, 175.000], ["TopMetal1", 1293.340, 275.000], ["TopMetal1", 1293.340, 375.000], ["TopMetal1", 1293.340, 475.000], ["TopMetal1", 1293.340, 575.000], ["TopMetal1", 1293.340, 675.000], ["TopMetal1", 1293.340, 775.000], ["TopMetal1", 1293.340, 875.000], ["TopMetal1", 1293.340, 975.000], ["TopMetal1", 1293.340, 1075.000], ["TopMetal1", 1293.340, 1175.000],
+    ["TopMetal1", 1296.700, 75.000], ["TopMetal1", 1296.700, 175.000], ["TopMetal1", 1296.700, 275.000], ["TopMetal1", 1296.700, 375.000], ["TopMetal1", 1296.700, 475.000], ["TopMetal1", 1296.700, 575.000], ["TopMetal1", 1296.700, 675.000], ["TopMetal1", 1296.700, 775.000], ["TopMetal1", 1296.700, 875.000], ["TopMetal1", 1296.700, 975.000], ["TopMetal1", 1296.700, 1075.000], ["TopMetal1", 1296.700, 1175.000],
     ["TopMetal1", 1422.280, 75.000], ["TopMetal1", 1422.280, 175.000], ["TopMetal1", 1422.280, 275.000], ["TopMetal1", 1422.280, 375.000], ["TopMetal1", 1422.280, 475.000], ["TopMetal1", 1422.280, 575.000], ["TopMetal1", 1422.280, 675.000], ["TopMetal1", 1422.280, 775.000], ["TopMetal1", 1422.280, 875.000], ["TopMetal1", 1422.280, 975.000], ["TopMetal1", 1422.280, 1075.000], ["TopMetal1", 1422.280, 1175.000],
     ["TopMetal1", 1497.880, 75.000], ["TopMetal1", 1497.880, 175.000], ["TopMetal1", 1497.880, 275.000], ["TopMetal1", 1497.880, 375.000], ["TopMetal1", 1497.880, 475.000], ["TopMetal1", 1497.880, 575.000], ["TopMetal1", 1497.880, 675.000], ["TopMetal1", 1497.880, 775.000], ["TopMetal1", 1497.880, 875.000], ["TopMetal1", 1497.880, 975.000], ["TopMetal1", 1497.880, 1075.000], ["TopMetal1", 1497.880, 1175.000],
     ["TopMetal1", 1573.480, 75.000], ["TopMetal1", 1573.480, 175.000], ["TopMetal1", 1573.480, 275.000], ["TopMetal1", 1573.480, 375.000], ["TopMetal1", 1573.480, 475.000], ["TopMetal1", 1573.480, 575.000], ["TopMetal1", 1573.480, 675.000], ["TopMetal1", 1573.480, 775.000], ["TopMetal1", 1573.480, 875.000], ["TopMetal1", 1573.480, 975.000], ["TopMetal1", 1573.480, 1075.000], ["TopMetal1", 1573.480, 1175.000],
-    ["TopMetal1", 1670.620, 75.000], ["TopMetal1", 1670.620, 175.000], ["TopMetal1", 1670.620, 275.000], ["TopMetal1", 1670.620, 375.000], ["TopMetal1", 1670.620, 475.000], ["TopMetal1", 1670.620, 575.000], ["TopMetal1", 1670.620, 675.000], ["TopMetal1", 1670.620, 775.000], ["TopMetal1", 1670.620, 875.000], ["TopMetal1", 1670.620, 975.000], ["TopMetal1", 1670.620, 1075.000], ["TopMetal1", 1670.620, 1175.000],
-    ["TopMetal1", 1807.740, 75.000], ["TopMetal1", 1807.740, 175.000], ["TopMetal1", 1807.740, 275.000], ["TopMetal1", 1807.740, 375.000], ["TopMetal1", 1807.740, 475.000], ["TopMetal1", 1807.740, 575.000], ["TopMetal1", 1807.740, 675.000], ["TopMetal1", 1807.740, 775.000], ["TopMetal1", 1807.740, 875.000], ["TopMetal1", 1807.740, 975.000], ["TopMetal1", 1807.740, 1075.000], ["TopMetal1", 1807.740, 1175.000],
+    ["TopMetal1", 1676.380, 75.000], ["TopMetal1", 1676.380, 175.000], ["TopMetal1", 1676.380, 275.000], ["TopMetal1", 1676.380, 375.000], ["TopMetal1", 1676.380, 475.000], ["TopMetal1", 1676.380, 575.000], ["TopMetal1", 1676.380, 675.000], ["TopMetal1", 1676.380, 775.000], ["TopMetal1", 1676.380, 875.000], ["TopMetal1", 1676.380, 975.000], ["TopMetal1", 1676.380, 1075.000], ["TopMetal1", 1676.380, 1175.000],
+    ["TopMetal1", 1813.500, 75.000], ["TopMetal1", 1813.500, 175.000], ["TopMetal1", 1813.500, 275.000], ["TopMetal1", 1813.500, 375.000], ["TopMetal1", 1813.500, 475.000], ["TopMetal1", 1813.500, 575.000], ["TopMetal1", 1813.500, 675.000], ["TopMetal1", 1813.500, 775.000], ["TopMetal1", 1813.500, 875.000], ["TopMetal1", 1813.500, 975.000], ["TopMetal1", 1813.500, 1075.000], ["TopMetal1", 1813.500, 1175.000],
 ]

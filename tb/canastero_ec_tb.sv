@@ -232,6 +232,7 @@ module canastero_ec_tb;
     bit     processed;
     real    out_time;
     longint out_cycle;
+    bit [31:0] out_data;
   } pair_t;
 
   pair_t  pairs[$];
@@ -257,6 +258,7 @@ module canastero_ec_tb;
     pair.processed = 1'b0;
     pair.out_time = 0.0;
     pair.out_cycle = 0;
+    pair.out_data = '0;
     pairs.push_back(pair);
     next_seq++;
     if (shadow_live) void'(shadow.process(tx, rx));
@@ -315,7 +317,7 @@ module canastero_ec_tb;
   // CONVERTER SOURCE
 
   typedef enum {SOURCE_IDLE, SOURCE_STEADY, SOURCE_JITTER, SOURCE_REPLACE, SOURCE_BURST} source_mode_t;
-  typedef enum {DATA_RANDOM, DATA_ECHO, DATA_CORNER} data_kind_t;
+  typedef enum {DATA_RANDOM, DATA_ECHO, DATA_CORNER, DATA_LINEAR} data_kind_t;
 
   source_mode_t source_mode = SOURCE_IDLE;
   data_kind_t   data_kind = DATA_RANDOM;
@@ -377,6 +379,40 @@ module canastero_ec_tb;
     return make_word(value[0], value[1]);
   endfunction
 
+  // Noiseless linear echo of the transmit samples of the pairs formed
+  localparam int ECHO_TAPS = 6;
+  real    echo_gain_i[ECHO_TAPS];
+  real    echo_gain_q[ECHO_TAPS];
+  int     linear_amplitude = 4000;
+
+  function automatic int round_real(real value);
+    return (value < 0.0) ? -int'($floor(-value + 0.5)) : int'($floor(value + 0.5));
+  endfunction
+
+  function automatic bit [31:0] linear_echo(bit [31:0] tx);
+    real sum_i;
+    real sum_q;
+    int  t_i;
+    int  t_q;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      if (k == 0) begin
+        t_i = word_i(tx);
+        t_q = word_q(tx);
+      end else if (pairs.size() >= k) begin
+        t_i = word_i(pairs[pairs.size() - k].tx);
+        t_q = word_q(pairs[pairs.size() - k].tx);
+      end else begin
+        t_i = 0;
+        t_q = 0;
+      end
+      sum_i += echo_gain_i[k] * t_i - echo_gain_q[k] * t_q;
+      sum_q += echo_gain_i[k] * t_q + echo_gain_q[k] * t_i;
+    end
+    return make_word(round_real(sum_i), round_real(sum_q));
+  endfunction
+
   function automatic void pick_pair();
     int echo_i;
     int echo_q;
@@ -394,6 +430,10 @@ module canastero_ec_tb;
       DATA_CORNER: begin
         slot_tx = chance(50) ? make_word(corner_component(), corner_component()) : random_sample(32767);
         slot_rx = 0;
+      end
+      DATA_LINEAR: begin
+        slot_tx = random_sample(linear_amplitude);
+        slot_rx = linear_echo(slot_tx);
       end
     endcase
   endfunction
@@ -522,8 +562,12 @@ module canastero_ec_tb;
   int     queued_spacing_max = 0;
   int     queued_spacing_count = 0;
   real    latency_base_time = 0.0;
+  real    pace_break_time = -1.0;        // latest end of a halt or of a clk_conv stop
   real    latency_min = 1.0e9;
   real    latency_max = 0.0;
+
+  // A pair pushed just before clk_conv stops waits for its next edge.
+  always @(posedge conv_running) pace_break_time = $realtime;
 
   // Pairs formed faster than the DSP takes them: a pair is discarded only
   // when the FIFO is full, so at least 4 pairs ahead of it were still
@@ -594,7 +638,7 @@ module canastero_ec_tb;
           end
           if (model.product_overflows != 0) fail("model product outside 32 bits");
         end
-        if (index > 0 && cursor == index - 1 && pairs[index - 1].processed) begin
+        if (index > 0 && cursor == index - 1 && pairs[index - 1].processed && pace_break_time < pairs[index - 1].out_time) begin
           spacing = item.cycle - pairs[index - 1].out_cycle;
           if (pairs[index].formed_time <= pairs[index - 1].out_time - 160.0 * dsp_period) begin
             if (spacing > SAMPLE_CYCLES) fail($sformatf("cancelled samples %0d cycles apart with the pair queued", spacing));
@@ -614,6 +658,7 @@ module canastero_ec_tb;
         pairs[index].processed = 1'b1;
         pairs[index].out_time = item.time_stamp;
         pairs[index].out_cycle = item.cycle;
+        pairs[index].out_data = item.data;
         cursor = index;
         outputs_total++;
       end
@@ -664,6 +709,7 @@ module canastero_ec_tb;
   endfunction
 
   function automatic void end_halt(real low, real high);
+    pace_break_time = $realtime;
     halt_restarted = 1'b1;
     halt_end_low = low;
     halt_end_high = high;
@@ -1430,6 +1476,7 @@ module canastero_ec_tb;
   bit          control_check_gate = 1'b1;
   bit          control_quick = 1'b0;    // release the request on dsp_stop_ack
   bit          control_stream_start = 1'b0;
+  bit          control_identity = 1'b0;  // zero taps and a(1, 0) = 1.0
   bit [31:0]   control_step_expected = 0;
   int          cold_start_seen = 0;
 
@@ -1598,6 +1645,7 @@ module canastero_ec_tb;
             default: word = random_sample(300);
           endcase
         end else word = random_sample(control_tap_magnitude);
+        if (control_identity) word = '0;
         addresses.push_back(lane_address(lane, 128 + tap));
         values.push_back(word);
         if (word[31:16] == 16'h8000 || word[15:0] == 16'h8000) corner_words.push_back(lane_address(lane, 128 + tap));
@@ -1611,6 +1659,7 @@ module canastero_ec_tb;
                            random_range(-control_coef_magnitude, control_coef_magnitude));
         else word = random_sample(control_coef_magnitude);
         if (control_tap_magnitude == 0 && chance(30)) word = 32'h8000_8000;
+        if (control_identity) word = (order == 0 && memory == 0) ? 32'h4000_0000 : '0;
         addresses.push_back(BASIS_BASE + 16'(192 + 3 * memory + order));
         values.push_back(word);
         post_event(EVENT_COEF_WORD, word, 0, 192 + 3 * memory + order);
@@ -1961,7 +2010,7 @@ module canastero_ec_tb;
   // TESTS
 
   typedef enum {TEST_NONE, TEST_WORKLOAD, TEST_STOP_RESTART, TEST_RESET_DSP, TEST_RESET_CONV, TEST_RESET_RING,
-                TEST_FRAMER, TEST_COMMISSION, TEST_RING_RACES, TEST_CORNERS, TEST_TEST_MODE} test_t;
+                TEST_FRAMER, TEST_COMMISSION, TEST_RING_RACES, TEST_CORNERS, TEST_TEST_MODE, TEST_CANCEL} test_t;
 
   test_t test = TEST_NONE;
   bit    test_done = 1'b0;
@@ -2100,6 +2149,77 @@ module canastero_ec_tb;
     test_done = 1'b1;
   end
 
+  // rst_dsp_n asserted in clk_ring cycle 7 + delay of a request to the idle
+  // DSP, so that across the delays it meets the node taking the answer. A done
+  // answer must carry its whole word and a refused one zero.
+  int answer_race_done[8];
+  int answer_race_refused[8];
+
+  task automatic answer_race(input int delay, input int access);
+    bit [3:0]  status;
+    bit [3:0]  kind;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] value;
+    int        lane;
+    int        word;
+    settle_events();
+    lane = random_range(0, lanes - 1);
+    word = random_range(0, 255);
+    data = random32();
+    case (access)
+      0: begin
+        kind = KIND_READ;
+        address = REG_ID;
+        expected = ID_UPPER | 32'(lanes);
+      end
+      1: begin
+        kind = KIND_READ;
+        address = lane_address(lane, word);
+        expected = model.read_lane_word(lane, word);
+      end
+      2: begin
+        kind = KIND_WRITE;
+        address = REG_STEP;
+        expected = data;
+      end
+      default: begin
+        kind = KIND_WRITE;
+        address = lane_address(lane, word);
+        expected = saturate_word(data);
+      end
+    endcase
+    fork
+      ring_request_only(kind, address, data);
+      begin
+        wait_packet_edge(7 + delay);
+        #(random_range(1, 39));
+        rst_dsp_n = 1'b0;
+        halt_is_dsp_reset();
+      end
+    join
+    ring_poll(status, value);
+    if (status == STATUS_DONE) begin
+      answer_race_done[delay]++;
+      if (value != expected)
+        fail($sformatf("%s %04h with rst_dsp_n in clk_ring cycle %0d answered done with %08h, expected %08h",
+                       kind == KIND_READ ? "read" : "write", address, 7 + delay, value, expected));
+    end else if (status == STATUS_REFUSED) answer_race_refused[delay]++;
+    else fail($sformatf("access with rst_dsp_n in clk_ring cycle %0d answered %0h", 7 + delay, status));
+    dsp_cycles(random_range(3, 20));
+    rst_dsp_n = 1'b1;
+    ring_cycles(6);
+
+    // a coefficient write may have reached its SRAM whatever the answer
+    if (access == 3) begin
+      reg_read(address, value);
+      if (value == expected) post_event(EVENT_LANE_WORD, data, lane, word);
+      else if (value != model.read_lane_word(lane, word))
+        fail($sformatf("write met by rst_dsp_n left %08h (old %08h, new %08h)", value, model.read_lane_word(lane, word), expected));
+    end
+  endtask
+
   // Each reset of clk_dsp lands at another point of the pass, with a read in
   // flight; a STEP write and a stop request meet the release.
   initial begin
@@ -2176,9 +2296,164 @@ module canastero_ec_tb;
       resolve_halt();
       dsp_cycles(6 * SAMPLE_CYCLES);
     end
+
+    // answers met by the reset
+    disable_dsp();
+    wait_idle();
+    for (int delay = 1; delay < 7; delay++) begin
+      for (int access = 0; access < 8; access++) answer_race(delay, access % 4);
+      $display("reset_dsp: rst_dsp_n in clk_ring cycle %0d of the request: %0d done, %0d refused", 7 + delay,
+               answer_race_done[delay], answer_race_refused[delay]);
+    end
+    if (answer_race_done.sum() == 0 || answer_race_refused.sum() == 0) fail("no reset met the node taking an answer");
+    set_step(5, 9);
+    cold_start();
+    enable();
+    resolve_halt();
+    dsp_cycles(4 * SAMPLE_CYCLES);
     finish_run();
     test_done = 1'b1;
   end
+
+  // A disable that takes effect between the push of pair 0 after rst_conv_n,
+  // which carries the restart mark, and its pop leaves that pair in the FIFO
+  // through the halt. An ordinary restart must process it first. A cold start
+  // must drop it with the rest of the FIFO, so that the first pair after the
+  // enable is the newest one held through the halt. Pair 0 is offered offset
+  // ns after the disable's last byte is taken.
+  int fifo_race_kept = 0;               // ordinary restarts that found the pair in the FIFO
+  int fifo_race_before = 0;             // pair processed before the halt
+  int fifo_race_dropped = 0;            // popped as accepting fell, so dropped
+
+  task automatic fifo_race(input real offset, input bit cold);
+    bit [3:0]  status;
+    bit [31:0] result;
+    bit [31:0] records[$];
+    bit [15:0] count;
+    real       released;
+    int        marked;
+    string     outcome;
+    string     variant;
+    if (cold) variant = "cold start";
+    else variant = "restart";
+    settle_events();
+    ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, records);
+    count = records[0][15:0];
+    if (count != 16'(halt_count_expected)) fail($sformatf("HALT_COUNT %0d before the FIFO race", count));
+
+    // rst_conv_n pulse, then no pair until the disable meets pair 0
+    @(posedge canc_valid);
+    dsp_cycles(random_range(0, 40));
+    @(posedge clk_conv);
+    #(conv_drive_delay);
+    source_manual = 1'b1;
+    conv_tx_valid = 1'b0;
+    conv_rx_valid = 1'b0;
+    begin_halt(HALT_CONV_RESET);
+    conv_epoch++;
+    halt_epoch = conv_epoch;
+    rst_conv_n = 1'b0;
+    #(random_range(2, 150));
+    rst_conv_n = 1'b1;
+    released = $realtime;
+    end_halt(released, released);
+    conv_cycles(12);
+    fork
+      ring_request_only(KIND_WRITE, REG_CTRL, 0);
+      begin
+        wait_packet_edge(1);
+        #(6.0 * ring_period + offset);
+        @(posedge clk_conv);
+        #(conv_drive_delay);
+        conv_tx_valid = 1'b1;
+        conv_tx_data = random32();
+        conv_rx_valid = 1'b1;
+        conv_rx_data = random32();
+        @(posedge clk_conv);
+        #(conv_drive_delay);
+        conv_tx_valid = 1'b0;
+        conv_rx_valid = 1'b0;
+      end
+    join
+    marked = pairs.size() - 1;
+    if (pairs[marked].seq != 0 || pairs[marked].epoch != conv_epoch) fail("bench: FIFO race pair is not sequence 0");
+    ring_poll(status, result);
+    if (status != STATUS_DONE) fail($sformatf("disable in the FIFO race answered %0h", status));
+
+    // pairs held through the halt of a cold start
+    if (cold) begin
+      conv_cycles(2 * SLOT_CYCLES);
+      #(conv_drive_delay);
+      slot_phase = 0;
+      source_manual = 1'b0;
+    end
+    wait_idle();
+    ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, records);
+    if (records[0][15:0] == 16'(count + 1)) begin
+      outcome = "processed before the halt";
+      fifo_race_before++;
+      resolve_halt();
+      begin_halt(HALT_DSP);
+      if (!cold) begin
+        end_halt($realtime, $realtime);
+        slot_phase = 0;
+        source_manual = 1'b0;
+      end
+    end else if (records[0][15:0] == count) begin
+      outcome = "not processed before the halt";
+      if (cold) halt_kind = HALT_DSP;
+    end else fail($sformatf("HALT_COUNT %0d after the disable in the FIFO race, %0d before", records[0][15:0], count));
+
+    if (cold) begin
+      cold_start();
+      dsp_cycles(random_range(0, 500));
+      enable();
+      dsp_cycles(2 * SAMPLE_CYCLES);
+      ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, records);
+      if (records[0][15:0] != 16'(halt_count_expected) || records[1][15:0] == 16'd0) begin
+        fail($sformatf("after the cold start HALT_COUNT %0d (expected %0d) and HALT_SEQ %08h: pair 0, formed before the cold start, was processed",
+                       records[0][15:0], halt_count_expected, records[1]));
+        return;
+      end
+      resolve_halt();
+    end else begin
+      enable();
+      if (source_manual) begin
+        // Nothing was formed since the disable, so only pair 0 can be taken now.
+        dsp_cycles(2 * SAMPLE_CYCLES);
+        ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, records);
+        if (records[0][15:0] == 16'(count + 1)) begin
+          resolve_halt();
+
+          // a mark on the next pair shows that pair 0 waited in the FIFO
+          #(conv_drive_delay);
+          slot_phase = 0;
+          source_manual = 1'b0;
+          dsp_cycles(3 * SAMPLE_CYCLES);
+          ring_read_stream({REG_HALT_COUNT, REG_HALT_SEQ, REG_LAST_SEQ}, records);
+          if (records[0][15:0] == 16'(count + 2)) begin
+            outcome = "kept in the FIFO and processed first";
+            fifo_race_kept++;
+            halt_count_expected = (halt_count_expected + 1) % 65536;
+            if (records[1] != {16'd0, 16'd1}) fail($sformatf("HALT_SEQ %08h after the pair kept in the FIFO", records[1]));
+          end else if (records[0][15:0] == 16'(count + 1)) outcome = "held by the port and processed first";
+          else fail($sformatf("HALT_COUNT %0d after the FIFO race, %0d before", records[0][15:0], count));
+        end else if (records[0][15:0] == count) begin
+          // popped and not yet taken as accepting fell, so dropped; the next
+          // pair formed carries the mark
+          outcome = "dropped as accepting fell";
+          fifo_race_dropped++;
+          halt_kind = HALT_DSP;
+          #(conv_drive_delay);
+          slot_phase = 0;
+          source_manual = 1'b0;
+          resolve_halt();
+        end else fail($sformatf("HALT_COUNT %0d after the restart in the FIFO race, %0d before", records[0][15:0], count));
+      end else resolve_halt();
+    end
+    $display("reset_conv: %s at %0.0f ns, pair 0 %s", variant, offset, outcome);
+    dsp_cycles(2 * SAMPLE_CYCLES);
+  endtask
 
   // rst_conv_n at several points of the pass, with samples offered on the
   // first four edges after the release. Only the fourth takes them.
@@ -2252,6 +2527,13 @@ module canastero_ec_tb;
       resolve_halt();
       dsp_cycles(4 * SAMPLE_CYCLES);
     end
+
+    // disables racing the marked pair, with and without a cold start
+    set_source(SOURCE_STEADY);
+    for (int trial = 0; trial < 18; trial++) fifo_race(-120.0 + 20.0 * (trial / 2), trial % 2 == 1);
+    $display("reset_conv: FIFO race, %0d restarts found the pair kept in the FIFO, %0d pairs processed before the halt, %0d dropped as accepting fell",
+             fifo_race_kept, fifo_race_before, fifo_race_dropped);
+    if (fifo_race_kept == 0) fail("no disable landed between the push of the marked pair and its pop");
     finish_run();
     test_done = 1'b1;
   end
@@ -2283,7 +2565,8 @@ module canastero_ec_tb;
         end else ring_request_only(KIND_READ, REG_HALT_COUNT, 0);
         begin
           wait_packet_edge(pulse == 0 ? 2 : 2 * pulse + 1);
-          #(random_range(1, 30));
+          // The half nanosecond keeps the assertion off the monitor's falling edge.
+          #(random_range(1, 30) + 0.5);
           rst_ring_n = 1'b0;
         end
       join
@@ -2344,7 +2627,7 @@ module canastero_ec_tb;
         ring_request_only(KIND_WRITE, lane_address(lane, word), new_word);
         begin
           wait_packet_edge(7 + pulse);
-          #(random_range(1, 38));
+          #(random_range(1, 38) + 0.5);
           rst_ring_n = 1'b0;
         end
       join
@@ -2805,7 +3088,7 @@ module canastero_ec_tb;
         ring_request_only(KIND_WRITE, lane_address(lane, word), new_word);
         begin
           wait_packet_edge(7 + race);
-          #(random_range(1, 38));
+          #(random_range(1, 38) + 0.5);
           rst_ring_n = 1'b0;
         end
       join
@@ -3009,7 +3292,7 @@ module canastero_ec_tb;
     // clk_ring: a request whose first byte meets the first edge after the release
     for (int pulse = 0; pulse < 2; pulse++) begin
       @(posedge clk_ring);
-      #(random_range(1, 30));
+      #(random_range(1, 30) + 0.5);
       rst_ring_n = 1'b0;
       ring_cycles(random_range(2, 5));
       fork
@@ -3093,6 +3376,57 @@ module canastero_ec_tb;
     test_done = 1'b1;
   end
 
+  // A noiseless linear echo of six taps on zero commissioning taps and a
+  // driver model that passes the reference through. The cancellation is the
+  // echo power over the power of the cancelled samples in the last pairs.
+  localparam int  CANCEL_PAIRS = 3000;
+  localparam int  CANCEL_WINDOW = 1000;
+  localparam int  CANCEL_LANE_STEP = 2;
+  localparam int  CANCEL_AMPLITUDE = 4000;
+  localparam real CANCEL_LIMIT_DB = 11.0;
+
+  initial begin
+    real echo_power;
+    real residual_power;
+    real cancel_db;
+    int  counted;
+    wait (test == TEST_CANCEL);
+    echo_gain_i = '{-0.0221, 0.0013, 0.0061, -0.0074, 0.0051, -0.0013};
+    echo_gain_q = '{-0.0203, 0.0149, -0.0079, 0.0013, 0.0032, -0.0048};
+    linear_amplitude = CANCEL_AMPLITUDE;
+    bring_up();
+    bus_random = 1'b0;
+    data_kind = DATA_LINEAR;
+    source_mode = SOURCE_STEADY;
+    control_identity = 1'b1;
+    start_processing(1, 1, CANCEL_LANE_STEP, 15);
+    control_identity = 1'b0;
+    dsp_cycles(CANCEL_PAIRS * SAMPLE_CYCLES);
+    finish_run();
+
+    // the last pairs processed
+    echo_power = 0.0;
+    residual_power = 0.0;
+    counted = 0;
+    for (int index = cursor; index >= 0 && counted < CANCEL_WINDOW; index--) begin
+      if (!pairs[index].processed) continue;
+      echo_power += real'(word_i(pairs[index].rx)) ** 2 + real'(word_q(pairs[index].rx)) ** 2;
+      residual_power += real'(word_i(pairs[index].out_data)) ** 2 + real'(word_q(pairs[index].out_data)) ** 2;
+      counted++;
+    end
+    if (counted < CANCEL_WINDOW || residual_power == 0.0 || echo_power == 0.0)
+      fail($sformatf("cancel: %0d pairs to measure", counted));
+    else begin
+      $display("cancel: %0d lanes, %0d pairs processed, S_lane %0d, echo power %0.0f over the last %0d",
+               lanes, outputs_total, CANCEL_LANE_STEP, echo_power / counted, counted);
+      cancel_db = 10.0 * $log10(echo_power / residual_power);
+      $display("FIGURE cancel_db %0.1f", cancel_db);
+      if (cancel_db < CANCEL_LIMIT_DB)
+        fail($sformatf("cancellation %0.1f dB over the last %0d pairs, below %0.1f dB", cancel_db, counted, CANCEL_LIMIT_DB));
+    end
+    test_done = 1'b1;
+  end
+
   // MAIN
 
   initial begin
@@ -3123,6 +3457,7 @@ module canastero_ec_tb;
       "ring_races": test = TEST_RING_RACES;
       "corners": test = TEST_CORNERS;
       "test_mode": test = TEST_TEST_MODE;
+      "cancel": test = TEST_CANCEL;
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $finish;
@@ -3141,7 +3476,9 @@ module canastero_ec_tb;
   // WATCHDOG
 
   initial begin
-    #(3.0e6);
+    wait (test != TEST_NONE);
+    if (test == TEST_CANCEL) #((CANCEL_PAIRS + 1000) * 1000.0);
+    else #(3.0e6);
     $display("BENCH FAIL: watchdog at %0.0f ns", $realtime);
     $finish;
   end
