@@ -96,10 +96,14 @@ A sample is taken on a rising edge of clk_conv where its valid is high. A pair
 is formed from one transmit and one received sample. Normally both arrive in
 the same cycle and form a pair at once. When only one arrives, it is held
 until the other kind arrives. A second sample of the same kind replaces the
-held one, which is discarded. The pairs formed are numbered by a 16-bit
-sequence number, which starts at 0 after ``rst_conv_n`` and wraps. Samples
-are not taken while ``rst_conv_n`` is asserted nor on the first three rising
-edges of clk_conv after its release; the fourth edge takes them.
+held one, which is discarded. If both kinds arrive while one is held, the two
+new samples form the pair and the held one is discarded. A pair reaches the
+FIFO on the second rising edge of clk_conv after it is formed at the earliest,
+so a pair formed on the last two edges before clk_conv stops waits until the
+clock runs again. The pairs formed are numbered by a 16-bit sequence number,
+which starts at 0 after ``rst_conv_n`` and wraps. Samples are not taken while
+``rst_conv_n`` is asserted nor on the first three rising edges of clk_conv
+after its release; the fourth edge takes them.
 
 The DSP processes pairs in order of their sequence numbers, and each
 processed pair gives exactly one cancelled sample. A pair is discarded, and
@@ -107,11 +111,19 @@ gives no cancelled sample, in these cases only:
 
 1. While the DSP is not accepting pairs, the converter port keeps only the
    newest pair formed. Each older pair formed in that time is discarded.
-2. When the DSP accepts again, it drops the FIFO entries ahead of the first
-   pair pushed with the restart mark.
-3. A reset of either clock domain of the pair FIFO flushes its entries.
+2. When the DSP stops accepting, it drops the pair that it has popped from
+   the FIFO and not yet taken, marked or not. When it accepts again, it drops
+   the FIFO entries ahead of the first marked one, which is the pair pushed
+   with the restart mark, or a marked pair that the converter port pushed
+   before it saw the DSP stop accepting. A cold start drops every pair in the
+   FIFO.
+3. A reset of either clock domain of the pair FIFO flushes its entries. After
+   a release of ``rst_conv_n`` the port pushes no pair before the flush
+   handshake has ended, on the ninth rising edge of clk_conv if clk_dsp runs,
+   and until then keeps only the newest pair formed, which it pushes with the
+   restart mark.
 4. A ``rst_dsp_n`` loses the pairs that the DSP holds.
-5. A same-kind replacement, above.
+5. A held sample replaced by a newer one of its kind, above.
 6. The FIFO is full when a pair is formed. The port then keeps the newest
    pair and discards the older one, with no record. This cannot happen while
    the DSP keeps its pace of 140 cycles against the 144 of the sample rate.
@@ -180,14 +192,16 @@ The node address of ``canastero_ec`` is 4'hC. A packet with another address
 passes unchanged, and so does every byte past the seventh. While the frame
 bit is low, ``ring_out_data`` repeats ``ring_in_data`` one cycle later. A
 packet for this node of fewer than 7 bytes is answered as far as it goes and
-starts no access.
+starts no access. A longer one is answered and starts its access as one of 7
+bytes.
 
 A packet with the node's address is answered in place. Its bytes leave one
 cycle later rewritten with the status, address and data of the previous
 access of this node. With the answer, the node starts the packet's own access,
 unless a previous access is still pending, the type is poll, or the type is
-unknown (status 4'hB for the next answer). The host therefore sends a request
-and then polls, or sends the next request, to learn the result.
+unknown (status 4'hB for the next answer). A packet answered 4'hA leaves no
+record, whatever its type. The host therefore sends a request and then polls,
+or sends the next request, to learn the result.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +231,9 @@ reported: the pending one for 4'hA, the packet's own for 4'h9 and 4'hB, and
 zero for 4'hC. A write that was refused or had status 4'hB had no effect on
 any register or memory. An access in flight when clk_dsp enters reset is
 answered 4'h9 once the node has seen the reset, while the reset may still be
-held. Its effect on registers is undone by the reset, and a coefficient write
+held. If clk_dsp had already answered it when the reset began, it is reported
+either as done (4'h8 with its word) or as refused (4'h9 with zero), never with
+a mixed word. Its effect on registers is undone by the reset, and a coefficient write
 may or may not have reached its SRAM, whose contents are untrusted after a
 clk_dsp reset anyway.
 
@@ -225,8 +241,12 @@ The node refuses an access without passing it to clk_dsp while clk_dsp is in
 reset or stopped (``dsp_stop_ack`` high, as seen through a synchronizer). The
 responder in clk_dsp, which runs on the free-running clock, accepts or refuses
 each access whole. It refuses every access while the DSP is stopping or
-stopped, and the accesses listed below while the DSP is busy. The clock gate
-does not close while an accepted access is in progress.
+stopped, and the accesses listed below while the DSP is busy. While clk_dsp
+is in reset, stopping or stopped, every read or write is answered 4'h9,
+mapped or not. An access that the node passed to clk_dsp before it saw
+``dsp_stop_ack`` high, and that is not answered when the clk_dsp pin stops,
+stays pending (4'hA) while the pin is stopped and is refused once it runs
+again. The clock gate does not close while an accepted access is in progress.
 
 Registers
 ---------
@@ -277,23 +297,29 @@ read 0, and writes to read-only registers are refused.
      - ``LAST_SEQ``
      - read
      - 16'hFFFF
-     - bits 15:0 the latest pair taken
+     - bits 15:0 the latest pair taken. The first pair taken after the
+       clk_dsp reset carries the mark, so 16'hFFFF means none here only while
+       ``HALT_COUNT`` reads 0, and in ``HALT_SEQ`` bits 31:16 only while it
+       reads 0 or 1.
    * - 16'h1000 + 16'h100 L + a
      - lane ``L`` coefficient word ``a``
      - read, write
      - none
-     - ``a`` 0 to 127 working taps, 128 to 255 commissioning taps
+     - word ``a`` (0 to 127) holds tap ``128 L + a`` and word ``128 + a``
+       its commissioning value
    * - 16'h1800 + a
      - basis SRAM word ``a``
      - read, write
      - none
      - ``a`` 0 to 127 basis history (words ``4 s + i`` of slot ``s`` = 0 to
        3 in use, ``i`` = 0, 1, 2 for orders 1, 3, 5, slot ``(k + 1) mod 4``
-       for the k-th pair after a cold start), 128 to 136 working, 192 to 200
-       commissioning model coefficients
+       for the k-th pair after a cold start, counting the first as k = 0),
+       128 to 136 working, 192 to 200 commissioning model coefficients, 137
+       to 191 and 201 to 255 plain memory
 
 Any other address, and lane ``L >= LANES``, gives status 4'hB. Coefficient
-words are written with symmetric saturation of each half.
+and basis words hold I in bits 31:16 and Q in bits 15:0, and are written with
+symmetric saturation of each half.
 
 Busy and ordering rules
 -----------------------
@@ -337,11 +363,13 @@ A cold start copies working from commissioning sets (lane coefficient words
 128 + k to k, basis words 192 to 200 to 128 to 136, with saturation), clears
 every history SRAM word, the basis history, the error, the lane hand-off
 registers, the driver model's held reference and pending error and the ``rx``
-pass register, and drops the pairs in the FIFO. It takes about 260 cycles.
-The first pair processed after it sees all history and error at zero.
+pass register, and drops every pair in the FIFO, marked or not. It takes
+about 260 cycles. The first pair processed after it sees all history and error
+at zero.
 
-A halt is any interval in which the DSP is not accepting. Its end is seen as
-the next marked pair.
+A halt is any interval in which the DSP is not accepting. The first pair that
+the converter port pushes after it has seen the halt carries the restart
+mark.
 
 Clock stop
 ----------
@@ -356,8 +384,10 @@ boundary, and ``dsp_stop_ack`` rises with it. While ``dsp_stop_ack`` is high, th
 pin may be stopped; it must run again before ``dsp_stop_req`` falls. When the
 request falls, the gate opens and ``dsp_stop_ack`` falls within 4 cycles. The
 first cancelled sample after that comes at most 288 clk_dsp cycles later,
-provided a pair is formed in the meantime. SRAM contents, taps, model
-coefficients, histories and registers are kept through the stop.
+counted from the fall of ``dsp_stop_ack``, or from the forming of the first
+pair after it if the converter port kept none through the halt. SRAM
+contents, taps, model coefficients, histories and registers are kept through
+the stop.
 
 Reset of one domain alone
 -------------------------
@@ -373,17 +403,22 @@ Reset of one domain alone
        are not trusted: the host must cold start and enable again. An access
        in flight is answered refused. After release the responder refuses a
        request that was already raised before it, so no access is repeated.
+       ``dsp_stop_ack`` is low while ``rst_dsp_n`` is asserted.
    * - ``rst_conv_n``
      - Pairing, the held samples, the sequence number and the FIFO write side
        are cleared, and the FIFO is flushed through the flush handshake. The
-       DSP keeps running and waits for the next pair, which carries the
-       restart mark.
+       DSP keeps running, and the pairs formed after the release reach it as
+       discard case 3 of the converter port gives.
    * - ``rst_sys_n``
      - The framer stages are cleared and the beats in them lost;
        ``bus_out_valid`` is low during reset.
    * - ``rst_ring_n``
      - The ring node restarts. ``ring_out_frame`` is low during reset, and
-       packets passing then are lost. An access already passed to clk_dsp is
+       packets passing then are lost. After the release the node takes the
+       next byte with the frame bit high as byte 0 of a packet, so the bytes
+       of a packet cut by the reset pass unchanged or are answered, and start
+       an access only if at least 7 of them are accepted after the release
+       (never for a packet of 7 bytes). An access already passed to clk_dsp is
        either performed whole, with the address and data that the host sent,
        or not at all; its result is lost. Registers in clk_dsp keep their
        values. After release the node answers 4'hC until its first access.

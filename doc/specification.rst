@@ -108,12 +108,16 @@ An update term multiplies a component ``x`` of a 16-bit value by a quantized
 error component ``q`` and a step ``2**-S``:
 
 - ``term(x, q, S) = 0`` if ``q`` is zero;
-- else with ``s = 15 + S - E``, ``term = -asr(x, s)`` for a negative ``q``
-  and ``asr(x, s)`` for a positive one.
+- else with ``s = 15 + S - E``, ``term = -rnd(x, s)`` for a negative ``q``
+  and ``rnd(x, s)`` for a positive one.
 
-``S`` is 0 .. 15, so ``s`` is 0 .. 30. The complex update of a 16-bit value
-``w`` by error ``e`` and reference ``x`` is ``w + e * conj(x)`` with each
-product replaced by its term:
+``S`` is 0 .. 15, so ``s`` is 0 .. 30. ``rnd(x, s)`` is ``x / 2**s`` rounded
+to nearest with halves away from zero: ``asr(x + 2**(s-1), s)`` for
+``x >= 0`` and ``-asr(-x + 2**(s-1), s)`` for a negative ``x``, and ``x`` for
+``s = 0``. The term of ``-x`` is then exactly minus that of ``x``, so the
+rounding carries no bias towards either sign of the error. The complex
+update of a 16-bit value ``w`` by error ``e`` and reference ``x`` is
+``w + e * conj(x)`` with each product replaced by its term:
 
 - ``dI = term(xI, eI, S) + term(xQ, eQ, S)``
 - ``dQ = term(xI, eQ, S) - term(xQ, eI, S)``
@@ -126,7 +130,16 @@ The driver model applies ``e(n)`` after it has formed ``y(n+1)``:
 ``a(k, m) = upd(a(k, m), e(n), b_k(n-m), S_model)``. So ``y(n+1)`` uses the
 coefficients updated through ``e(n-1)``, whatever the arrival timing.
 
-``S_lane`` and ``S_model`` are the ``STEP`` register's fields.
+``S_lane`` and ``S_model`` are the ``STEP`` register's fields as they stand
+when the update is made, so a ``STEP`` write between passes also applies to
+the error still pending.
+
+The filter is held to this depth of cancellation: with zero commissioning
+taps, ``a(1, 0) = 1.0``, ``S_lane = 2``, ``S_model = 15``, transmit samples
+uniform in -4000 .. 4000 and a noiseless linear echo of six taps whose
+gains have a magnitude of ``0.03 / (1 + k)``, the cancelled samples of pairs
+2,001 to 3,000 after the enable carry at least 11 dB less power than the
+echo (the testbench's run ``cancel``, with 3 and with 4 lanes).
 
 Saturation
 ~~~~~~~~~~
@@ -134,7 +147,7 @@ Saturation
 References and taps are held to -32767 .. 32767 wherever they are produced
 (driver model output, tap and coefficient updates, writes from the ring), so
 no complex product of two of them reaches ``2**31``. A ring write of 0x8000
-into either half of a coefficient word stores 0x8001.
+into either half of a coefficient or basis word stores 0x8001.
 
 Sizes of the sums: products are 32 bits, a lane sum of 128 products fits 40
 bits, and the sum of four lanes fits 42 bits.
@@ -524,22 +537,28 @@ starting or in reset), the converter port keeps only the newest pair in a
 holding register and discards older ones. The accepting flag is a four-phase
 handshake with the converter port:
 
-1. The DSP lowers ``accepting``.
+1. The DSP lowers ``accepting`` and drops the pair that it has popped from
+   the FIFO and not yet taken, marked or not.
 2. The converter port sees it low, starts to hold the newest pair, and returns
    ``halt_seen`` high.
 3. The DSP raises ``accepting`` again only after it has seen ``halt_seen``
    high, and from then on drops every FIFO entry ahead of the first marked
-   one.
+   one. A marked pair that is still in the FIFO then, pushed before the
+   converter port saw the halt, counts as the first marked one, so it and any
+   pair pushed behind it are processed before the held pair.
 4. The converter port sees ``accepting`` high, pushes the held pair (or, with
    none held, the next pair formed) with the restart mark, lowers
    ``halt_seen``, and pushes later pairs normally.
 
 Because step 3 waits for step 2, a halt is seen by the converter port even if
 clk_conv was stopped through the whole halt, or the halt was shorter than one
-clk_conv period. After a restart the DSP holds exactly one pair and no
-backlog builds up from stop to stop. The first cancelled sample comes about
-20 + D + 140 cycles after the gate opens, inside the limit of 288. A stop of
-clk_conv needs no handshake: the DSP waits for the next pair.
+clk_conv period. After a restart the DSP holds one pair, or in the case of
+step 3 also the earlier marked pair and any pair behind it, so no backlog
+builds up from stop to stop. A cold start drops every pair in the FIFO, so
+after a cold start the held pair is the first processed. The first cancelled
+sample comes about 20 + D + 140 cycles after the gate opens, inside the limit
+of 288. A stop of clk_conv needs no handshake: the DSP waits for the next
+pair.
 
 Crossings
 ---------
@@ -580,6 +599,11 @@ The pointers take two more stages than the flush request, so that after a
 reset of one side the other side is already blocked by the flush request when
 the cleared pointer arrives. Without that, the read side could see unequal
 pointers for one cycle and pop an old entry.
+
+The held words of the ring handshake (the request's address and data, the
+answer's status and word) carry no reset. A reset of one side clears its
+request or acknowledge at once, while the other side may still take the words
+for two more edges of its clock, so the words must keep their value.
 
 Size
 ----
