@@ -132,16 +132,25 @@ $(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_route.sha $(OUT_DIR)/7_grt.odb
 # TIMING ECO
 # Repair on the extracted parasitics of the routed design, then an incremental route.
 eco: $(OUT_DIR)/8_1_eco.odb
-# Each round is a session of its own and reads the parasitics that the round before it extracted;
-# the last round writes 8_1_eco.
+# Each round is a session of its own and reads the parasitics that the round before it extracted.
+# A round's reroute can also lose slack (at 1d35859 the third round went from -0.271 to -0.798 ns
+# on one detoured net), so the round with the best clk_dsp setup slack on its own extraction
+# becomes 8_1_eco, with its parasitics and reports.
+ECO_FILES = .odb .spef _slow.spef _fast.spef .rpt _setup.rpt _hold_slow.rpt _hold_fast.rpt
 $(OUT_DIR)/8_1_eco.odb: $(OUT_DIR)/8_1_eco.sha $(OUT_DIR)/8_route.odb
-	@input=8_route; for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    if [ $$round -eq $(ECO_ROUNDS) ]; then output=8_1_eco; else output=8_1_eco_$$round; fi; \
+	@input=8_route; best=; best_slack=; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    output=8_1_eco_$$round; \
 	    echo "ECO round $$round: $$input to $$output"; \
 	    ( time env ECO_INPUT=$$input ECO_OUTPUT=$$output openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	        -log $(LOG_DIR)/$$output.log flow/eco.tcl ) 2> $(LOG_DIR)/$$output.time || exit 1; \
 	    cat $(OUT_DIR)/$$output.rpt; input=$$output; \
-	done
+	    slack=$$(sed -n 's/^clk_dsp   setup WNS \([-0-9.]*\) .*/\1/p' $(OUT_DIR)/$$output.rpt | tail -n 1); \
+	    [ -n "$$slack" ] || { echo "ECO round $$round: no clk_dsp setup slack in $$output.rpt"; exit 1; }; \
+	    if [ -z "$$best" ] || awk "BEGIN { exit !($$slack > $$best_slack) }"; then best=$$output; best_slack=$$slack; fi; \
+	done; \
+	echo "ECO rounds: $$best kept, clk_dsp setup $$best_slack ns"; \
+	for suffix in $(ECO_FILES); do cp -f $(OUT_DIR)/$$best$$suffix $(OUT_DIR)/8_1_eco$$suffix.tmp || exit 1; done; \
+	for suffix in $(ECO_FILES); do mv -f $(OUT_DIR)/8_1_eco$$suffix.tmp $(OUT_DIR)/8_1_eco$$suffix; done
 
 # SCAN CHAIN ENDS
 # A chain that ends on a synchronizer stage other than the last is reordered on the routed database.

@@ -251,6 +251,47 @@ foreach net [$block getNets] {
     incr split_nets
 }
 report_line $report "tree nets over the fanout limit split: $split_nets, with $split_buffers buffers"
+
+# USEFUL SKEW
+# The longest stage of the driver model's multiplier ends at its sum_1 and carry_1 registers
+# (Booth rows and six compressor levels), while the stage after them (one compressor and an
+# 18-bit add) had 2.0 ns to spare. The clock pins of SKEW_SINKS on each leaf net move behind one
+# SKEW_BUFFER placed among them, which clocks them about 0.14 ns later at the slow corner.
+set skew_groups [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $::env(SKEW_SINKS) { if {[string match $pattern $name]} { set matched 1 } }
+    if {!$matched} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { error "useful skew: $name has no clock net" }
+    dict lappend skew_groups [[$clock_pin getNet] getName] $clock_pin
+}
+if {![dict size $skew_groups]} { error "useful skew: no register matches $::env(SKEW_SINKS)" }
+set skew_master [[ord::get_db] findMaster $::env(SKEW_BUFFER)]
+set skew_count 0
+set skew_pins 0
+dict for {name pins} $skew_groups {
+    set buffer [odb::dbInst_create $block $skew_master clkbuf_skew_$skew_count]
+    set branch [odb::dbNet_create $block clknet_skew_$skew_count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        $pin disconnect
+        $pin connect $branch
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr skew_count
+    incr skew_pins [llength $pins]
+}
+report_line $report "useful skew: $skew_pins clock pins behind $skew_count buffers ($::env(SKEW_BUFFER))"
 global_connect
 detailed_placement
 

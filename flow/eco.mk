@@ -15,5 +15,7 @@ ECO_ROUNDS = 3
 ECO_SETUP_MARGIN = 0.1
 # A stage slower than this (ns, slow corner) on a path under that margin, whose driver is not a
 # buffer, gets this buffer beside it to drive its net (flow/eco.tcl, WEAK DRIVERS ON LONG NETS).
-ECO_WEAK_STAGE = 0.6
+# The kit has one size of XOR and XNOR, which the repair cannot size up: in the driver model's
+# multiplier they took 0.46 to 0.58 ns on 35 to 46 fF, under the first threshold of 0.6 ns.
+ECO_WEAK_STAGE = 0.4
 ECO_WEAK_BUFFER = sg13g2_buf_4

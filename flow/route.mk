@@ -21,3 +21,8 @@ HOLD_MARGIN = 0.05
 # wires cost the driver model's multiplier 0.66 and 1.36 ns against the tree's estimate.
 TREE_SETUP_MARGIN = 0.3
 HOLD_BUFFER_PERCENT = 10
+# Registers clocked one buffer after their leaf (flow/cts.tcl, USEFUL SKEW). On the first routed
+# database with rounded update terms the stage into them missed by 0.563 ns at the slow corner and
+# the stage out of them had 2.0 ns to spare.
+SKEW_SINKS = u_dsp.u_driver.u_multiplier.sum_1* u_dsp.u_driver.u_multiplier.carry_1*
+SKEW_BUFFER = sg13g2_buf_2
