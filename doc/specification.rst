@@ -608,12 +608,13 @@ for two more edges of its clock, so the words must keep their value.
 Size
 ----
 
-With ``LANES`` = 3 the frozen RTL synthesizes to 46,517 standard cells and 7
-SRAMs, with 620,158 um2 of standard cells (release 1.1; release 1.0 had 72,751
-cells and 818,018 um2). The count leaves out the 2,961 ``sg13g2_buf`` cells of
-the netlist, because ABC adds them and the floorplan stage removes them. The
-synthesis flattens the multipliers and carry-save trees into the lane, the
-driver model and the error unit before mapping, keeps every other module
+With ``LANES`` = 3 the RTL of release 1.2 synthesizes to 47,526 standard
+cells and 7 SRAMs, with 629,729 um2 of standard cells. Release 1.1 had 46,517
+cells and 620,158 um2, and release 1.0 had 72,751 cells and 818,018 um2. The
+count leaves out the 3,016 ``sg13g2_buf`` cells of the netlist, because ABC
+adds them and the floorplan stage removes them. The synthesis flattens the
+multipliers, carry-save trees and update terms into the lane, the driver
+model and the error unit before mapping, keeps every other module
 whole until the mapped netlist is flattened, and maps the converter port,
 ring node, framer stages, reset synchronizers, pair FIFO and clock control
 for area and the rest for delay (the flow's settings ``SYNTH_FLATTEN`` and
@@ -637,31 +638,31 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - driver model
      - ``driver_model``
      - 1
-     - 7,039
+     - 7,263
+     - 741
      - 738
-     - 735
-     - 98,152
+     - 100,866
    * - lane
      - ``lane``
      - 3
-     - 26,773
-     - 2,400
-     - 2,515
-     - 367,240
+     - 27,493
+     - 2,403
+     - 2,518
+     - 373,785
    * - error unit
      - ``error_unit``
      - 1
-     - 2,586
+     - 2,605
      - 482
      - 564
-     - 48,397
+     - 48,498
    * - pass control
      - ``pass_control``
      - 1
      - 761
      - 113
      - 266
-     - 19,100
+     - 19,111
    * - DSP core glue
      - ``dsp_core``
      - 1
@@ -672,17 +673,17 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - clock control
      - ``clock_control``
      - 1
-     - 614
-     - 3
+     - 617
+     - 37
      - 107
-     - 9,905
+     - 10,101
    * - converter port
      - ``conv_port``
      - 1
-     - 445
+     - 448
      - 144
      - 169
-     - 12,525
+     - 12,528
    * - pair FIFO
      - ``pair_fifo``
      - 1
@@ -728,10 +729,10 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - total
      - 
      - 
-     - 40,854
-     - 5,663
-     - 5,055
-     - 620,158
+     - 41,823
+     - 5,703
+     - 5,061
+     - 629,729
    * - SRAM macros (estimate)
      - 
      - 7
@@ -744,62 +745,83 @@ are from the slow Liberty. Each row is rounded to 1 um2.
   clock gate is counted with the other cells.
 - The SRAM wrappers hold the memory enable gating and the tie cells on the
   macros' BIST, mask and delay pins.
-- The last lane has 131 cells fewer than the other two. Its hand-off register
-  (32 flip-flops) and the logic in front of it have no next lane to feed, and
-  the flow removes them after flattening. Before flattening the modules hold
-  46,648 cells. The unused result bits of the driver model's multiplier,
-  removed after flattening at release 1.0, now go before mapping, since the
-  multiplier is flattened into the driver model.
-- The synthesized netlist keeps one tie cell for each constant pin (5,663).
-  After placement the flow shares them: each tie cell drives up to 8 nearby
-  loads, the kit's fanout limit, and 992 remain (flow/place.tcl, TIE CELLS).
-- Compared with release 1.0, 98 flip-flops are gone: they held constants that
-  reach them across the flattened multiplier ports.
+- The flow removes 131 cells from the last lane after flattening. Its
+  hand-off register (32 flip-flops) and the logic in front of it have no next
+  lane to feed. The three lanes come from the same RTL but are mapped as three
+  modules, which synthesis does not make exactly equal. Without their SRAM
+  wrappers and with their tie cells, lanes 0, 1 and 2 hold 9,974, 10,009 and
+  9,913 cells (lane 2 held 10,044 before flattening). Before flattening the
+  modules hold 47,657 cells. The unused result bits of the driver model's
+  multiplier, removed after flattening at release 1.0, now go before mapping,
+  since the multiplier is flattened into the driver model.
+- The synthesized netlist keeps one tie cell for each constant pin (5,703).
+  After placement the flow shares them, and each tie cell drives up to 8
+  nearby loads, the kit's fanout limit (flow/place.tcl, TIE CELLS), and 997
+  remain after placement (release 1.1 kept 992 of its 5,663).
+- Compared with release 1.0, 92 flip-flops are gone. Release 1.1 removed 98
+  that held constants reaching them across the flattened multiplier ports,
+  and the rounded update terms of release 1.2 add 6, one in each lane and
+  three in the driver model.
+- Against release 1.1 the block grows by 1,009 cells. The lanes (723 cells)
+  and the driver model (227) grow because their update terms are now rounded.
+  The clock control gains 37, of which 34 are tie cells on the reset pins of
+  the ring answer flip-flops, which no longer have a reset. The error unit
+  and the converter port, whose RTL did not change, gain 22.
 - The SRAM area rests on the kit's abstract views and is an estimate.
 
 The first estimate was 32,600 cells for three lanes, with about 1,500 cells
 for each 16 x 16 multiply, and set about 1,400 cells of hold padding, tie
-cells and clock buffers apart. By the groups of that estimate:
+cells and clock buffers apart. By the groups of that estimate, with the tie
+cells counted in each group:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Estimate
-     - Release 1.0, with tie cells
-     - Release 1.1, with tie cells
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
    * - lanes (3)
      - 22,500
      - 52,852
      - 29,173
+     - 29,896
    * - driver model
      - 5,000
      - 8,629
      - 7,777
+     - 8,004
    * - error unit, pass control, clock control
      - 2,000
      - 5,753
      - 4,559
+     - 4,615
    * - converter port and FIFO
      - 1,200
      - 2,810
      - 2,401
+     - 2,404
    * - ring node and registers (the registers are in the clock control)
      - 1,500
      - 817
+     - 727
      - 727
    * - framer pipeline, resets
      - 400
      - 337
      - 327
+     - 327
    * - SRAM wrappers, DSP core and top glue
      - 
+     - 1,553
      - 1,553
      - 1,553
    * - total
      - 32,600
      - 72,751
      - 46,517
+     - 47,526
 
 At release 1.0 the causes of the difference were checked against its netlist and
 against three trial syntheses of the same RTL, each of which changed the flow's script in one
@@ -837,11 +859,13 @@ bound the causes and are not candidate netlists.
 Release 1.1 takes the first and third causes in: the arithmetic is flattened
 into its unit before mapping, and the tie cells are shared after placement.
 Area mapping is kept to the units whose timing has room, since mapping every
-unit for area left clk_dsp 1.247 ns short after placement (runs/area_recovery.rst).
-The block has 46,517 cells at synthesis and 41,846 once the tie cells are
-shared, 1.3 to 1.4 times the estimate. The requirements' figure of about 32,000
-cells is not met, mostly because of the Booth multipliers, and the table above
-takes the place of the estimate as the planned size.
+unit for area left clk_dsp 1.247 ns short after placement (runs, area
+recovery). Release 1.2 keeps that flow and flattens the new update terms with
+the rest of the arithmetic. The block has 47,526 cells at synthesis, 1.46
+times the estimate, and 42,820 once the tie cells are shared, 1.31 times
+(release 1.1 had 41,846, 1.28 times). The requirements' figure of about 32,000
+cells is not met, mostly because of the Booth multipliers, and the table by
+unit takes the place of the estimate as the planned size.
 
 Floorplan
 ---------
@@ -849,21 +873,25 @@ Floorplan
 The outline is a 3:2 rectangle with its long edges north and south, with the
 core sized for a starting utilization of 53% (synthesized standard cells and
 macros over the core area). The floorplan stage derives it from the
-synthesized area. At release 1.1 the synthesized cells take 620,209 um2 by
-their LEF outlines and the seven SRAMs 533,532 um2, so the core needs 2.18 mm2.
-With a 10.08 um margin that gives a die of 1,833.12 x 1,222.20 um (2,240,438
-um2) and a core of 1,812.96 x 1,198.26 um (53.1%). Release 1.0, from 818,048
-um2 of synthesized cells, had a die of 1,980.96 x 1,320.48 um. The stacked
-lane column is 1,143.5 um high, so it fits the core height with 55 um to spare
-and the history SRAM stays under its coefficient SRAM. The history SRAM stands
-at the bottom of the core and the coefficient SRAM at its top, so that the
-spare height is one channel, about 79 um between the SRAMs (55 um between
-their halos), in the middle of each lane column, free of cells, for the wires
-that cross the column (runs, routed pass). The SRAMs are rotated into columns so that their
-pin edge, which carries every signal pin on Metal2, faces the logic band of
-their unit. Each lane is one column, the coefficient SRAM (137 x 703 um
-rotated) above the history SRAM (119 x 417 um), with its logic band beside
-it. From west to east:
+synthesized area. At release 1.2 the synthesized cells take 629,778 um2 by
+their LEF outlines and the seven SRAMs 533,532 um2, so the core needs 2.19
+mm2. With a 10.08 um margin that gives a die of 1,838.88 x 1,225.98 um
+(2,254,430 um2) and a core of 1,818.72 x 1,202.04 um (53.2%), as the floorplan
+stage reports it. The core holds 318 rows of 3.78 um, and the row grid moves
+its lower edge to 11.34 um and its upper edge to 12.60 um below the die edge.
+Release 1.1, from 620,209 um2 of synthesized cells, had a die of 1,833.12 x
+1,222.20 um, and release 1.0, from 818,048 um2, a die of 1,980.96 x 1,320.48
+um. The stacked lane column, both SRAMs and the two halos between them, is
+1,143.5 um high, so it fits the core height with 58.6 um to spare and the
+history SRAM stays under its coefficient SRAM. The history SRAM stands at the
+bottom of the core and the coefficient SRAM at its top, so that the spare
+height is one channel in the middle of each lane column, 58.4 um between the
+SRAMs once their origins are snapped to 0.42 um (34.4 um between their halos).
+The channel is kept free of cells for the wires that cross the column (runs,
+routed pass). The SRAMs are rotated into columns so that their pin edge, which
+carries every signal pin on Metal2, faces the logic band of their unit. Each
+lane is one column, the coefficient SRAM (137 x 703 um rotated) above the
+history SRAM (119 x 417 um), with its logic band beside it. From west to east:
 
 .. list-table::
    :header-rows: 1
