@@ -578,3 +578,69 @@ release 1.1).
      - 50,972
      - 790,413 + 533,532
      - release_1_1
+   * - N1: rounded update terms, cold start drops the FIFO, answer words without reset; flow of release 1.1
+     - 1d35859 content (8 threads, 14 for routing and the ECO)
+     - final database
+     - +0.001 placed, +0.090 after the tree, -0.418 at global route, -0.563 routed, -0.524, -0.271, -0.798 after the ECO rounds (a fourth round at 6 threads: -0.366)
+     - -5.4 at global route
+     - +0.051 (fast, after the ECO)
+     - 0
+     - 0 router markers after the ECO
+     - 47,526 synthesized
+     - 629,778 + 533,532 synthesized
+     - repair_layout
+   * - S1: N1 with useful skew at the driver multiplier's sum_1 and carry_1
+     - a97498a without the ECO changes
+     - final database
+     - +0.090 after the tree, -0.349 at global route, -0.422 routed, -0.358, -0.485, -0.680 after the ECO rounds
+     - -5.5 at global route
+     - +0.013 (fast, round 1)
+     - 0
+     - 0 router markers after the ECO
+     - 
+     - 
+     - repair_layout
+   * - S2: S1 with the lanes' product words skewed too
+     - not committed
+     - global route, stopped
+     - -0.015 after the tree, -0.610 at global route
+     - -9.3 at global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repair_layout
+   * - T: S1 with a second worst-path repair after the tree
+     - not committed
+     - tree, stopped
+     - +0.090 after the tree (no change made)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repair_layout
+   * - S3: S1 with weak drivers buffered in the ECO from 0.4 ns
+     - a97498a content, from S1's routed database
+     - ECO
+     - -0.422 routed, -0.288, -0.232, -0.396 after the ECO rounds; round 2 kept
+     - -2.2 (round 2)
+     - +0.053 (fast, round 2)
+     - 
+     - 0 router markers after the ECO
+     - 
+     - 
+     - repair_layout
+   * - release 1.2 build: one make signoff in a clean clone, locked limits beside it
+     - 1cb6652 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - -0.230 (func, slow)
+     - 
+     - -0.015 (func, fast)
+     - 0
+     - SIGNOFF FAIL: 57 clock nets open (routing, LVS, parasitics), 107 DRC markers on them, views and record not rewritten; own clock-tree check failed (SRAM window, fast)
+     - 
+     - 803,120 + 533,532
+     - release_1_2

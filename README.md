@@ -21,7 +21,7 @@ west to east the basis SRAM column with the driver model, lane 0's column
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-Release 1.1 is signed off at commit `f77baa1`. Its release build is one `make
+Release 1.1 is signed off at commit `f77baa1`; release 1.2, which repairs three defects, is built but not signed off (below). Its release build is one `make
 signoff THREADS=8` at that commit, in a clean clone with an empty build
 folder and the locked limits beside it, with no stage reused (1 hour 30 minutes, 8
 threads, 14 for detailed routing and the ECO): every stage from synthesis to
@@ -33,6 +33,54 @@ folder of its own, gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: f
 Release 1.0 (`0c5cc40`) is described below; `git checkout 0c5cc40` and `make
 signoff THREADS=8` build it again (a rebuild in this job reproduced its final
 database: 82,770 cells, 1,039,551 um2, +0.020 ns after the scan-end stage).
+
+## Release 1.2: the repairs
+
+Release 1.2 repairs three defects of release 1.1 and lays the block out
+again. Its RTL, reference model and bench changed (`23bb4c0`), and the flow
+took two changes to meet the new layout (`a97498a`):
+
+- Update terms are rounded to nearest with halves away from zero. The
+  specification's terms floored, so each nonzero term carried half an LSB
+  against the sign of its error, and the filter did not cancel a noiseless
+  linear echo. The new bench run `cancel` gives 15.6 dB with three lanes
+  (`make bench-lanes`: 14.7 dB with four) where it is held to 11 dB; the old
+  arithmetic gave -10.0 and -11.9 dB.
+- A cold start drops every pair in the FIFO, marked or not. A marked pair
+  pushed just before a halt was processed after the cold start.
+- The ring answer words have no reset, so a clk_dsp reset leaves them as the
+  ring node may still take them. The acknowledge's reset could tear the
+  status and word that the node was taking.
+- The reset release check now measures the release from the netlist and
+  fails on a reset that bypasses the synchronizer, with a failing case for
+  each way (`make reset-release-bad`).
+- The interface and the specification state the rules that a reader had to
+  guess, and one that was false (the first pair after a `rst_conv_n`).
+
+The rounding adds 1,009 cells at synthesis (47,526, 629,778 um2), and the
+outline follows it: a die of 1,838.88 x 1,225.98 um. The first layout missed
+clk_dsp by 0.56 ns after routing, in the driver model's multiplier. The tree
+stage now clocks the multiplier's `sum_1` and `carry_1` registers one buffer
+late, since the stage after them had 2.0 ns to spare, the ECO buffers weak
+drivers from 0.4 ns (the kit's XOR cells come in one size), and the ECO keeps
+its best round. Three layouts still missed clk_dsp setup at the slow corner
+(`runs/repair_layout.rst`), so the target stands on the pending list.
+
+The release 1.2 build is one `make signoff THREADS=8` at `1cb6652` in a clean
+clone with an empty build folder and the locked limits beside it
+(`runs/release_1_2.rst`). It is not signed off: `SIGNOFF FAIL`, with 24 checks
+passed. clk_dsp setup misses by 0.230 ns at the slow corner and hold by
+0.015 ns at the fast corner (pending list), 57 clock nets of the kept ECO
+round are open (routing, LVS, parasitics, and 107 DRC markers on them), and
+the views and `runs/signoff.csv` were not written again from it. The bench
+(12 runs), gate simulation, coverage, mutants, equivalence, crossings, power
+and IR drop passed, and so did the own checks but the clock tree's, which
+found the SRAM clock pins 0.022 ns early against a window from 0.037 ns at
+the fast corner. The reset release check gave 3 edges at most on its final
+database (9 distribution flops, 5,061 flops, 4,436 tied off). Release 1.1
+stays the signed-off release, and the table below, the picture and `views/`
+are still release 1.1's.
+
 
 ## Targets and results
 
@@ -203,6 +251,41 @@ Closed:
   models checked against the flat timing.
 
 Open:
+- clk_dsp setup at the slow corner in release 1.2: -0.230 ns at sign-off
+  (pending list). Three layouts missed it (`runs/repair_layout.rst`): the
+  flow of release 1.1 (-0.563 ns routed, best ECO round -0.271 ns), useful
+  skew at the driver multiplier's `sum_1` and `carry_1` (-0.422 ns routed),
+  and with it weak drivers buffered in the ECO from 0.4 ns (best round
+  -0.232 ns). The misses sit in the driver model: its multiplier's
+  compressor stage and the coefficient update from its SRAM read capture,
+  where Booth select nets and the capture flops' fanout trees carry 0.1 to
+  0.27 pF. Each ECO round reroutes every net of a touched cell and the whole
+  clk_dsp trunk, and moved the slack by 0.1 to 0.5 ns on nets it did not aim
+  at. Not tried: a floorplan or placement change of the driver model's
+  multiplier, and register duplication in the RTL;
+- the cancellation that the bench holds the design to is 11 dB after 3,000
+  pairs with a weak echo (gains of 0.03/(1+k)), chosen so that the run fits
+  the bench's time budget and the old arithmetic fails it; it is not the
+  depth after 12,000 pairs of a stronger echo;
+- with four lanes only the `cancel` run is run (`make bench-lanes`); the two
+  `stop_restart` runs exceed the bench's limit of 50,000 cycles there,
+  because commissioning 512 taps takes longer;
+- the ring answer test (`reset_dsp`) cannot fail on the old design, since RTL
+  simulation cannot show a torn word;
+- after a `rst_ring_n` release, a packet cut by the reset can start an access
+  if 7 or more of its bytes follow the release (the interface says so); this
+  is the design's behaviour, not a rule asked for;
+- the reset release check counts clock edges in the netlist; that the
+  buffered reset arrives within its cycle is left to recovery and removal
+  timing, and its cell table is typed into the script;
+- release 1.2's build has 57 open clock nets, mostly the clk_dsp trunk as the
+  kept ECO round wrote it, which the scan-end stage read back without routing
+  it again; a hold miss of 0.015 ns at the fast corner on the basis SRAM's
+  `A_DIN[21]`; the SRAM clock pins 0.022 ns early at the fast corner against
+  the window's start of 0.037 ns; its views and record are not written
+  (`runs/release_1_2.rst`);
+- the integration notes and the design review's clock figures still give
+  release 1.1's layout;
 - the requirements' estimate of about 32,000 cells: the block has 46,517 at
   synthesis and 50,972 in the final database, mostly because of the Booth
   multipliers (the specification's Size section);
@@ -276,7 +359,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 4 minutes 38 seconds at commit `a224a7b` on this machine (9 of 9 steps passed); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds.
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds.
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
