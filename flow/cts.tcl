@@ -369,6 +369,58 @@ step_done $report "repair_design"
 repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 step_done $report "repair_timing setup"
+
+# SRAM INPUT HOLD
+# The SRAM inputs need up to 0.4 ns of hold at the fast corner, and hold repair puts its delay
+# cells on the driver pin whose loads miss hold. Where a register reached an SRAM pin through a
+# fanout buffer shared with logic, the delay went in front of that logic too: on release 1.2's
+# global route a dlygate4sd3 of 0.69 ns stood between lane 1's coef_b_wdata[27] and both the coef
+# SRAM's B_DIN[27] and its multiplier rows, on the worst clk_dsp path (-0.349 ns). The SRAM inputs
+# had 2.1 ns of setup to spare at the slow corner (own clock-tree check, release 1.2). So each SRAM
+# input under the hold margin first gets SRAM_HOLD_CELL in front of the pin alone, in up to
+# SRAM_HOLD_PASSES passes, and the general repair below finds them met. A reconnected tree of buffers
+# (the pins given a branch of their own at the first net back) lost 0.9 ns of setup on the nets it
+# lengthened, in a trial of this stage.
+set hold_master [[ord::get_db] findMaster $::env(SRAM_HOLD_CELL)]
+if {$hold_master eq "NULL"} { error "no master $::env(SRAM_HOLD_CELL)" }
+set padded 0
+for {set pass 1} {$pass <= $::env(SRAM_HOLD_PASSES)} {incr pass} {
+    set short {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![llength $pin] || [get_property $pin is_clock]} continue
+            set slack [get_property $pin slack_min]
+            if {![string is double -strict $slack]} { error "SRAM input [get_full_name $pin]: no readable hold slack ('$slack')" }
+            if {abs($slack) >= 1e6 || $slack >= $::env(HOLD_MARGIN)} continue
+            lappend short $iterm
+        }
+    }
+    report_line $report "SRAM input hold, pass $pass: [llength $short] pins under the margin of $::env(HOLD_MARGIN) ns"
+    if {![llength $short]} break
+    foreach iterm $short {
+        set net [$iterm getNet]
+        set cell [odb::dbInst_create $block $hold_master sram_hold_$padded]
+        set branch [odb::dbNet_create $block sram_hold_net_$padded]
+        $iterm disconnect
+        $iterm connect $branch
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $branch
+        lassign [$iterm getAvgXY] found x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr padded
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_line $report "SRAM input hold: $padded cells $::env(SRAM_HOLD_CELL) in front of SRAM pins"
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 step_done $report "repair_timing hold"

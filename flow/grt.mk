@@ -14,3 +14,5 @@ ROUTING_ITERATIONS = 30
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 15
+# Setup margin of the repair on the global routes (flow/grt.tcl).
+GRT_SETUP_MARGIN = 0.1

@@ -21,6 +21,10 @@ HOLD_MARGIN = 0.05
 # wires cost the driver model's multiplier 0.66 and 1.36 ns against the tree's estimate.
 TREE_SETUP_MARGIN = 0.3
 HOLD_BUFFER_PERCENT = 10
+# SRAM inputs under the hold margin get this delay cell in front of the pin alone, pass by pass,
+# before the general hold repair (flow/cts.tcl, SRAM INPUT HOLD).
+SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
+SRAM_HOLD_PASSES = 3
 # Registers clocked one buffer after their leaf (flow/cts.tcl, USEFUL SKEW). On the first routed
 # database with rounded update terms the stage into them missed by 0.563 ns at the slow corner and
 # the stage out of them had 2.0 ns to spare.

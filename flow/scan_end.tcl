@@ -97,44 +97,50 @@ while {[llength $nets]} {
 report_line $report "buffers left without a load and removed: $removed"
 
 # REROUTE
-# As in every ECO round, the clk_dsp trunk's nets are routed afresh: read back from an ECO round's
-# database, the router left 79 of them open when it routed only the moved connections.
-if {$swaps} {
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-report_line $report "nets rerouted: [dict size $touched]"
-global_route -end_incremental
-
+# The wires are routed again only if a chain end moved or the ECO's database has an antenna
+# violation; otherwise they stand as the ECO round routed them. When they are, the clk_dsp trunk's
+# nets are routed afresh too, as in every ECO round: read back from an ECO round's database, the
+# router left 79 of them open when it routed only the moved connections, and at release 1.2 (no
+# move, one antenna violation) the antenna repair's detailed route alone left 57 clock nets open
+# and 107 DRC markers on them.
 proc router_markers {text} {
     set counts [regexp -all -inline {Number of violations = (\d+)} $text]
     if {![llength $counts]} { error "the router printed no count of violations" }
     return [lindex $counts end]
 }
-set markers 0
-if {$swaps} {
-    utl::teeStringBegin
-    detailed_route -output_drc $::env(OUT_DIR)/8_2_scan_end_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-    set markers [router_markers [utl::teeStringEnd]]
-}
-# The router's clean-up can reroute other nets, so antennas are checked on the whole block and
-# repaired as in the ECO.
 set violations [check_antennas -report_file $::env(OUT_DIR)/8_2_scan_end_antennas.rpt]
-report_line $report "router violations: $markers"
-report_line $report "antenna violations: $violations"
-if {$violations} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+report_line $report "antenna violations in the ECO's database: $violations"
+set markers 0
+if {$swaps || $violations} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] $net }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    report_line $report "nets rerouted: [dict size $touched]"
+    global_route -end_incremental
     utl::teeStringBegin
     detailed_route -output_drc $::env(OUT_DIR)/8_2_scan_end_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     set markers [router_markers [utl::teeStringEnd]]
+    # The router's clean-up can reroute other nets, so antennas are checked on the whole block and
+    # repaired as in the ECO.
     set violations [check_antennas -report_file $::env(OUT_DIR)/8_2_scan_end_antennas.rpt]
-    report_line $report "router violations after antenna repair: $markers"
-    report_line $report "antenna violations after repair: $violations"
+    report_line $report "router violations: $markers"
+    report_line $report "antenna violations after the reroute: $violations"
+    if {$violations} {
+        repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+        utl::teeStringBegin
+        detailed_route -output_drc $::env(OUT_DIR)/8_2_scan_end_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+        set markers [router_markers [utl::teeStringEnd]]
+        set violations [check_antennas -report_file $::env(OUT_DIR)/8_2_scan_end_antennas.rpt]
+        report_line $report "router violations after antenna repair: $markers"
+        report_line $report "antenna violations after repair: $violations"
+    }
+} else {
+    global_route -end_incremental
+    report_line $report "nets rerouted: 0 (no chain end moved and no antenna violation)"
 }
 if {$markers} { lappend failures "$markers router violations" }
 if {$violations} { lappend failures "$violations antenna violations" }
