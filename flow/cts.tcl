@@ -295,44 +295,6 @@ report_line $report "useful skew: $skew_pins clock pins behind $skew_count buffe
 global_connect
 detailed_placement
 
-# EARLY MULTIPLICAND
-# The same stage starts at the multiplier's multiplicand register a_held, whose every bit reaches
-# every Booth row through a tree of buffers (1.2 to 1.6 ns from its clock pin to the first Booth
-# select on the routed database), while the stage into a_held had 0.73 ns to spare there. The clock
-# pins of EARLY_SINKS move from their leaf net to the leaf buffer's input net, one stage earlier,
-# as the SRAM clock pins do, wherever that net stays within EARLY_FANOUT loads.
-set early_moved 0
-set early_kept 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set matched 0
-    foreach pattern $::env(EARLY_SINKS) { if {[string match $pattern $name]} { set matched 1 } }
-    if {!$matched} continue
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} { error "early clock: $name has no clock net" }
-    set driver ""
-    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        report_line $report "early clock: $name kept on [$net getName] (no buffer drives it)"
-        incr early_kept
-        continue
-    }
-    set upstream [[$driver findITerm A] getNet]
-    set loads 0
-    foreach other [$upstream getITerms] { if {![$other isOutputSignal]} { incr loads } }
-    if {$loads >= $::env(EARLY_FANOUT)} {
-        report_line $report "early clock: $name kept on [$net getName] ([$upstream getName] has $loads loads)"
-        incr early_kept
-        continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $upstream
-    incr early_moved
-}
-if {!$early_moved} { error "early clock: no register of $::env(EARLY_SINKS) moved" }
-report_line $report "early clock: $early_moved clock pins moved one stage up, $early_kept kept"
-
 # CLK_DSP TRUNK
 # The trunk is every clk_dsp tree net from the pin to the leaf buffers whose loads are all tree
 # buffers or the root gate. It takes a rule of twice the layer width and spacing, and the routing

@@ -14,7 +14,5 @@ ROUTING_ITERATIONS = 30
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 15
-# Setup margin of the repair on the global routes (flow/grt.tcl). At be3b8df the repair reached
-# -0.054 ns on the global routes with a margin of 0.1, and detailed routing then read -0.285 ns:
-# the margin covers that loss.
-GRT_SETUP_MARGIN = 0.3
+# Setup margin of the repair on the global routes (flow/grt.tcl).
+GRT_SETUP_MARGIN = 0.1

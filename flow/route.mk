@@ -30,8 +30,3 @@ SRAM_HOLD_PASSES = 3
 # the stage out of them had 2.0 ns to spare.
 SKEW_SINKS = u_dsp.u_driver.u_multiplier.sum_1* u_dsp.u_driver.u_multiplier.carry_1*
 SKEW_BUFFER = sg13g2_buf_2
-# Registers clocked one stage before their leaf (flow/cts.tcl, EARLY MULTIPLICAND). On the routed
-# database of be3b8df the multiplier's worst paths started at a_held[17] and a_held[18] (-0.285 ns
-# after routing), and the stage into a_held had 0.73 ns to spare; the kit's fanout limit is 8.
-EARLY_SINKS = u_dsp.u_driver.u_multiplier.a_held*
-EARLY_FANOUT = 8
