@@ -39,54 +39,54 @@ set_load 0.020 [all_outputs]
 # Each budget counts from its clock's arrival at the named register clock pin, the one nearest
 # the mean arrival over the clock's registers at the slow and fast corners of the final layout.
 # CONVERTER, clk_conv
-set_input_delay -clock clk_conv -reference_pin [get_pins {u_fifo.entries[3][32]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {conv_tx_* conv_rx_*}]
-set_input_delay -clock clk_conv -reference_pin [get_pins {u_fifo.entries[3][32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {conv_tx_* conv_rx_*}]
+set_input_delay -clock clk_conv -reference_pin [get_pins {u_conv.pair_seq[13]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {conv_tx_* conv_rx_*}]
+set_input_delay -clock clk_conv -reference_pin [get_pins {u_conv.pair_seq[13]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {conv_tx_* conv_rx_*}]
 # FRAMER BUS, clk_sys
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -max 16.0 [get_ports {bus_in_*}]
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {bus_in_*}]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -max 16.0 [get_ports {bus_out_*}]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {bus_out_*}]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -max 16.0 [get_ports {bus_in_*}]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {bus_in_*}]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -max 16.0 [get_ports {bus_out_*}]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {bus_out_*}]
 # CANCELLED SAMPLES AND STOP ACKNOWLEDGE, clk_dsp
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {canc_* dsp_stop_ack}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {canc_* dsp_stop_ack}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {canc_* dsp_stop_ack}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {canc_* dsp_stop_ack}]
 # REGISTER RING, clk_ring
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {ring_in_*}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in_*}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {ring_out_*}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out_*}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {ring_in_*}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {ring_in_*}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {ring_out_*}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {ring_out_*}]
 # SCAN, 40.0% of the period: chains 0 to 4 on clk_dsp, 5 on clk_conv, 6 on clk_sys, 7 on clk_ring
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.g_lane[2].u_lane.acc_carry_q[12]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_conv -reference_pin [get_pins {u_fifo.entries[3][32]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_conv -reference_pin [get_pins {u_fifo.entries[3][32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_conv -reference_pin [get_pins {u_fifo.entries[3][32]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_conv -reference_pin [get_pins {u_fifo.entries[3][32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.packet_data[13]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_dsp.u_driver.basis_hold[17]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_conv -reference_pin [get_pins {u_conv.pair_seq[13]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_conv -reference_pin [get_pins {u_conv.pair_seq[13]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_conv -reference_pin [get_pins {u_conv.pair_seq[13]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_conv -reference_pin [get_pins {u_conv.pair_seq[13]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_sys -reference_pin [get_pins {u_framer_out.out_data[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.out_data[4]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
 # Every crossing between the asynchronous clocks, and every asynchronous input, is bounded to the
@@ -914,74 +914,74 @@ set_false_path -hold -from [get_cells {
 # The responder holds status and read data until the request falls, and the ring node samples
 # them only behind the acknowledge synchronizer.
 set_max_delay -ignore_clock_latency 40.0 -from [get_cells {
-    u_clock.ring_rdata[0]$_DFFE_PN0P_
-    u_clock.ring_rdata[10]$_DFFE_PN0P_
-    u_clock.ring_rdata[11]$_DFFE_PN0P_
-    u_clock.ring_rdata[12]$_DFFE_PN0P_
-    u_clock.ring_rdata[13]$_DFFE_PN0P_
-    u_clock.ring_rdata[14]$_DFFE_PN0P_
-    u_clock.ring_rdata[15]$_DFFE_PN0P_
-    u_clock.ring_rdata[16]$_DFFE_PN0P_
-    u_clock.ring_rdata[17]$_DFFE_PN0P_
-    u_clock.ring_rdata[18]$_DFFE_PN0P_
-    u_clock.ring_rdata[19]$_DFFE_PN0P_
-    u_clock.ring_rdata[1]$_DFFE_PN0P_
-    u_clock.ring_rdata[20]$_DFFE_PN0P_
-    u_clock.ring_rdata[21]$_DFFE_PN0P_
-    u_clock.ring_rdata[22]$_DFFE_PN0P_
-    u_clock.ring_rdata[23]$_DFFE_PN0P_
-    u_clock.ring_rdata[24]$_DFFE_PN0P_
-    u_clock.ring_rdata[25]$_DFFE_PN0P_
-    u_clock.ring_rdata[26]$_DFFE_PN0P_
-    u_clock.ring_rdata[27]$_DFFE_PN0P_
-    u_clock.ring_rdata[28]$_DFFE_PN0P_
-    u_clock.ring_rdata[29]$_DFFE_PN0P_
-    u_clock.ring_rdata[2]$_DFFE_PN0P_
-    u_clock.ring_rdata[30]$_DFFE_PN0P_
-    u_clock.ring_rdata[31]$_DFFE_PN0P_
-    u_clock.ring_rdata[3]$_DFFE_PN0P_
-    u_clock.ring_rdata[4]$_DFFE_PN0P_
-    u_clock.ring_rdata[5]$_DFFE_PN0P_
-    u_clock.ring_rdata[6]$_DFFE_PN0P_
-    u_clock.ring_rdata[7]$_DFFE_PN0P_
-    u_clock.ring_rdata[8]$_DFFE_PN0P_
-    u_clock.ring_rdata[9]$_DFFE_PN0P_
-    u_clock.ring_status[0]$_DFFE_PN1P_
-    u_clock.ring_status[1]$_DFFE_PN0P_
+    u_clock.ring_rdata[0]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[10]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[11]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[12]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[13]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[14]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[15]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[16]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[17]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[18]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[19]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[1]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[20]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[21]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[22]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[23]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[24]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[25]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[26]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[27]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[28]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[29]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[2]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[30]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[31]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[3]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[4]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[5]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[6]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[7]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[8]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[9]$_SDFFCE_PP0P_
+    u_clock.ring_status[0]$_SDFFCE_PP1P_
+    u_clock.ring_status[1]$_SDFFCE_PP0P_
 }] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_cells {
-    u_clock.ring_rdata[0]$_DFFE_PN0P_
-    u_clock.ring_rdata[10]$_DFFE_PN0P_
-    u_clock.ring_rdata[11]$_DFFE_PN0P_
-    u_clock.ring_rdata[12]$_DFFE_PN0P_
-    u_clock.ring_rdata[13]$_DFFE_PN0P_
-    u_clock.ring_rdata[14]$_DFFE_PN0P_
-    u_clock.ring_rdata[15]$_DFFE_PN0P_
-    u_clock.ring_rdata[16]$_DFFE_PN0P_
-    u_clock.ring_rdata[17]$_DFFE_PN0P_
-    u_clock.ring_rdata[18]$_DFFE_PN0P_
-    u_clock.ring_rdata[19]$_DFFE_PN0P_
-    u_clock.ring_rdata[1]$_DFFE_PN0P_
-    u_clock.ring_rdata[20]$_DFFE_PN0P_
-    u_clock.ring_rdata[21]$_DFFE_PN0P_
-    u_clock.ring_rdata[22]$_DFFE_PN0P_
-    u_clock.ring_rdata[23]$_DFFE_PN0P_
-    u_clock.ring_rdata[24]$_DFFE_PN0P_
-    u_clock.ring_rdata[25]$_DFFE_PN0P_
-    u_clock.ring_rdata[26]$_DFFE_PN0P_
-    u_clock.ring_rdata[27]$_DFFE_PN0P_
-    u_clock.ring_rdata[28]$_DFFE_PN0P_
-    u_clock.ring_rdata[29]$_DFFE_PN0P_
-    u_clock.ring_rdata[2]$_DFFE_PN0P_
-    u_clock.ring_rdata[30]$_DFFE_PN0P_
-    u_clock.ring_rdata[31]$_DFFE_PN0P_
-    u_clock.ring_rdata[3]$_DFFE_PN0P_
-    u_clock.ring_rdata[4]$_DFFE_PN0P_
-    u_clock.ring_rdata[5]$_DFFE_PN0P_
-    u_clock.ring_rdata[6]$_DFFE_PN0P_
-    u_clock.ring_rdata[7]$_DFFE_PN0P_
-    u_clock.ring_rdata[8]$_DFFE_PN0P_
-    u_clock.ring_rdata[9]$_DFFE_PN0P_
-    u_clock.ring_status[0]$_DFFE_PN1P_
-    u_clock.ring_status[1]$_DFFE_PN0P_
+    u_clock.ring_rdata[0]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[10]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[11]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[12]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[13]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[14]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[15]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[16]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[17]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[18]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[19]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[1]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[20]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[21]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[22]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[23]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[24]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[25]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[26]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[27]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[28]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[29]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[2]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[30]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[31]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[3]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[4]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[5]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[6]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[7]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[8]$_SDFFCE_PP0P_
+    u_clock.ring_rdata[9]$_SDFFCE_PP0P_
+    u_clock.ring_status[0]$_SDFFCE_PP1P_
+    u_clock.ring_status[1]$_SDFFCE_PP0P_
 }] -to [get_clocks clk_ring]
