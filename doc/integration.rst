@@ -13,10 +13,14 @@ floorplan in Canastero-EC specification.
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
 figure names the run that made it. The release build is one ``make signoff`` in a
-clean clone at ``f77baa1`` (release 1.1) with an empty build folder and the
-locked limits beside it, whose sign-off run gave SIGNOFF PASS (runs, release
-1.1). Release 1.0 (``0c5cc40``) had a die of 1,980.96 x 1,320.48 um; the notes
-at commit ``5e5850c`` describe that release.
+clean clone at ``255f5b6`` (release 1.3) with an empty build folder and the
+locked limits beside it (runs, release 1.3). It is not signed off:
+its sign-off run gave SIGNOFF OPEN, with every check passed but
+clk_dsp setup at the slow corner (-0.236 ns, in the driver model's
+multiplier), which stands on the pending list. The committed views are this build's. Release 1.1
+(``f77baa1``, die 1,833.12 x 1,222.20 um) is the signed-off release, and the
+notes at commit ``f77baa1`` describe it; release 1.0 (``0c5cc40``) had a die
+of 1,980.96 x 1,320.48 um, and the notes at ``5e5850c`` describe it.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +29,14 @@ at commit ``5e5850c`` describe that release.
      - Value
      - Run
    * - die
-     - 1,833.12 x 1,222.20 um (2.240 mm2)
+     - 1,838.88 x 1,225.98 um (2.254 mm2)
      - release build
    * - core
-     - 1,812.96 x 1,198.26 um inside a margin of 10.08 um
+     - 1,818.72 x 1,202.04 um inside a margin of 10.08 um
      - release build
    * - sign-off
-     - SIGNOFF PASS, 31 checks in both modes; the release bars (``--release``) on the same build
-     - release build, ``f77baa1``
+     - SIGNOFF OPEN, 30 checks passed in both modes; open: clk_dsp setup, -0.236 ns at the slow corner
+     - release build, ``255f5b6``
 
 Hand-off views
 --------------
@@ -70,7 +74,8 @@ The corners are those of sign-off: slow at 1.08 V and 125 C with the
 extracted capacitance 12% over nominal, typical at 1.20 V and 25 C, and fast
 at 1.32 V and -40 C with the capacitance 12% under nominal. Because the
 flow's extraction takes the same scale, the flow and the sign-off command
-read the same slack (both +0.102 ns setup in the release build).
+read nearly the same slack (clk_dsp setup -0.237 ns after the flow's last
+ECO round and -0.236 ns at sign-off in the release build).
 
 The committed LEF, Liberty models and SDCs are generated files. The sign-off
 command's ``rebuilt`` check compares each of them with the view just built,
@@ -123,52 +128,52 @@ and east edges and x on the north edge.
      - Metal3
      - ``conv_tx_data[31:0]``, ``conv_rx_data[31:0]``, interleaved, with
        ``conv_rx_valid`` and ``conv_tx_valid``
-     - 555.24 to 609.84 (valids at 573.72 and 582.96)
+     - 557.76 to 612.36 (valids at 576.24 and 585.48)
    * - west
      - Metal3
      - ``bus_in_data[71:0]``, ``bus_in_valid``
-     - 610.68 to 671.16 (valid at 670.32)
+     - 613.20 to 673.68 (valid at 672.84)
    * - east
      - Metal3
      - ``canc_data[31:0]``, ``canc_valid``, ``bus_out_data[71:0]``,
        ``bus_out_valid``, interleaved
-     - 567.00 to 655.20 (``canc_valid`` 617.40, ``bus_out_valid`` 610.68)
+     - 568.68 to 656.88 (``canc_valid`` 635.04, ``bus_out_valid`` 651.84)
    * - north
      - Metal2
      - ``clk_conv``, ``rst_conv_n``, ``rst_sys_n``, ``clk_sys``
-     - 466.56, 467.52, 468.48, 469.44
+     - 469.44, 470.40, 471.36, 472.32
    * - north
      - Metal2
      - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
        ``ring_out_frame``, ``clk_ring``, ``rst_ring_n``
-     - 901.44 to 932.16 (``clk_ring`` 932.16, ``rst_ring_n`` 905.28)
+     - 904.32 to 935.04 (``clk_ring`` 935.04, ``rst_ring_n`` 908.16)
    * - north
      - Metal2
      - ``dsp_stop_ack``, ``dsp_stop_req``, ``rst_dsp_n``, ``clk_dsp``
-     - 902.40, 908.16, 911.04, 916.80
+     - 905.28, 911.04, 913.92, 919.68
    * - north
      - Metal2
      - ``scan_out[7:0]``, ``test_mode``
-     - 904.32 to 931.20 (``test_mode`` 920.64)
+     - 907.20 to 934.08 (``test_mode`` 923.52)
    * - north
      - Metal2
      - ``scan_in[7:0]``, ``scan_en``
-     - 1,008.00 to 1,015.68 (``scan_en`` 1,015.68)
+     - 1,010.88 to 1,018.56 (``scan_en`` 1,018.56)
    * - over the core
      - TopMetal1
-     - ``VDD``, 25 vertical straps 2.2 um wide
-     - 23.68 to 1,788.80
+     - ``VDD``, 24 vertical straps 2.2 um wide
+     - 23.68 to 1,794.56
    * - over the core
      - TopMetal1
      - ``VSS``, 19 vertical straps 2.2 um wide
-     - 61.48 to 1,807.74
+     - 61.48 to 1,813.50
 
 The signal pins are 0.72 um deep and 0.20 um wide, at least 0.84 um apart on
 the west and east edges and 0.96 um apart on the north edge. ``clk_dsp`` is
 placed at the middle of the north edge with the root clock gate under it, and
-its pin is 0.30 x 0.60 um on Metal2, inside the outline (x 916.65 to 916.95,
-y 1,221.60 to 1,222.20). The supply straps run from y 10.7 to
-1,210.2 um. Over each SRAM column three of them (VDD, VSS, VDD) stand 20, 45
+its pin is 0.30 x 0.60 um on Metal2, inside the outline (x 919.53 to 919.83,
+y 1,225.38 to 1,225.98). The supply straps run from y 10.7 to
+1,214.0 um. Over each SRAM column three of them (VDD, VSS, VDD) stand 20, 45
 and 85 um from the column's pin edge.
 
 Clocks and port budgets
@@ -190,23 +195,23 @@ latest and mean register arrival of every clock at every corner.
      - Run
    * - clk_dsp
      - 6.7817 ns
-     - 1.812 / 1.187 / 0.844 ns
-     - 0.231 / 0.157 / 0.134 ns
+     - 1.936 / 1.258 / 0.867 ns
+     - 0.345 / 0.213 / 0.143 ns
      - release build
    * - clk_conv
      - 30.5176 ns
-     - 1.167 / 0.733 / 0.484 ns
-     - 0.032 / 0.027 / 0.025 ns
+     - 1.170 / 0.727 / 0.471 ns
+     - 0.041 / 0.033 / 0.030 ns
      - release build
    * - clk_sys
      - 10 ns
-     - 1.168 / 0.761 / 0.527 ns
-     - 0.133 / 0.090 / 0.066 ns
+     - 1.294 / 0.856 / 0.601 ns
+     - 0.342 / 0.239 / 0.177 ns
      - release build
    * - clk_ring
      - 40 ns
-     - 0.618 / 0.393 / 0.262 ns
-     - 0.020 / 0.017 / 0.017 ns
+     - 0.763 / 0.479 / 0.314 ns
+     - 0.054 / 0.039 / 0.030 ns
      - release build
 
 Every port budget counts from the mean arrival of its clock at the block's
@@ -337,7 +342,7 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - Run
    * - 0, 1, 2, 3
      - clk_dsp, behind the root gate
-     - 1,020, 1,020, 1,020, 1,020
+     - 1,021, 1,022, 1,021, 1,022
      - release build
    * - 4
      - clk_dsp, free-running
@@ -366,8 +371,8 @@ Shifting uses the mode ``shift``:
 In test mode the root clock gate is open, whatever ``dsp_stop_req`` does. No
 chain has a lockup latch, and no chain mixes clocks, so the tester may pulse
 the clocks in phase. In the release build the shift simulation on the
-final netlist returned all 1,036 bits of its pattern through every chain
-(``make scan-shift``), and ``shift`` met setup and hold (hold +0.059 ns).
+final netlist returned all 1,038 bits of its pattern through every chain
+(``make scan-shift``), and ``shift`` met setup and hold (hold +0.055 ns).
 Only shift is timed. Capture, with ``scan_en`` low and
 ``test_mode`` high, was not timed.
 
@@ -378,7 +383,7 @@ The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, listed with the
 pins above. We assume that the chip's TopMetal2 rails cross the block
 horizontally every 50 um, centred at y = 25 + 50 k um, VDD for even k and VSS
 for odd k, and that the chip connects each rail to every strap of its net
-that it crosses. That gives 528 feed points, 300 on the VDD straps and 228 on
+that it crosses. That gives 516 feed points, 288 on the VDD straps and 228 on
 the VSS straps, which stand in the ``[power]`` table of the sign-off
 configuration as printed by ``make feed-points``. A chip grid of another
 pitch or offset changes the points. ``FEED_RAIL_PITCH`` and
@@ -396,15 +401,15 @@ The static drops of the block and of the chip add, so the chip has 3% of the
      - Left to the chip
      - Run
    * - static drop on VDD
-     - 0.303% (3.64 mV)
-     - 2.697%
+     - 0.237% (2.84 mV)
+     - 2.763%
      - release build, estimate
    * - static drop on VSS
-     - 0.310% (3.72 mV)
-     - 2.690%
+     - 0.319% (3.82 mV)
+     - 2.681%
      - release build, estimate
    * - power on the bench workload, typical corner
-     - 84.42 mW (clock 29.3 mW, SRAMs 13.0 mW)
+     - 85.38 mW (clock 29.7 mW, SRAMs 13.0 mW)
      - 
      - release build, estimate
 
@@ -415,9 +420,8 @@ Fill and density
 
 The rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``). The block carries no decap cells and no metal fill. The
-sign-off DRC found no marker on the release build, with the kit's 862 rules
-in its sign-off run and with 590 in its release run, which leaves the extra
-rules out at this size, but it did not check density, so the chip's metal fill and density checks must cover
+sign-off DRC found no marker on the release build with the kit's 862 rules,
+but it did not check density, so the chip's metal fill and density checks must cover
 the block's area.
 
 Not analyzed and estimated

@@ -468,21 +468,24 @@ and, in parentheses, the Liberty figure it rests on. A negative E means late.
      - 0.36 to 1.96
    * - window measured on the release build
      - with padding and derates
-     - -0.081 to 2.281
-     - -0.070 to 2.875
-     - -0.025 to 1.733
+     - -0.032 to 2.098
+     - -0.041 to 2.909
+     - 0.008 to 1.764
    * - E measured on the release build
      -
-     - -0.007
-     - 0.022
-     - 0.027
+     - 0.085
+     - 0.075
+     - 0.060
 
 The hold bound of the address inputs alone asks for more at the slow corner
 than the skew limit allows, so no fixed early arrival can close the hold side.
 It is closed by padding instead. ``repair_timing -hold`` with a margin of
 0.05 ns runs after the tree is built and again in the ECO on the parasitics
 extracted from the routed design, and puts delay cells (sg13g2_dlygate4sd3_1,
-about 0.7 ns at the slow corner) in front of the inputs that miss. Each
+about 0.7 ns at the slow corner) in front of the inputs that miss. Before it,
+after the tree, each SRAM input under that margin gets such a cell in front
+of the SRAM pin alone, so that the register's other loads do not wait behind
+it. Each
 lowers the input hold bound of its path by its delay. The early clock only
 reduces the padding needed. On the late side the skew limit binds long before
 any timing bound.
@@ -494,11 +497,10 @@ d from the other two, so the window is E - min(input hold slack, read setup
 slack) to E + min(input setup slack, read hold slack). The clock tree check
 (``make clock-tree``) measures it on the final database with the sign-off
 parasitics and the derates, and fails when E lies outside it at any corner.
-The measured rows come from the release 1.1 build (runs, release 1.1), where E
-stands closest to the hold side at every corner, with +0.074, +0.093 and
-+0.052 ns of input hold slack (slow, typical, fast); at the slow corner the
-SRAM clock pins arrive 7 ps after the registers' mean, inside the window.
-Release 1.0 measured E at 0.125, 0.084 and 0.051 ns. The padding in front of
+The measured rows come from the release 1.3 build (runs, release 1.3), where E
+stands closest to the hold side at every corner, with +0.117, +0.116 and
++0.052 ns of input hold slack (slow, typical, fast). Release 1.1 measured E
+at -0.007, 0.022 and 0.027 ns, and release 1.0 at 0.125, 0.084 and 0.051 ns. The padding in front of
 the SRAM inputs makes up the difference.
 
 Resets

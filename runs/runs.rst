@@ -644,3 +644,80 @@ release 1.1).
      - 
      - 803,120 + 533,532
      - release_1_2
+   * - closure trial I: a buffer branch for each shared SRAM input
+     - 1cb6652 content, scratch copy of the flow
+     - tree
+     - -0.786 after the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sram_inputs_grt_repair
+   * - closure trial A: driver model stacked compactly, SRAM inputs padded alone
+     - 1cb6652 content, scratch copy of the flow
+     - global route
+     - -0.382 at global route (+0.054 after the tree)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - sram_inputs_grt_repair
+   * - closure trial B: release 1.2 placement, SRAM inputs padded alone; with the setup repair on the global routes as a probe
+     - 1cb6652 content, scratch copy of the flow
+     - global route
+     - -0.297 at global route, -0.054 after the probe's repair (+0.181 after the tree)
+     - 
+     - -0.115 (fast, global route)
+     - 0
+     - 
+     - 
+     - 
+     - sram_inputs_grt_repair
+   * - run C: B with the setup repair on the global routes, to the hand-off (views run)
+     - be3b8df (8 threads, 14 for routing and the ECO)
+     - hand-off
+     - -0.285 routed; ECO rounds -0.532, -0.551, -0.237 (round 3 kept); -0.236 at sign-off
+     - -0.372 (ECO round 3)
+     - +0.052 (fast, sign-off)
+     - 0
+     - 0 router markers after the ECO and the scan-end stage
+     - 50,542 synthesized
+     - 802,629 + 533,532
+     - sram_inputs_grt_repair
+   * - trial D: C with the multiplicand register clocked one stage early and a global-route margin of 0.3 ns
+     - ed9ea11 (withdrawn in 809eef8)
+     - ECO round 1 (stopped)
+     - -0.030 at global route, -0.347 routed
+     - -1.675 (routed)
+     - -0.115 (fast, routed, before the ECO)
+     - 0
+     - 
+     - 
+     - 
+     - sram_inputs_grt_repair
+   * - trial E: C with two useful-skew buffers in series at sum_1 and carry_1
+     - 255f5b6 content, scratch copy of the flow
+     - detailed route (stopped)
+     - -0.037 at global route, -0.473 routed
+     - -1.984 (routed)
+     - -0.101 (fast, routed, before the ECO)
+     - 0
+     - 
+     - 
+     - 
+     - sram_inputs_grt_repair
+   * - release 1.3 build: one make signoff in a clean clone, locked limits beside it
+     - 255f5b6 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - -0.236 (func, slow)
+     - -0.369 (sign-off, 3 endpoints)
+     - +0.052 (func, fast)
+     - 0
+     - 0 markers, 862 rules; SIGNOFF OPEN (30 passed, open: slack); every own check passed
+     - 50,542 (sign-off count), 52,176 after the ECO
+     - 802,629 + 533,532
+     - release_1_3

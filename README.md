@@ -14,31 +14,38 @@ runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 
 ![Routed design](doc/layout.png)
 
-The picture is the final database of the release 1.1 build
+The picture is the final database of the release 1.3 build
 (`make layout`, signal wires on Metal2 to Metal5, supply grid hidden): from
 west to east the basis SRAM column with the driver model, lane 0's column
 (coefficient SRAM above history SRAM) with its logic band to the east, the
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-Release 1.1 is signed off at commit `f77baa1`; release 1.2, which repairs three defects, is built but not signed off (below). Its release build is one `make
-signoff THREADS=8` at that commit, in a clean clone with an empty build
-folder and the locked limits beside it, with no stage reused (1 hour 30 minutes, 8
+Release 1.1 is signed off at commit `f77baa1`. Releases 1.2 and 1.3 repair
+three defects of it and are built but not signed off: clk_dsp setup misses
+at the slow corner (below). The release 1.3 build is one `make signoff
+THREADS=8` at commit `255f5b6`, in a clean clone with an empty build folder
+and the locked limits beside it, with no stage reused (2 hours 11 minutes, 8
 threads, 14 for detailed routing and the ECO): every stage from synthesis to
 the GDS, the hand-off set, the sign-off command and the own checks. The
-sign-off command gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults` (lock, goals, rebuilt and record included),
-and every own check passed (scan shift, clock tree, four-state reset, the floorplan and scan targets, reset release, utilization and the Liberty check). `signoff run --release` on that build, with an output
-folder of its own, gave `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels, faults` (`runs/release_1_1.rst`).
+sign-off command gave `SIGNOFF OPEN canastero_ec (not signed off): 30 passed; open: slack; not applicable: frozen, levels, faults`, and every own check passed (`runs/release_1_3.rst`).
+The targets table below, the picture, `views/`, `runs/signoff.csv` and the
+integration notes give release 1.3's figures; the release 1.1 and 1.0
+sections keep their own.
 
-Release 1.0 (`0c5cc40`) is described below; `git checkout 0c5cc40` and `make
-signoff THREADS=8` build it again (a rebuild in this job reproduced its final
-database: 82,770 cells, 1,039,551 um2, +0.020 ns after the scan-end stage).
+Release 1.1 was one `make signoff THREADS=8` at `f77baa1` in the same way:
+`SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels,
+faults` (lock, goals, rebuilt and record included), every own check passed,
+and `signoff run --release` on that build gave the same verdict
+(`runs/release_1_1.rst`). `git checkout f77baa1` and `make signoff
+THREADS=8` build it again. Release 1.0 (`0c5cc40`) is described below; a
+rebuild reproduced its final database (82,770 cells, 1,039,551 um2, +0.020
+ns after the scan-end stage).
 
-## Release 1.2: the repairs
+## Releases 1.2 and 1.3: the repairs
 
 Release 1.2 repairs three defects of release 1.1 and lays the block out
-again. Its RTL, reference model and bench changed (`23bb4c0`), and the flow
-took two changes to meet the new layout (`a97498a`):
+again. Its RTL, reference model and bench changed (`23bb4c0`):
 
 - Update terms are rounded to nearest with halves away from zero. The
   specification's terms floored, so each nonzero term carried half an LSB
@@ -60,76 +67,90 @@ took two changes to meet the new layout (`a97498a`):
 The rounding adds 1,009 cells at synthesis (47,526, 629,778 um2), and the
 outline follows it: a die of 1,838.88 x 1,225.98 um. The first layout missed
 clk_dsp by 0.56 ns after routing, in the driver model's multiplier. The tree
-stage now clocks the multiplier's `sum_1` and `carry_1` registers one buffer
+stage clocks the multiplier's `sum_1` and `carry_1` registers one buffer
 late, since the stage after them had 2.0 ns to spare, the ECO buffers weak
 drivers from 0.4 ns (the kit's XOR cells come in one size), and the ECO keeps
-its best round. Three layouts still missed clk_dsp setup at the slow corner
-(`runs/repair_layout.rst`), so the target stands on the pending list.
+its best round (`a97498a`, `runs/repair_layout.rst`).
 
-The release 1.2 build is one `make signoff THREADS=8` at `1cb6652` in a clean
-clone with an empty build folder and the locked limits beside it
-(`runs/release_1_2.rst`). It is not signed off: `SIGNOFF FAIL`, with 24 checks
-passed. clk_dsp setup misses by 0.230 ns at the slow corner and hold by
-0.015 ns at the fast corner (pending list), 57 clock nets of the kept ECO
-round are open (routing, LVS, parasitics, and 107 DRC markers on them), and
-the views and `runs/signoff.csv` were not written again from it. The bench
-(12 runs), gate simulation, coverage, mutants, equivalence, crossings, power
-and IR drop passed, and so did the own checks but the clock tree's, which
-found the SRAM clock pins 0.022 ns early against a window from 0.037 ns at
-the fast corner. The reset release check gave 3 edges at most on its final
-database (9 distribution flops, 5,061 flops, 4,436 tied off). Release 1.1
-stays the signed-off release, and the table below, the picture and `views/`
-are still release 1.1's.
+The release 1.2 build (`1cb6652`, `runs/release_1_2.rst`) gave `SIGNOFF
+FAIL`: clk_dsp setup -0.230 ns and hold -0.015 ns, 57 clock nets left open
+by the scan-end stage, which read back the trunk of the kept ECO round
+without routing it again, and the SRAM clock pins 0.022 ns early at the fast
+corner against their window.
 
+Release 1.3 changes only the flow (`be3b8df`, `runs/sram_inputs_grt_repair.rst`):
+
+- After the tree, each SRAM input under the hold margin gets a delay cell in
+  front of the SRAM pin alone, before the general hold repair (241 cells). In
+  release 1.2 one delay cell served an SRAM pin and a lane's Booth rows
+  together.
+- Setup is repaired on the global routes (-0.297 to -0.054 ns in 13 s).
+- The scan-end stage checks antennas first, and when it reroutes it routes
+  the clk_dsp trunk afresh; on release 1.2's kept ECO database it left no
+  open net.
+
+In the release 1.3 build, clk_dsp setup was +0.181 ns after the tree,
+-0.054 ns at global route and -0.285 ns after detailed routing; the ECO
+rounds read -0.532, -0.551 and -0.237 ns, and the third was kept. Sign-off
+reads -0.236 ns at the slow corner (3 endpoints, `digits_1[1]` to `sum_1[8]`
+in the driver model's multiplier), and hold is met (+0.052 ns at the fast
+corner). Routing, LVS, DRC, antennas, IR drop, the views, the record and every
+other check passed, and so did every own check, the clock tree's SRAM window
+among them. Four layouts and two further trials missed clk_dsp
+setup by 0.23 to 0.47 ns after routing, always in the multiplier's first stage,
+which starts at the high-fanout Booth digit and multiplicand registers: the
+target stays on the pending list.
 
 ## Targets and results
 
-Figures come from the release 1.1 build described above (commit `f77baa1`)
+Figures come from the release 1.3 build described above (commit `255f5b6`)
 and from the sign-off command's run on its GDS and database in both modes,
-unless a row says otherwise. Flow figures are at the slow corner with the flow's
-estimated or extracted parasitics, which take the sign-off corners'
-capacitance scale (12% over nominal at the slow corner, 12% under at the
-fast one); placement timing is before the tree. SRAM figures rest on the
-kit's abstract Liberty views of the macros and are estimates.
+unless a row says otherwise (`runs/release_1_3.rst`). Flow figures are at the
+slow corner with the flow's estimated or extracted parasitics, which take
+the sign-off corners' capacitance scale (12% over nominal at the slow
+corner, 12% under at the fast one); placement timing is before the tree.
+SRAM figures rest on the kit's abstract Liberty views of the macros and are
+estimates.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
-| cancelled-sample spacing while pairs are queued | 144 cycles at most | 140 | bench `workload`, `FIGURE cycles_per_sample` | met on RTL |
+| cancelled-sample spacing while pairs are queued | 144 cycles at most | 140 | bench `workload`, `bench_cycles_per_sample` | met on RTL |
 | error loop, last coefficient read to error in every lane | 12 cycles at most | 12 | RTL assertion in every bench run | met on RTL, no spare cycle |
-| restart to first cancelled sample | 288 cycles at most | 184 to 188 | bench `stop_restart` | met on RTL and on the final netlist |
-| clock stop after the sample boundary | 6 cycles at most | 4 after the last cancelled sample | bench `stop_restart` | met on RTL and on the final netlist |
-| bench runs | all pass on RTL and netlists | bench 17 of 17 items (11 runs, the test-mode run among them); gate simulation 22 of 22 on the synthesized and the final netlists | sign-off `bench`, `gatesim` | met |
-| coverage | 90% of lines and branches | 99.70% lines, 99.53% branches | sign-off `coverage`, also in CI | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
+| restart to first cancelled sample | 288 cycles at most | within the limit in the 16 restart checks of the two `stop_restart` runs (release 1.1's bench measured 184 to 188) | bench `stop_restart` | met on RTL and on the final netlist |
+| clock stop after the sample boundary | 6 cycles at most | within the limit in the 40 gate checks of the same runs (release 1.1: 4 after the last cancelled sample) | bench `stop_restart` | met on RTL and on the final netlist |
+| cancellation of a linear echo | 11 dB at least (the specification's Updates) | 15.6 dB with three lanes, 14.7 dB with four | bench `cancel`, `make bench-lanes` | met on RTL and on the final netlist |
+| bench runs | all pass on RTL and netlists | bench 18 of 18 items (12 runs); gate simulation 24 of 24 on the synthesized and the final netlists | sign-off `bench`, `gatesim` | met |
+| coverage | 90% of lines and branches | 99.70% lines, 99.54% branches | sign-off `coverage`, also in CI | met |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
 | equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
-| cells | about 32,000 (an estimate) | 46,517 synthesized with 3 lanes (without ABC's buffers; sign-off counts 49,478), 5,663 of them tie cells; 41,846 once the tie cells are shared; 50,972 in the final database | `make synth`, `make unit-size`, `make area-growth` | estimate corrected: the specification's size by unit is the planned size |
-| standard-cell area at synthesis | at most 695,000 um2 (15% under release 1.0) | 620,158 um2 (24.2% under 818,018) | `make unit-size` | met |
-| outline | 3:2, long edges north and south; die area at most 2,616,000 um2 | die 1,833.12 x 1,222.20 um, 2,240,438 um2 | floorplan, sign-off `goals` | met |
-| starting utilization | 53% | 53.11% (60.94% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
+| cells | about 32,000 (an estimate) | 47,526 synthesized with 3 lanes (without ABC's buffers; sign-off counts 50,542); 52,176 in the final database | `make synth`, `make unit-size`, flow reports | estimate corrected: the specification's size by unit is the planned size |
+| standard-cell area at synthesis | at most 695,000 um2 (15% under release 1.0) | 629,778 um2 | `make unit-size` | met |
+| outline | 3:2, long edges north and south; die area at most 2,616,000 um2 | die 1,838.88 x 1,225.98 um, 2,254,426 um2 | floorplan, sign-off `goals` | met |
+| starting utilization | 53% | 53.21% (61.12% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
 | clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | +0.001 ns, TNS 0 | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.812 ns slow, 1.187 typ, 0.844 fast | `make clock-tree` with the sign-off run's SPEF | met |
-| clk_dsp skew | 0.6 ns at most | 0.231 ns slow, SRAM pins included; 0.157 typ, 0.134 fast | same | met |
-| other clocks' skew | 0.8 ns at most | 0.133 ns at most (clk_sys, slow) | same | met |
-| clk_dsp trunk | upper metal, double width and spacing | 165 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
-| SRAM clock pins early | inside the window derived per corner | -0.007 ns in -0.081 to 2.281 (slow), 0.022 in -0.070 to 2.875 (typ), 0.027 in -0.025 to 1.733 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
-| clock slew | sign-off's 150 ps at the registers | 74.0 ps at most at the typical corner (clk_sys); SRAM clock pins 194 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
-| setup | 0 ns at every corner; no smaller margin than release 1.0's +0.020 ns | func: +0.102 ns at the slow corner (lane 1's multiplier, `one_i[7]` to `acc_rows_i[63]`), more than 2.4 ns at the typical and fast corners); shift met | sign-off `slack` | met, 102 ps of margin |
-| hold | 0 ns at every corner; no smaller margin than release 1.0's +0.036 ns | +0.052 ns at the fast corner (the basis SRAM's `A_DIN[15]`), +0.093 typical, +0.074 slow; shift +0.059 at the fast corner) | sign-off `slack` | met |
-| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.521 ns against 0.595 (lane 0's coefficient SRAM `B_DIN[9]`), worst capacitance 57.6 fF against 64 (lane 2's history SRAM `A_DOUT[22]`), fanout 8 of 8 at most | sign-off `electrical` | met |
-| recovery and removal | met at both corners | met | sign-off `slack` | met |
-| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,055 flops checked (4,396 without reset, tied off) | `make reset-release CHECK_STAGE=9_final` | met |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.936 ns slow, 1.258 typ, 0.867 fast | `make clock-tree` with the sign-off run's SPEF | met |
+| clk_dsp skew | 0.6 ns at most | 0.345 ns slow, SRAM pins and the useful skew at `sum_1` and `carry_1` included; 0.213 typ, 0.143 fast | same | met |
+| other clocks' skew | 0.8 ns at most | 0.342 ns at most (clk_sys, slow) | same | met |
+| clk_dsp trunk | upper metal, double width and spacing | 166 trunk nets on a rule of 0.4 um width and 0.42 um spacing, on Metal2 to Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
+| SRAM clock pins early | inside the window derived per corner | 0.085 ns in -0.032 to 2.098 (slow), 0.075 in -0.041 to 2.909 (typ), 0.060 in 0.008 to 1.764 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
+| clock slew | sign-off's 150 ps at the registers | 105.5 ps at most at the typical corner (clk_sys); 157.8 ps at the slow corner behind a useful-skew buffer; SRAM clock pins 198 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
+| setup | 0 ns at every corner | func: -0.236 ns at the slow corner (driver model's multiplier, `digits_1[1]` to `sum_1[8]`, 3 of 10,553 endpoints, -0.369 ns in all); +2.49 ns typical, +3.31 ns fast; shift met | sign-off `slack` | **missed at the slow corner** (pending list) |
+| hold | 0 ns at every corner | +0.052 ns at the fast corner (lane 1's coefficient SRAM `B_DIN[3]`), +0.115 typical, +0.117 slow; shift +0.055 at the fast corner | sign-off `slack` | met |
+| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.463 ns against 0.595 (lane 0's coefficient SRAM `B_DIN[9]`), worst capacitance 58.7 fF against 64 (lane 0's history SRAM `A_DOUT[7]`), fanout 6 of 8 at most | sign-off `electrical` | met |
+| recovery and removal | met at every corner | recovery +1.971 ns, removal +0.297 ns at worst | sign-off `slack` | met |
+| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,061 flops checked (4,436 without reset, tied off) | `make reset-release CHECK_STAGE=9_final` | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
-| scan shift | every chain flushes | 8 chains (4 of 1,020 flops, then 138, 519, 149 and 169), a 1,036-bit pattern returned whole through each, on the final netlist | `make scan-shift` | met |
+| scan shift | every chain flushes | 8 chains (1,021, 1,022, 1,021, 1,022, then 138, 519, 149 and 169), a 1,038-bit pattern returned whole through each, on the final netlist | `make scan-shift` | met |
 | floorplan and scan targets | the CI script's | all pass on the final database, no chain ending on a synchronizer stage but the last | `make check CHECK_STAGE=9_final` | met |
-| global route overflow | none | 0; clk_dsp -0.316 ns, TNS -4.9 ns at global route | `make grt` | met |
-| detailed routing | no marker | 0 markers after the router's rounds, after the antenna repair, after each of the three ECO rounds (+0.060, +0.102, +0.102 ns) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
-| routing, antennas | sign-off | 0 of 49,216 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
-| LVS | sign-off | 0 opens, 0 shorts; 119,408 instances, 49,435 nets and 293 ports compared | sign-off `lvs` | met |
-| DRC | sign-off | 0 markers with the kit's 862 KLayout rules in the release build's sign-off run; the `--release` run on the same build ran 590 (the command leaves the kit's extra rules out of a release of over 10,000 cells), also 0 markers; density not checked (the command's note) | sign-off `drc` | met |
-| static IR drop | 3% a rail | VSS 0.310% (3.72 mV), VDD 0.303% (3.64 mV), fed at the 528 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
-| power | reported | 84.42 mW on the bench workload, typical corner (clock 29.3 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate, as above) |
+| global route overflow | none | 0; clk_dsp -0.297 ns before the setup repair on the global routes, -0.054 ns after it | `make grt` | met |
+| detailed routing | no marker | 0 markers after the router's rounds, after the antenna repair, after each of the three ECO rounds (-0.532, -0.551, -0.237 ns; the third kept) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
+| routing, antennas | sign-off | 0 of 50,365 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
+| LVS | sign-off | 0 opens, 0 shorts; 120,901 instances, 50,589 nets and 293 ports compared | sign-off `lvs` | met |
+| DRC | sign-off | 0 markers with the kit's 862 KLayout rules; density not checked (the command's note) | sign-off `drc` | met |
+| static IR drop | 3% a rail | VSS 0.319% (3.82 mV), VDD 0.237% (2.84 mV), fed at the 516 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
+| power | reported | 85.38 mW on the bench workload, typical corner (clock 29.7 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate, as above) |
 | hand-off views | committed views equal the built ones | LEF, 3 Liberty models, 2 SDCs: 6 of 6 equal | sign-off `rebuilt` | met |
-| Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 1.8 ps (`bus_in_data[54]` hold, slow) | `make liberty-check` | met |
+| Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 4.0 ps (`conv_rx_valid` setup, slow) | `make liberty-check` | met |
 
 ## Release 1.1
 
@@ -226,43 +247,56 @@ Closed:
 - the planned size: the specification's table by unit from the release 1.1
   synthesis (`make unit-size`) replaces the requirements' estimate, with the
   causes of the difference checked against the netlist;
-- the synthesized standard-cell area: 620,158 um2 against the bar of 695,000
-  um2 (release 1.0: 818,018), and the outline derived from it at 53%;
+- the synthesized standard-cell area: 629,778 um2 in releases 1.2 and 1.3
+  (620,158 in release 1.1) against the bar of 695,000 um2 (release 1.0:
+  818,018), and the outline derived from it at 53%;
 - the full-size RTL, frozen, with the bench, coverage and mutants in CI; the
   bench's test-mode run reaches the test-mode branch of the reset
   multiplexers;
 - the flow from synthesis to the GDS as one `make signoff`, with the locked
-  outline goal met: one run at `f77baa1` from a clean clone and an empty
-  build folder, with the locked limits beside it, gave SIGNOFF PASS (lock,
-  goals, rebuilt and record included) and every own check passed;
+  outline goal met: one run at `f77baa1` (release 1.1) from a clean clone
+  and an empty build folder, with the locked limits beside it, gave SIGNOFF
+  PASS (lock, goals, rebuilt and record included) and every own check
+  passed; the release 1.3 build at `255f5b6` passed every check but clk_dsp
+  setup (SIGNOFF OPEN) and every own check;
 - the driver model's multiplier in a compact block at the foot of its band
   (trial F1 of release 1.0, `runs/driver_compact.rst`), now in the flow;
-- margins at sign-off larger than release 1.0's: setup +0.102 ns and hold
-  +0.052 ns against +0.020 and +0.036 ns;
+- in release 1.1, margins at sign-off larger than release 1.0's: setup
+  +0.102 ns and hold +0.052 ns against +0.020 and +0.036 ns;
 - the clk_dsp trunk on upper metal at double width and spacing
   (`runs/clk_dsp_trunk.rst`);
 - the SRAM clock arrival: the specification derives the window for each
   corner, and the clock-tree check places the pins inside it at every
   corner;
-- timing met at every corner in both modes, and routing, antennas, DRC and
-  LVS clean, at sign-off;
+- timing met at every corner in both modes at sign-off in release 1.1; hold
+  met at every corner in release 1.3 (+0.052 ns at the fast corner, where
+  release 1.2 missed by 0.015 ns); routing, antennas, DRC and LVS clean at
+  sign-off in both, and no open net after the scan-end stage (release 1.2
+  left 57);
 - the hand-off set, its committed views equal to the built ones, the
   standalone SDCs checked against the mode constraints, and the Liberty
   models checked against the flat timing.
 
 Open:
-- clk_dsp setup at the slow corner in release 1.2: -0.230 ns at sign-off
-  (pending list). Three layouts missed it (`runs/repair_layout.rst`): the
-  flow of release 1.1 (-0.563 ns routed, best ECO round -0.271 ns), useful
-  skew at the driver multiplier's `sum_1` and `carry_1` (-0.422 ns routed),
-  and with it weak drivers buffered in the ECO from 0.4 ns (best round
-  -0.232 ns). The misses sit in the driver model: its multiplier's
-  compressor stage and the coefficient update from its SRAM read capture,
-  where Booth select nets and the capture flops' fanout trees carry 0.1 to
-  0.27 pF. Each ECO round reroutes every net of a touched cell and the whole
-  clk_dsp trunk, and moved the slack by 0.1 to 0.5 ns on nets it did not aim
-  at. Not tried: a floorplan or placement change of the driver model's
-  multiplier, and register duplication in the RTL;
+- clk_dsp setup at the slow corner: -0.236 ns at sign-off in release 1.3
+  (-0.230 ns in release 1.2), on the pending list. Four layouts of the
+  rounded terms missed it (`runs/repair_layout.rst`,
+  `runs/sram_inputs_grt_repair.rst`): the flow of release 1.1 (-0.563 ns
+  routed, best ECO round -0.271 ns), useful skew at the driver multiplier's
+  `sum_1` and `carry_1` (-0.422 ns routed), with it weak drivers buffered in
+  the ECO (best round -0.232 ns), and with SRAM inputs padded alone and
+  setup repaired on the global routes (-0.054 ns at global route, -0.285 ns
+  routed, best round -0.237 ns). Two further trials, the multiplicand
+  register clocked one stage early and a second useful-skew buffer, read
+  -0.347 and -0.473 ns after routing. The misses sit in the multiplier's
+  first stage, which starts at the Booth digit and multiplicand registers:
+  1.0 to 1.6 ns of each path is the string of `buf_2` fanout buffers of the
+  launching register, whose routed wires the global routes do not predict
+  (the same path read -0.03 to -0.05 ns at global route in three runs), and
+  each ECO round moved the slack by 0.2 to 0.5 ns on nets it did not aim at.
+  Not tried: register duplication in the RTL, fanout trees of stronger
+  buffers for those registers, and a placement of the Booth rows beside
+  them;
 - the cancellation that the bench holds the design to is 11 dB after 3,000
   pairs with a weak echo (gains of 0.03/(1+k)), chosen so that the run fits
   the bench's time budget and the old arithmetic fails it; it is not the
@@ -278,19 +312,14 @@ Open:
 - the reset release check counts clock edges in the netlist; that the
   buffered reset arrives within its cycle is left to recovery and removal
   timing, and its cell table is typed into the script;
-- release 1.2's build has 57 open clock nets, mostly the clk_dsp trunk as the
-  kept ECO round wrote it, which the scan-end stage read back without routing
-  it again; a hold miss of 0.015 ns at the fast corner on the basis SRAM's
-  `A_DIN[21]`; the SRAM clock pins 0.022 ns early at the fast corner against
-  the window's start of 0.037 ns; its views and record are not written
-  (`runs/release_1_2.rst`);
-- the integration notes and the design review's clock figures still give
-  release 1.1's layout;
-- the requirements' estimate of about 32,000 cells: the block has 46,517 at
-  synthesis and 50,972 in the final database, mostly because of the Booth
+- release 1.3 was not run with `signoff run --release`, since clk_dsp setup
+  is open;
+- the requirements' estimate of about 32,000 cells: the block has 47,526 at
+  synthesis and 52,176 in the final database, mostly because of the Booth
   multipliers (the specification's Size section);
 - area between synthesis and the final database is not recovered: it grows
-  by 27.4% (release 1.0: 27.1%), most of it in the scan flops, the design
+  by 27.4% in release 1.3 (802,629 against 629,778 um2; release 1.0: 27.1%),
+  most of it in the scan flops, the design
   repair's fanout buffers (the kit's fanout limit of 8) and the clock tree's
   buf_16 stages. Downsizing on paths with slack and a design repair with
   smaller margins were not tried;
@@ -309,7 +338,10 @@ Open:
 - scan stitching still keeps only a synchronizer's first stage off a chain's
   end; the scan-end stage corrects the rest on the routed database;
 - the SRAM clock pins' slew is above the registers' 150 ps bar, which
-  sign-off applies to registers only (265, 194 and 151 ps at the slow, typical and fast corners);
+  sign-off applies to registers only (269, 198 and 155 ps at the slow, typical
+  and fast corners in release 1.3); the registers behind the useful-skew
+  buffers reach 157.8 ps at the slow corner, where sign-off does not judge
+  clock slew;
 - two mutants survive, and the sign-off command's proofs of them did not
   finish. The first holds lane 2's local reset inactive. The second inverts
   the pass-start copy of lane 2's shift amounts, so that the lane latches
@@ -359,7 +391,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds.
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10).
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
@@ -376,7 +408,7 @@ placement are in `flow/config.mk`, those of scan and the clock trees in
 `flow/drt.mk`, and of the timing ECO in `flow/eco.mk`. `THREADS` (default 8)
 sets the thread count and is part of each stage's stamp, since results
 repeat only at a fixed count; detailed routing and the ECO use
-`ROUTE_THREADS` (default 14). On this machine the release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
+`ROUTE_THREADS` (default 14). On this machine the release 1.3 build took 2 hours 11 minutes: 10 from synthesis to global route, 26 in detailed routing with its antenna repair, 53 in three ECO rounds, 7 for the scan-end stage, 10 for the final database, the GDS and the hand-off set, 23 in the sign-off command and 5 in the own checks, with a CI rehearsal and a trial beside it for part of the time. The release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
 thread count that built its folder: another count changes the stamps, and
 every later stage is built again.
 
