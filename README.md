@@ -131,7 +131,7 @@ estimates.
 | clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.936 ns slow, 1.258 typ, 0.867 fast | `make clock-tree` with the sign-off run's SPEF | met |
 | clk_dsp skew | 0.6 ns at most | 0.345 ns slow, SRAM pins and the useful skew at `sum_1` and `carry_1` included; 0.213 typ, 0.143 fast | same | met |
 | other clocks' skew | 0.8 ns at most | 0.342 ns at most (clk_sys, slow) | same | met |
-| clk_dsp trunk | upper metal, double width and spacing | 166 trunk nets on a rule of 0.4 um width and 0.42 um spacing, on Metal2 to Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
+| clk_dsp trunk | upper metal, double width and spacing | 175 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
 | SRAM clock pins early | inside the window derived per corner | 0.085 ns in -0.032 to 2.098 (slow), 0.075 in -0.041 to 2.909 (typ), 0.060 in 0.008 to 1.764 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
 | clock slew | sign-off's 150 ps at the registers | 105.5 ps at most at the typical corner (clk_sys); 157.8 ps at the slow corner behind a useful-skew buffer; SRAM clock pins 198 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
 | setup | 0 ns at every corner | func: -0.236 ns at the slow corner (driver model's multiplier, `digits_1[1]` to `sum_1[8]`, 3 of 10,553 endpoints, -0.369 ns in all); +2.49 ns typical, +3.31 ns fast; shift met | sign-off `slack` | **missed at the slow corner** (pending list) |
