@@ -710,6 +710,17 @@ release 1.1).
      - 
      - 
      - sram_inputs_grt_repair
+   * - trial F: C with buf_8 fanout trees behind a_held and digits_1
+     - 255f5b6 content, scratch copy of the flow
+     - detailed route (stopped)
+     - -0.097 at global route, -0.440 routed
+     - -1.975 (routed)
+     - -0.111 (fast, routed, before the ECO)
+     - 0
+     - 1 router marker after routing
+     - 
+     - 799,405 placed after routing
+     - sram_inputs_grt_repair
    * - release 1.3 build: one make signoff in a clean clone, locked limits beside it
      - 255f5b6 (8 threads, 14 for routing and the ECO)
      - sign-off, both modes

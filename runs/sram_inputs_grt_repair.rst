@@ -26,6 +26,10 @@ What the release 1.2 layout showed
 Trials
 ------
 
+The changes of trials D, E and F are kept under ``runs/patches/``, outside
+the flow: each applies with ``git apply`` to the commit that its section
+names (``be3b8df`` for D, ``255f5b6`` for E and F).
+
 .. list-table::
    :header-rows: 1
 
@@ -127,7 +131,7 @@ figures now in ``runs/signoff.csv`` (cell area 802,629 um2, wire 3.2292e6 um,
 Trial D: the multiplicand clocked one stage early
 -------------------------------------------------
 
-Trial D (``ed9ea11``) kept run C's placement and changed two things: the
+Trial D (``ed9ea11``, also ``runs/patches/trial_d_early_multiplicand.patch``) kept run C's placement and changed two things: the
 tree stage moved the clock pins of ``a_held`` from their leaf net to the
 leaf buffer's input net wherever that net stayed within the fanout limit of
 8 (17 of 32 moved; the other 15 sat under nets that already had 8 loads),
@@ -149,7 +153,8 @@ could have the machine, and the change was withdrawn (``809eef8``).
 Trial E: a second useful-skew stage
 -----------------------------------
 
-Trial E (a scratch copy of the flow at ``255f5b6``, not committed) kept run
+Trial E (a scratch copy of the flow at ``255f5b6``, not committed to the
+flow; its change is ``runs/patches/trial_e_two_skew_buffers.patch``) kept run
 C's placement and clocked ``sum_1`` and ``carry_1`` behind two ``buf_2`` in
 series on each leaf instead of one (``SKEW_STAGES = 2``), since the stage
 after them had 1.87 ns to spare and hold into them 0.26 ns at the fast
@@ -169,19 +174,44 @@ multiplicand's fanout string came out longer than in run C, and the path
 lost more than the skew gained. The run was stopped after routing, before
 its ECO rounds.
 
+Trial F: buf_8 fanout trees behind the multiplier's source registers
+---------------------------------------------------------------------
+
+Trial F (a scratch copy of the flow at ``255f5b6``, not committed to the
+flow; its change is ``runs/patches/trial_f_strong_fanout.patch``) kept run
+C's placement and, in the tree stage after the design repair, made every
+buffer of the fanout trees of ``a_held`` and ``digits_1`` a ``buf_8`` (148
+buffers), since those strings of ``buf_2`` took 1.0 to 1.6 ns of the worst
+paths. It ran to detailed routing, after the release build.
+
+.. code-block:: text
+
+   6_cts    +0.181 ns
+   7_grt    -0.450 ns before the repair (phase[0] -> digits_1[22], the stage into the registers,
+            now loaded by the buf_8 inputs), -0.097 ns after it (digits_2[4] -> sum_1[9])
+   8_route  -0.440 ns  digits_1[13] -> sum_1[12]   (TNS -1.975); 1 router violation left
+            digits_1[13]/Q -> fanout1903 (buf_8, 0.098 pF, 0.206 ns) -> nor2_2 -> fanout604 -> fanout603 (buf_2)
+
+The first fanout stage became faster (0.206 against 0.348 ns in trial D),
+but the Booth select decode behind it has its own strings of ``buf_2``, the
+stage into the registers lost 0.15 ns to the larger input load, and the
+routed path came out 0.16 ns worse than run C. The run was stopped after
+routing.
+
 What limits the stage
 ---------------------
 
 Four layouts of the rounded terms (three in ``repair_layout`` and run C)
-and trials D and E missed clk_dsp setup by 0.23 to 0.47 ns after routing,
+and trials D, E and F missed clk_dsp setup by 0.23 to 0.47 ns after routing,
 always in the driver model's multiplier from ``digits_1`` or ``a_held`` through the
 Booth select and six compressor levels to ``sum_1`` and ``carry_1``: about
 26 cells, of which 1.0 to 1.6 ns is the fanout tree of the launching
-register. The same path read -0.054, -0.030 and -0.037 ns at global route
-in runs C, D and E and -0.285, -0.347 and -0.473 ns after detailed routing:
-the routed wires of these fanout strings of ``buf_2`` decide the slack, and
-the global routes do not predict them. Not tried: register duplication of
+register. The same stage read -0.054, -0.030, -0.037 and -0.097 ns at
+global route in runs C, D, E and F and -0.285, -0.347, -0.473 and -0.440 ns
+after detailed routing: the routed wires of the fanout strings of the
+registers and of the Booth select decode decide the slack, and the global
+routes do not predict them. Not tried: register duplication of
 ``digits_1`` and ``a_held`` in the RTL (the RTL changes only for the
-repairs), fanout trees of stronger buffers for those registers in place of
-the strings that the design repair builds, and a placement that puts the
-Booth rows beside the digit and multiplicand registers.
+repairs), a decode of the Booth selects duplicated per row group, and a
+placement that puts the Booth rows beside the digit and multiplicand
+registers.

@@ -96,7 +96,7 @@ reads -0.236 ns at the slow corner (3 endpoints, `digits_1[1]` to `sum_1[8]`
 in the driver model's multiplier), and hold is met (+0.052 ns at the fast
 corner). Routing, LVS, DRC, antennas, IR drop, the views, the record and every
 other check passed, and so did every own check, the clock tree's SRAM window
-among them. Four layouts and two further trials missed clk_dsp
+among them. Four layouts and three further trials missed clk_dsp
 setup by 0.23 to 0.47 ns after routing, always in the multiplier's first stage,
 which starts at the high-fanout Booth digit and multiplicand registers: the
 target stays on the pending list.
@@ -286,17 +286,18 @@ Open:
   `sum_1` and `carry_1` (-0.422 ns routed), with it weak drivers buffered in
   the ECO (best round -0.232 ns), and with SRAM inputs padded alone and
   setup repaired on the global routes (-0.054 ns at global route, -0.285 ns
-  routed, best round -0.237 ns). Two further trials, the multiplicand
-  register clocked one stage early and a second useful-skew buffer, read
-  -0.347 and -0.473 ns after routing. The misses sit in the multiplier's
+  routed, best round -0.237 ns). Three further trials, the multiplicand
+  register clocked one stage early, a second useful-skew buffer, and buf_8
+  fanout trees behind the digit and multiplicand registers, read -0.347,
+  -0.473 and -0.440 ns after routing. The misses sit in the multiplier's
   first stage, which starts at the Booth digit and multiplicand registers:
   1.0 to 1.6 ns of each path is the string of `buf_2` fanout buffers of the
   launching register, whose routed wires the global routes do not predict
-  (the same path read -0.03 to -0.05 ns at global route in three runs), and
+  (the same stage read -0.03 to -0.10 ns at global route in four runs), and
   each ECO round moved the slack by 0.2 to 0.5 ns on nets it did not aim at.
-  Not tried: register duplication in the RTL, fanout trees of stronger
-  buffers for those registers, and a placement of the Booth rows beside
-  them;
+  Not tried: register duplication in the RTL, a Booth select decode
+  duplicated per row group, and a placement of the Booth rows beside the
+  registers;
 - the cancellation that the bench holds the design to is 11 dB after 3,000
   pairs with a weak echo (gains of 0.03/(1+k)), chosen so that the run fits
   the bench's time budget and the old arithmetic fails it; it is not the
