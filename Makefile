@@ -232,6 +232,23 @@ four-state:
 bench-lanes:
 	bash tests/bench_lanes.sh +test=cancel
 
+# The ring answer words at short clk_dsp resets (RTL only, tb/ring_take_tb.sv), built in build/ring_take.
+.PHONY: ring-take ring-take-bad
+ring-take:
+	bash tests/ring_take.sh
+
+# The responder as it was before the hold-off after its reset (tests/cases): the bench must fail on
+# answer words that change while the ring node's synchronized acknowledge is high.
+RING_TAKE_BAD_DIR = build/ring_take_bad
+ring-take-bad:
+	@rm -rf $(RING_TAKE_BAD_DIR) && mkdir -p $(RING_TAKE_BAD_DIR) && cp -r rtl $(RING_TAKE_BAD_DIR)/rtl
+	@patch -s -d $(RING_TAKE_BAD_DIR) -p1 < tests/cases/ring_answer_reload_after_reset.patch
+	@if RING_TAKE_OUT=$(RING_TAKE_BAD_DIR)/run bash tests/ring_take.sh $(RING_TAKE_BAD_DIR)/rtl > $(RING_TAKE_BAD_DIR)/check.log 2>&1; \
+	then tail -5 $(RING_TAKE_BAD_DIR)/check.log; echo "ring-take-bad: the bench passed on the old responder"; exit 1; \
+	elif grep -q "changed to .* while the node's synchronized acknowledge is high" $(RING_TAKE_BAD_DIR)/run/run.log; \
+	then grep -m 1 "^RING TAKE:" $(RING_TAKE_BAD_DIR)/run/run.log; echo "ring-take-bad: the bench failed on the old responder, as it must"; \
+	else tail -20 $(RING_TAKE_BAD_DIR)/check.log; echo "ring-take-bad: the bench did not reach its check"; exit 1; fi
+
 # Left without reset, the block's control outputs must be unknown and the check must fail.
 four-state-bad:
 	@if bash scripts/four_state.sh +skip_reset > build/four_state_bad.log 2>&1; \
@@ -259,7 +276,7 @@ reset-release-bad: $(OUT_DIR)/$(CHECK_STAGE).odb
 	    else cat $$log; echo "reset-release-bad: $$case did not miss on its damaged flop"; exit 1; fi; \
 	done
 
-ci: function bench-lanes four-state four-state-bad global-place check check-bad reset-release reset-release-bad early
+ci: function bench-lanes ring-take ring-take-bad four-state four-state-bad global-place check check-bad reset-release reset-release-bad early
 
 clean-flow:
 	rm -rf $(OUT_DIR)
@@ -272,7 +289,7 @@ run-script:
 # Everything from a clean checkout to the GDS, the sign-off command on it, and the project's own
 # checks of what the command does not measure. Every step runs, and the target fails at the end
 # if any of them failed.
-OWN_CHECKS = scan-shift clock-tree four-state bench-lanes
+OWN_CHECKS = scan-shift clock-tree four-state bench-lanes ring-take
 # The clock check reads the parasitics that the sign-off run extracted from the final layout.
 SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
 SIGNOFF_SPEF = CLOCK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \

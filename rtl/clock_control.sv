@@ -55,6 +55,11 @@ module clock_control #(
   localparam logic [2:0]  REG_HALT_COUNT = 3'd4;
   localparam logic [2:0]  REG_HALT_SEQ   = 3'd5;
 
+  // ready and the acknowledge stay low for this many cycles after the responder leaves reset
+  // (163 ns, about four clk_ring periods), so that the ring node sees both low and its take
+  // window of two clk_ring edges has closed before the answer words can be loaded again.
+  localparam int          HOLDOFF_CYCLES = 24;
+
   logic stop_seen;
   logic halt_seen_sync;
   logic req_seen;
@@ -69,7 +74,8 @@ module clock_control #(
 
   logic access_active;                 // coefficient access waiting for coef_ack
   logic access_dropped;                // request fell while the access ran
-  logic settled;                       // request synchronizer holds a real sample
+  logic settled;                       // hold-off over, request synchronizer holds a real sample
+  logic [4:0] holdoff;                 // cycles since the responder left reset
   logic armed;                         // request seen low since reset
 
   // SYNCHRONIZERS
@@ -213,12 +219,15 @@ module clock_control #(
   assign saturated[15:0]  = (ring_wdata[15:0] == 16'h8000) ? 16'h8001 : ring_wdata[15:0];
 
   // RING RESPONDER
-  // Every request is answered whole with one status. After a reset the responder is not
-  // armed, and refuses a request that is already high until it has seen the request low,
-  // so that an access begun before the reset is never performed twice. The reset value of
-  // the request synchronizer does not count as a low request.
+  // Every request is answered whole with one status. After a reset, ready rises only after
+  // HOLDOFF_CYCLES, and no request is answered before settled, so that the answer words are
+  // not loaded while the ring node may still take the answer given before the reset. The
+  // responder is then not armed, and refuses a request that is already high until it has
+  // seen the request low, so that an access begun before the reset is never performed twice.
+  // The reset value of the request synchronizer does not count as a low request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      holdoff        <= '0;
       ready          <= 1'b0;
       settled        <= 1'b0;
       armed          <= 1'b0;
@@ -235,7 +244,12 @@ module clock_control #(
       coef_word      <= '0;
       coef_wdata     <= '0;
     end else begin
-      ready      <= 1'b1;
+      if (!ready) begin
+        holdoff <= holdoff + 5'd1;
+        if (holdoff == 5'(HOLDOFF_CYCLES - 1)) begin
+          ready <= 1'b1;
+        end
+      end
       settled    <= ready;
       cold_start <= 1'b0;
       coef_req   <= 1'b0;
@@ -259,7 +273,7 @@ module clock_control #(
             ring_ack <= 1'b1;
           end
         end
-      end else if (req_seen) begin
+      end else if (req_seen && settled) begin
         ring_ack <= 1'b1;
         if (armed && running) begin
           if (is_register && ring_write) begin
@@ -296,7 +310,8 @@ module clock_control #(
 
   // ANSWER WORDS
   // The answer words have no reset. The ring node may still take them for two clk_ring
-  // edges after a clk_dsp reset clears the acknowledge, so they keep the answer given.
+  // edges after a clk_dsp reset clears the acknowledge, so they keep the answer given, and
+  // they load only with a rise of the acknowledge, which after a reset waits for settled.
   logic        answer_load;
   logic [3:0]  answer_status;
   logic [31:0] answer_word;
@@ -311,7 +326,7 @@ module clock_control #(
       answer_load   = coef_ack && req_seen && !access_dropped;
       answer_status = STATUS_DONE;
       answer_word   = coef_write ? coef_wdata : coef_rdata;
-    end else if (req_seen) begin
+    end else if (req_seen && settled) begin
       answer_load = 1'b1;
       if (armed && running) begin
         if (is_register) begin
