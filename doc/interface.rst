@@ -233,12 +233,14 @@ any register or memory. An access in flight when clk_dsp enters reset is
 answered 4'h9 once the node has seen the reset, while the reset may still be
 held. If clk_dsp had already answered it when the reset began, it is reported
 either as done (4'h8 with its word) or as refused (4'h9 with zero), never with
-a mixed word. Its effect on registers is undone by the reset, and a coefficient write
+a mixed word: done if the node took the answer before it saw the reset,
+refused if it saw the reset first. Its effect on registers is undone by the reset, and a coefficient write
 may or may not have reached its SRAM, whose contents are untrusted after a
 clk_dsp reset anyway.
 
 The node refuses an access without passing it to clk_dsp while clk_dsp is in
-reset or stopped (``dsp_stop_ack`` high, as seen through a synchronizer). The
+reset or in the responder's 24 cycles after it, or stopped (``dsp_stop_ack``
+high, as seen through a synchronizer). The
 responder in clk_dsp, which runs on the free-running clock, accepts or refuses
 each access whole. It refuses every access while the DSP is stopping or
 stopped, and the accesses listed below while the DSP is busy. While clk_dsp
@@ -401,8 +403,11 @@ Reset of one domain alone
      - The DSP returns to its power-on state: disabled, registers at reset
        values, pairs held lost, FIFO read side flushed. SRAM contents stay but
        are not trusted: the host must cold start and enable again. An access
-       in flight is answered refused. After release the responder refuses a
-       request that was already raised before it, so no access is repeated.
+       in flight is answered refused. The responder answers no access for 24
+       clk_dsp cycles after it leaves reset (163 ns), so the ring node always
+       sees the reset and refuses accesses without passing them until about
+       two clk_ring cycles later. After that the responder refuses a request
+       that was already raised before the reset, so no access is repeated.
        ``dsp_stop_ack`` is low while ``rst_dsp_n`` is asserted.
    * - ``rst_conv_n``
      - Pairing, the held samples, the sequence number and the FIFO write side

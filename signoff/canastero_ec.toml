@@ -122,8 +122,8 @@ reason = "scan flops replace the synthesized flops at the floorplan and the chai
 sources.VDD = [
     ["TopMetal1", 23.680, 25.000], ["TopMetal1", 23.680, 125.000], ["TopMetal1", 23.680, 225.000], ["TopMetal1", 23.680, 325.000], ["TopMetal1", 23.680, 425.000], ["TopMetal1", 23.680, 525.000], ["TopMetal1", 23.680, 625.000], ["TopMetal1", 23.680, 725.000], ["TopMetal1", 23.680, 825.000], ["TopMetal1", 23.680, 925.000], ["TopMetal1", 23.680, 1025.000], ["TopMetal1", 23.680, 1125.000],
     ["TopMetal1", 99.280, 25.000], ["TopMetal1", 99.280, 125.000], ["TopMetal1", 99.280, 225.000], ["TopMetal1", 99.280, 325.000], ["TopMetal1", 99.280, 425.000], ["TopMetal1", 99.280, 525.000], ["TopMetal1", 99.280, 625.000], ["TopMetal1", 99.280, 725.000], ["TopMetal1", 99.280, 825.000], ["TopMetal1", 99.280, 925.000], ["TopMetal1", 99.280, 1025.000], ["TopMetal1", 99.280, 1125.000],
-    ["TopMetal1", 196.310, 25.000], ["TopMetal1", 196.310, 125.000], ["TopMetal1", 196.310, 225.000], ["TopMetal1", 196.310, 325.000], ["TopMetal1", 196.310, 425.000], ["TopMetal1", 196.310, 525.000], ["TopMetal1", 196.310, 625.000], ["TopMetal1", 196.310, 725.000], ["TopMetal1", 196.310, 825.000], ["TopMetal1", 196.310, 925.000], ["TopMetal1", 196.310, 1025.000], ["TopMetal1", 196.310, 1125.000],
-    ["TopMetal1", 261.310, 25.000], ["TopMetal1", 261.310, 125.000], ["TopMetal1", 261.310, 225.000], ["TopMetal1", 261.310, 325.000], ["TopMetal1", 261.310, 425.000], ["TopMetal1", 261.310, 525.000], ["TopMetal1", 261.310, 625.000], ["TopMetal1", 261.310, 725.000], ["TopMetal1", 261.310, 825.000], ["TopMetal1", 261.310, 925.000], ["TopMetal1", 261.310, 1025.000], ["TopMetal1", 261.310, 1125.000],
+    ["TopMetal1", 195.830, 25.000], ["TopMetal1", 195.830, 125.000], ["TopMetal1", 195.830, 225.000], ["TopMetal1", 195.830, 325.000], ["TopMetal1", 195.830, 425.000], ["TopMetal1", 195.830, 525.000], ["TopMetal1", 195.830, 625.000], ["TopMetal1", 195.830, 725.000], ["TopMetal1", 195.830, 825.000], ["TopMetal1", 195.830, 925.000], ["TopMetal1", 195.830, 1025.000], ["TopMetal1", 195.830, 1125.000],
+    ["TopMetal1", 260.830, 25.000], ["TopMetal1", 260.830, 125.000], ["TopMetal1", 260.830, 225.000], ["TopMetal1", 260.830, 325.000], ["TopMetal1", 260.830, 425.000], ["TopMetal1", 260.830, 525.000], ["TopMetal1", 260.830, 625.000], ["TopMetal1", 260.830, 725.000], ["TopMetal1", 260.830, 825.000], ["TopMetal1", 260.830, 925.000], ["TopMetal1", 260.830, 1025.000], ["TopMetal1", 260.830, 1125.000],
     ["TopMetal1", 326.080, 25.000], ["TopMetal1", 326.080, 125.000], ["TopMetal1", 326.080, 225.000], ["TopMetal1", 326.080, 325.000], ["TopMetal1", 326.080, 425.000], ["TopMetal1", 326.080, 525.000], ["TopMetal1", 326.080, 625.000], ["TopMetal1", 326.080, 725.000], ["TopMetal1", 326.080, 825.000], ["TopMetal1", 326.080, 925.000], ["TopMetal1", 326.080, 1025.000], ["TopMetal1", 326.080, 1125.000],
     ["TopMetal1", 401.680, 25.000], ["TopMetal1", 401.680, 125.000], ["TopMetal1", 401.680, 225.000], ["TopMetal1", 401.680, 325.000], ["TopMetal1", 401.680, 425.000], ["TopMetal1", 401.680, 525.000], ["TopMetal1", 401.680, 625.000], ["TopMetal1", 401.680, 725.000], ["TopMetal1", 401.680, 825.000], ["TopMetal1", 401.680, 925.000], ["TopMetal1", 401.680, 1025.000], ["TopMetal1", 401.680, 1125.000],
     ["TopMetal1", 535.240, 25.000], ["TopMetal1", 535.240, 125.000], ["TopMetal1", 535.240, 225.000], ["TopMetal1", 535.240, 325.000], ["TopMetal1", 535.240, 425.000], ["TopMetal1", 535.240, 525.000], ["TopMetal1", 535.240, 625.000], ["TopMetal1", 535.240, 725.000], ["TopMetal1", 535.240, 825.000], ["TopMetal1", 535.240, 925.000], ["TopMetal1", 535.240, 1025.000], ["TopMetal1", 535.240, 1125.000],
@@ -136,8 +136,8 @@ sources.VDD = [
     ["TopMetal1", 1082.080, 25.000], ["TopMetal1", 1082.080, 125.000], ["TopMetal1", 1082.080, 225.000], ["TopMetal1", 1082.080, 325.000], ["TopMetal1", 1082.080, 425.000], ["TopMetal1", 1082.080, 525.000], ["TopMetal1", 1082.080, 625.000], ["TopMetal1", 1082.080, 725.000], ["TopMetal1", 1082.080, 825.000], ["TopMetal1", 1082.080, 925.000], ["TopMetal1", 1082.080, 1025.000], ["TopMetal1", 1082.080, 1125.000],
     ["TopMetal1", 1157.680, 25.000], ["TopMetal1", 1157.680, 125.000], ["TopMetal1", 1157.680, 225.000], ["TopMetal1", 1157.680, 325.000], ["TopMetal1", 1157.680, 425.000], ["TopMetal1", 1157.680, 525.000], ["TopMetal1", 1157.680, 625.000], ["TopMetal1", 1157.680, 725.000], ["TopMetal1", 1157.680, 825.000], ["TopMetal1", 1157.680, 925.000], ["TopMetal1", 1157.680, 1025.000], ["TopMetal1", 1157.680, 1125.000],
     ["TopMetal1", 1233.280, 25.000], ["TopMetal1", 1233.280, 125.000], ["TopMetal1", 1233.280, 225.000], ["TopMetal1", 1233.280, 325.000], ["TopMetal1", 1233.280, 425.000], ["TopMetal1", 1233.280, 525.000], ["TopMetal1", 1233.280, 625.000], ["TopMetal1", 1233.280, 725.000], ["TopMetal1", 1233.280, 825.000], ["TopMetal1", 1233.280, 925.000], ["TopMetal1", 1233.280, 1025.000], ["TopMetal1", 1233.280, 1125.000],
-    ["TopMetal1", 1271.700, 25.000], ["TopMetal1", 1271.700, 125.000], ["TopMetal1", 1271.700, 225.000], ["TopMetal1", 1271.700, 325.000], ["TopMetal1", 1271.700, 425.000], ["TopMetal1", 1271.700, 525.000], ["TopMetal1", 1271.700, 625.000], ["TopMetal1", 1271.700, 725.000], ["TopMetal1", 1271.700, 825.000], ["TopMetal1", 1271.700, 925.000], ["TopMetal1", 1271.700, 1025.000], ["TopMetal1", 1271.700, 1125.000],
-    ["TopMetal1", 1336.700, 25.000], ["TopMetal1", 1336.700, 125.000], ["TopMetal1", 1336.700, 225.000], ["TopMetal1", 1336.700, 325.000], ["TopMetal1", 1336.700, 425.000], ["TopMetal1", 1336.700, 525.000], ["TopMetal1", 1336.700, 625.000], ["TopMetal1", 1336.700, 725.000], ["TopMetal1", 1336.700, 825.000], ["TopMetal1", 1336.700, 925.000], ["TopMetal1", 1336.700, 1025.000], ["TopMetal1", 1336.700, 1125.000],
+    ["TopMetal1", 1272.180, 25.000], ["TopMetal1", 1272.180, 125.000], ["TopMetal1", 1272.180, 225.000], ["TopMetal1", 1272.180, 325.000], ["TopMetal1", 1272.180, 425.000], ["TopMetal1", 1272.180, 525.000], ["TopMetal1", 1272.180, 625.000], ["TopMetal1", 1272.180, 725.000], ["TopMetal1", 1272.180, 825.000], ["TopMetal1", 1272.180, 925.000], ["TopMetal1", 1272.180, 1025.000], ["TopMetal1", 1272.180, 1125.000],
+    ["TopMetal1", 1337.180, 25.000], ["TopMetal1", 1337.180, 125.000], ["TopMetal1", 1337.180, 225.000], ["TopMetal1", 1337.180, 325.000], ["TopMetal1", 1337.180, 425.000], ["TopMetal1", 1337.180, 525.000], ["TopMetal1", 1337.180, 625.000], ["TopMetal1", 1337.180, 725.000], ["TopMetal1", 1337.180, 825.000], ["TopMetal1", 1337.180, 925.000], ["TopMetal1", 1337.180, 1025.000], ["TopMetal1", 1337.180, 1125.000],
     ["TopMetal1", 1460.080, 25.000], ["TopMetal1", 1460.080, 125.000], ["TopMetal1", 1460.080, 225.000], ["TopMetal1", 1460.080, 325.000], ["TopMetal1", 1460.080, 425.000], ["TopMetal1", 1460.080, 525.000], ["TopMetal1", 1460.080, 625.000], ["TopMetal1", 1460.080, 725.000], ["TopMetal1", 1460.080, 825.000], ["TopMetal1", 1460.080, 925.000], ["TopMetal1", 1460.080, 1025.000], ["TopMetal1", 1460.080, 1125.000],
     ["TopMetal1", 1535.680, 25.000], ["TopMetal1", 1535.680, 125.000], ["TopMetal1", 1535.680, 225.000], ["TopMetal1", 1535.680, 325.000], ["TopMetal1", 1535.680, 425.000], ["TopMetal1", 1535.680, 525.000], ["TopMetal1", 1535.680, 625.000], ["TopMetal1", 1535.680, 725.000], ["TopMetal1", 1535.680, 825.000], ["TopMetal1", 1535.680, 925.000], ["TopMetal1", 1535.680, 1025.000], ["TopMetal1", 1535.680, 1125.000],
     ["TopMetal1", 1611.280, 25.000], ["TopMetal1", 1611.280, 125.000], ["TopMetal1", 1611.280, 225.000], ["TopMetal1", 1611.280, 325.000], ["TopMetal1", 1611.280, 425.000], ["TopMetal1", 1611.280, 525.000], ["TopMetal1", 1611.280, 625.000], ["TopMetal1", 1611.280, 725.000], ["TopMetal1", 1611.280, 825.000], ["TopMetal1", 1611.280, 925.000], ["TopMetal1", 1611.280, 1025.000], ["TopMetal1", 1611.280, 1125.000],
@@ -147,7 +147,7 @@ sources.VDD = [
 ]
 sources.VSS = [
     ["TopMetal1", 61.480, 75.000], ["TopMetal1", 61.480, 175.000], ["TopMetal1", 61.480, 275.000], ["TopMetal1", 61.480, 375.000], ["TopMetal1", 61.480, 475.000], ["TopMetal1", 61.480, 575.000], ["TopMetal1", 61.480, 675.000], ["TopMetal1", 61.480, 775.000], ["TopMetal1", 61.480, 875.000], ["TopMetal1", 61.480, 975.000], ["TopMetal1", 61.480, 1075.000], ["TopMetal1", 61.480, 1175.000],
-    ["TopMetal1", 236.310, 75.000], ["TopMetal1", 236.310, 175.000], ["TopMetal1", 236.310, 275.000], ["TopMetal1", 236.310, 375.000], ["TopMetal1", 236.310, 475.000], ["TopMetal1", 236.310, 575.000], ["TopMetal1", 236.310, 675.000], ["TopMetal1", 236.310, 775.000], ["TopMetal1", 236.310, 875.000], ["TopMetal1", 236.310, 975.000], ["TopMetal1", 236.310, 1075.000], ["TopMetal1", 236.310, 1175.000],
+    ["TopMetal1", 235.830, 75.000], ["TopMetal1", 235.830, 175.000], ["TopMetal1", 235.830, 275.000], ["TopMetal1", 235.830, 375.000], ["TopMetal1", 235.830, 475.000], ["TopMetal1", 235.830, 575.000], ["TopMetal1", 235.830, 675.000], ["TopMetal1", 235.830, 775.000], ["TopMetal1", 235.830, 875.000], ["TopMetal1", 235.830, 975.000], ["TopMetal1", 235.830, 1075.000], ["TopMetal1", 235.830, 1175.000],
     ["TopMetal1", 363.880, 75.000], ["TopMetal1", 363.880, 175.000], ["TopMetal1", 363.880, 275.000], ["TopMetal1", 363.880, 375.000], ["TopMetal1", 363.880, 475.000], ["TopMetal1", 363.880, 575.000], ["TopMetal1", 363.880, 675.000], ["TopMetal1", 363.880, 775.000], ["TopMetal1", 363.880, 875.000], ["TopMetal1", 363.880, 975.000], ["TopMetal1", 363.880, 1075.000], ["TopMetal1", 363.880, 1175.000],
     ["TopMetal1", 439.480, 75.000], ["TopMetal1", 439.480, 175.000], ["TopMetal1", 439.480, 275.000], ["TopMetal1", 439.480, 375.000], ["TopMetal1", 439.480, 475.000], ["TopMetal1", 439.480, 575.000], ["TopMetal1", 439.480, 675.000], ["TopMetal1", 439.480, 775.000], ["TopMetal1", 439.480, 875.000], ["TopMetal1", 439.480, 975.000], ["TopMetal1", 439.480, 1075.000], ["TopMetal1", 439.480, 1175.000],
     ["TopMetal1", 575.240, 75.000], ["TopMetal1", 575.240, 175.000], ["TopMetal1", 575.240, 275.000], ["TopMetal1", 575.240, 375.000], ["TopMetal1", 575.240, 475.000], ["TopMetal1", 575.240, 575.000], ["TopMetal1", 575.240, 675.000], ["TopMetal1", 575.240, 775.000], ["TopMetal1", 575.240, 875.000], ["TopMetal1", 575.240, 975.000], ["TopMetal1", 575.240, 1075.000], ["TopMetal1", 575.240, 1175.000],
@@ -159,7 +159,7 @@ sources.VSS = [
     ["TopMetal1", 1044.280, 75.000], ["TopMetal1", 1044.280, 175.000], ["TopMetal1", 1044.280, 275.000], ["TopMetal1", 1044.280, 375.000], ["TopMetal1", 1044.280, 475.000], ["TopMetal1", 1044.280, 575.000], ["TopMetal1", 1044.280, 675.000], ["TopMetal1", 1044.280, 775.000], ["TopMetal1", 1044.280, 875.000], ["TopMetal1", 1044.280, 975.000], ["TopMetal1", 1044.280, 1075.000], ["TopMetal1", 1044.280, 1175.000],
     ["TopMetal1", 1119.880, 75.000], ["TopMetal1", 1119.880, 175.000], ["TopMetal1", 1119.880, 275.000], ["TopMetal1", 1119.880, 375.000], ["TopMetal1", 1119.880, 475.000], ["TopMetal1", 1119.880, 575.000], ["TopMetal1", 1119.880, 675.000], ["TopMetal1", 1119.880, 775.000], ["TopMetal1", 1119.880, 875.000], ["TopMetal1", 1119.880, 975.000], ["TopMetal1", 1119.880, 1075.000], ["TopMetal1", 1119.880, 1175.000],
     ["TopMetal1", 1195.480, 75.000], ["TopMetal1", 1195.480, 175.000], ["TopMetal1", 1195.480, 275.000], ["TopMetal1", 1195.480, 375.000], ["TopMetal1", 1195.480, 475.000], ["TopMetal1", 1195.480, 575.000], ["TopMetal1", 1195.480, 675.000], ["TopMetal1", 1195.480, 775.000], ["TopMetal1", 1195.480, 875.000], ["TopMetal1", 1195.480, 975.000], ["TopMetal1", 1195.480, 1075.000], ["TopMetal1", 1195.480, 1175.000],
-    ["TopMetal1", 1296.700, 75.000], ["TopMetal1", 1296.700, 175.000], ["TopMetal1", 1296.700, 275.000], ["TopMetal1", 1296.700, 375.000], ["TopMetal1", 1296.700, 475.000], ["TopMetal1", 1296.700, 575.000], ["TopMetal1", 1296.700, 675.000], ["TopMetal1", 1296.700, 775.000], ["TopMetal1", 1296.700, 875.000], ["TopMetal1", 1296.700, 975.000], ["TopMetal1", 1296.700, 1075.000], ["TopMetal1", 1296.700, 1175.000],
+    ["TopMetal1", 1297.180, 75.000], ["TopMetal1", 1297.180, 175.000], ["TopMetal1", 1297.180, 275.000], ["TopMetal1", 1297.180, 375.000], ["TopMetal1", 1297.180, 475.000], ["TopMetal1", 1297.180, 575.000], ["TopMetal1", 1297.180, 675.000], ["TopMetal1", 1297.180, 775.000], ["TopMetal1", 1297.180, 875.000], ["TopMetal1", 1297.180, 975.000], ["TopMetal1", 1297.180, 1075.000], ["TopMetal1", 1297.180, 1175.000],
     ["TopMetal1", 1422.280, 75.000], ["TopMetal1", 1422.280, 175.000], ["TopMetal1", 1422.280, 275.000], ["TopMetal1", 1422.280, 375.000], ["TopMetal1", 1422.280, 475.000], ["TopMetal1", 1422.280, 575.000], ["TopMetal1", 1422.280, 675.000], ["TopMetal1", 1422.280, 775.000], ["TopMetal1", 1422.280, 875.000], ["TopMetal1", 1422.280, 975.000], ["TopMetal1", 1422.280, 1075.000], ["TopMetal1", 1422.280, 1175.000],
     ["TopMetal1", 1497.880, 75.000], ["TopMetal1", 1497.880, 175.000], ["TopMetal1", 1497.880, 275.000], ["TopMetal1", 1497.880, 375.000], ["TopMetal1", 1497.880, 475.000], ["TopMetal1", 1497.880, 575.000], ["TopMetal1", 1497.880, 675.000], ["TopMetal1", 1497.880, 775.000], ["TopMetal1", 1497.880, 875.000], ["TopMetal1", 1497.880, 975.000], ["TopMetal1", 1497.880, 1075.000], ["TopMetal1", 1497.880, 1175.000],
     ["TopMetal1", 1573.480, 75.000], ["TopMetal1", 1573.480, 175.000], ["TopMetal1", 1573.480, 275.000], ["TopMetal1", 1573.480, 375.000], ["TopMetal1", 1573.480, 475.000], ["TopMetal1", 1573.480, 575.000], ["TopMetal1", 1573.480, 675.000], ["TopMetal1", 1573.480, 775.000], ["TopMetal1", 1573.480, 875.000], ["TopMetal1", 1573.480, 975.000], ["TopMetal1", 1573.480, 1075.000], ["TopMetal1", 1573.480, 1175.000],
