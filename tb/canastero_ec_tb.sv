@@ -2647,6 +2647,34 @@ module canastero_ec_tb;
       reg_check(REG_STEP, step_value, "STEP after rst_ring_n");
       reg_check(REG_CTRL, 0, "CTRL after rst_ring_n");
     end
+    // writes cut in steps of 3 ns over the three clk_ring cycles after their
+    // last byte, so that some cuts fall while clk_dsp performs the write: each
+    // is performed whole or not at all, and the next access of the word is done
+    for (int cut = 0; cut < 39; cut++) begin
+      settle_events();
+      lane = cut % lanes;
+      word = 1 + (cut * 37) % 254;
+      old_word = model.read_lane_word(lane, word);
+      new_word = random32();
+      fork
+        ring_request_only(KIND_WRITE, lane_address(lane, word), new_word);
+        begin
+          wait_packet_edge(7 + cut / 13);
+          #((cut % 13) * 3.0 + 0.5);
+          rst_ring_n = 1'b0;
+        end
+      join
+      ring_cycles(2);
+      #(ring_period / 2.0);
+      rst_ring_n = 1'b1;
+      ring_node_reset();
+      ring_cycles(3);
+      reg_read(lane_address(lane, word), value);
+      if (value == saturate_word(new_word)) post_event(EVENT_LANE_WORD, new_word, lane, word);
+      else if (value != old_word)
+        fail($sformatf("write cut by rst_ring_n %0.1f ns after edge %0d left %08h (old %08h, new %08h)",
+                       (cut % 13) * 3.0 + 0.5, 7 + cut / 13, value, old_word, new_word));
+    end
     enable();
     resolve_halt();
     dsp_cycles(6 * SAMPLE_CYCLES);
