@@ -10,8 +10,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # A synchronizer stage that ends a chain drives the scan output besides its next stage, which the
 # crossings check refuses for every stage but the last. Stitching keeps only first stages off a
 # chain's end, and at c04ba39 chain 5 ended on the third of the four stages of a Gray pointer
-# synchronizer. Such a last flop changes place with the flop before it in the chain, until the
-# chain ends on a flop that no later synchronizer stage follows. Only three scan connections change.
+# synchronizer. The nearest flop back along the chain that is no synchronizer stage then moves to
+# the chain's end, so that the chain ends on a flop that no later synchronizer stage follows. Only
+# three scan connections change.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -51,25 +52,37 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     if {$end_pin eq ""} { error "scan_out\[$chain\] is driven by a flop directly" }
     set last $inst
-    while {[inner_stage $last]} {
-        set previous [flop_behind [[$last findITerm SCD] getNet]]
-        if {$previous eq ""} { error "chain $chain: no flop before [$last getName]" }
-        set before [[$previous findITerm SCD] getNet]
+    if {[inner_stage $last]} {
+        # The nearest flop back along the chain that is no synchronizer stage moves to the end:
+        # the flop after it takes its scan input, and it takes the last flop's output. Stages of
+        # several synchronizers can follow one another at a chain's end, so that swapping the last
+        # two flops only turns the end between two stages.
+        set follower $last
+        set candidate [flop_behind [[$last findITerm SCD] getNet]]
+        set passed 0
+        while {$candidate ne "" && [inner_stage $candidate]} {
+            set follower $candidate
+            set candidate [flop_behind [[$candidate findITerm SCD] getNet]]
+            incr passed
+            if {$passed > 64} { error "chain $chain: more than 64 synchronizer stages before its end" }
+        }
+        if {$candidate eq ""} { error "chain $chain: no flop before [$last getName] that is no synchronizer stage" }
+        set before [[$candidate findITerm SCD] getNet]
         set last_output [[$last findITerm Q] getNet]
-        set previous_output [[$previous findITerm Q] getNet]
-        foreach changed [list $before $last_output $previous_output [[$last findITerm SCD] getNet]] {
+        set candidate_output [[$candidate findITerm Q] getNet]
+        set follower_input [[$follower findITerm SCD] getNet]
+        foreach changed [list $before $last_output $candidate_output $follower_input] {
             dict set touched [$changed getName] $changed
         }
-        [$last findITerm SCD] disconnect
-        [$last findITerm SCD] connect $before
-        [$previous findITerm SCD] disconnect
-        [$previous findITerm SCD] connect $last_output
+        [$follower findITerm SCD] disconnect
+        [$follower findITerm SCD] connect $before
+        [$candidate findITerm SCD] disconnect
+        [$candidate findITerm SCD] connect $last_output
         $end_pin disconnect
-        $end_pin connect $previous_output
-        report_line $report [format "chain %d: %s now ends the chain, after %s" $chain \
-            [string map {\\ ""} [$previous getName]] [string map {\\ ""} [$last getName]]]
+        $end_pin connect $candidate_output
+        report_line $report [format "chain %d: %s now ends the chain, after %s (%d synchronizer stages passed)" $chain \
+            [string map {\\ ""} [$candidate getName]] [string map {\\ ""} [$last getName]] [expr {$passed + 1}]]
         incr swaps
-        set last $previous
     }
 }
 report_line $report "chain ends moved off synchronizer stages: $swaps"
