@@ -620,10 +620,11 @@ the request falls.
 Size
 ----
 
-With ``LANES`` = 3 the RTL of release 1.2 synthesizes to 47,526 standard
-cells and 7 SRAMs, with 629,729 um2 of standard cells. Release 1.1 had 46,517
-cells and 620,158 um2, and release 1.0 had 72,751 cells and 818,018 um2. The
-count leaves out the 3,016 ``sg13g2_buf`` cells of the netlist, because ABC
+With ``LANES`` = 3 the RTL of release 1.4 synthesizes to 47,664 standard
+cells and 7 SRAMs, with 630,878 um2 of standard cells. Releases 1.2 and 1.3
+had 47,526 cells and 629,729 um2, release 1.1 had 46,517 cells and 620,158
+um2, and release 1.0 had 72,751 cells and 818,018 um2. The count leaves out
+the 3,038 ``sg13g2_buf`` cells of the netlist, because ABC
 adds them and the floorplan stage removes them. The synthesis flattens the
 multipliers, carry-save trees and update terms into the lane, the driver
 model and the error unit before mapping, keeps every other module
@@ -650,17 +651,17 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - driver model
      - ``driver_model``
      - 1
-     - 7,263
+     - 7,307
      - 741
      - 738
-     - 100,866
+     - 101,023
    * - lane
      - ``lane``
      - 3
-     - 27,493
+     - 27,534
      - 2,403
      - 2,518
-     - 373,785
+     - 374,338
    * - error unit
      - ``error_unit``
      - 1
@@ -671,10 +672,10 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - pass control
      - ``pass_control``
      - 1
-     - 761
+     - 755
      - 113
      - 266
-     - 19,111
+     - 19,102
    * - DSP core glue
      - ``dsp_core``
      - 1
@@ -685,10 +686,10 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - clock control
      - ``clock_control``
      - 1
-     - 617
-     - 37
-     - 107
-     - 10,101
+     - 677
+     - 36
+     - 112
+     - 10,549
    * - converter port
      - ``conv_port``
      - 1
@@ -741,10 +742,10 @@ are from the slow Liberty. Each row is rounded to 1 um2.
    * - total
      - 
      - 
-     - 41,823
-     - 5,703
-     - 5,061
-     - 629,729
+     - 41,962
+     - 5,702
+     - 5,066
+     - 630,878
    * - SRAM macros (estimate)
      - 
      - 7
@@ -760,25 +761,29 @@ are from the slow Liberty. Each row is rounded to 1 um2.
 - The flow removes 131 cells from the last lane after flattening. Its
   hand-off register (32 flip-flops) and the logic in front of it have no next
   lane to feed. The three lanes come from the same RTL but are mapped as three
-  modules, which synthesis does not make exactly equal. Without their SRAM
-  wrappers and with their tie cells, lanes 0, 1 and 2 hold 9,974, 10,009 and
-  9,913 cells (lane 2 held 10,044 before flattening). Before flattening the
-  modules hold 47,657 cells. The unused result bits of the driver model's
+  modules, which synthesis does not make exactly equal. Before flattening the
+  modules hold 47,795 cells. The unused result bits of the driver model's
   multiplier, removed after flattening at release 1.0, now go before mapping,
   since the multiplier is flattened into the driver model.
-- The synthesized netlist keeps one tie cell for each constant pin (5,703).
+- The synthesized netlist keeps one tie cell for each constant pin (5,702).
   After placement the flow shares them, and each tie cell drives up to 8
-  nearby loads, the kit's fanout limit (flow/place.tcl, TIE CELLS), and 997
-  remain after placement (release 1.1 kept 992 of its 5,663).
-- Compared with release 1.0, 92 flip-flops are gone. Release 1.1 removed 98
+  nearby loads, the kit's fanout limit (flow/place.tcl, TIE CELLS), and 996
+  remain after placement in release 1.4 (997 in release 1.3; release 1.1 kept
+  992 of its 5,663).
+- Compared with release 1.0, 87 flip-flops are gone. Release 1.1 removed 98
   that held constants reaching them across the flattened multiplier ports,
-  and the rounded update terms of release 1.2 add 6, one in each lane and
-  three in the driver model.
+  the rounded update terms of release 1.2 add 6, one in each lane and
+  three in the driver model, and the responder's hold-off count of release
+  1.4 adds 5.
 - Against release 1.1 the block grows by 1,009 cells. The lanes (723 cells)
   and the driver model (227) grow because their update terms are now rounded.
   The clock control gains 37, of which 34 are tie cells on the reset pins of
   the ring answer flip-flops, which no longer have a reset. The error unit
   and the converter port, whose RTL did not change, gain 22.
+- Against releases 1.2 and 1.3 the block grows by 138 cells. The clock
+  control gains 60 cells and 5 flip-flops, the responder's hold-off count
+  after a clk_dsp reset. The lanes (41 cells), the driver model (44) and the
+  pass control (-6), whose RTL did not change, differ as synthesis maps them.
 - The SRAM area rests on the kit's abstract views and is an estimate.
 
 The first estimate was 32,600 cells for three lanes, with about 1,500 cells

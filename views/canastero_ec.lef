@@ -1447,7 +1447,7 @@ MACRO canastero_ec
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  469.34 1225.26 469.54 1225.98 ;
+        RECT  468.38 1225.26 468.58 1225.98 ;
     END
   END clk_conv
   PIN clk_dsp
@@ -1471,7 +1471,7 @@ MACRO canastero_ec
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  472.22 1225.26 472.42 1225.98 ;
+        RECT  471.26 1225.26 471.46 1225.98 ;
     END
   END clk_sys
   PIN conv_rx_data[0]
@@ -2167,7 +2167,7 @@ MACRO canastero_ec
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  470.3 1225.26 470.5 1225.98 ;
+        RECT  469.34 1225.26 469.54 1225.98 ;
     END
   END rst_conv_n
   PIN rst_dsp_n
@@ -2191,7 +2191,7 @@ MACRO canastero_ec
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  471.26 1225.26 471.46 1225.98 ;
+        RECT  470.3 1225.26 470.5 1225.98 ;
     END
   END rst_sys_n
   PIN scan_en
@@ -2349,8 +2349,8 @@ MACRO canastero_ec
         RECT  1610.18 11.12 1612.38 1213.6 ;
         RECT  1534.58 11.12 1536.78 1213.6 ;
         RECT  1458.98 11.12 1461.18 1213.6 ;
-        RECT  1335.6 11.12 1337.8 1213.6 ;
-        RECT  1270.6 11.12 1272.8 1213.6 ;
+        RECT  1336.08 11.12 1338.28 1213.6 ;
+        RECT  1271.08 11.12 1273.28 1213.6 ;
         RECT  1232.18 11.12 1234.38 1213.6 ;
         RECT  1156.58 11.12 1158.78 1213.6 ;
         RECT  1080.98 11.12 1083.18 1213.6 ;
@@ -2363,8 +2363,8 @@ MACRO canastero_ec
         RECT  534.14 11.12 536.34 1213.6 ;
         RECT  400.58 11.12 402.78 1213.6 ;
         RECT  324.98 11.12 327.18 1213.6 ;
-        RECT  260.21 11.12 262.41 1213.6 ;
-        RECT  195.21 11.12 197.41 1213.6 ;
+        RECT  259.73 11.12 261.93 1213.6 ;
+        RECT  194.73 11.12 196.93 1213.6 ;
         RECT  98.18 11.12 100.38 1213.6 ;
         RECT  22.58 11.12 24.78 1213.6 ;
     END
@@ -2379,7 +2379,7 @@ MACRO canastero_ec
         RECT  1572.38 10.71 1574.58 1214.01 ;
         RECT  1496.78 10.71 1498.98 1214.01 ;
         RECT  1421.18 10.71 1423.38 1214.01 ;
-        RECT  1295.6 11.12 1297.8 1213.6 ;
+        RECT  1296.08 11.12 1298.28 1213.6 ;
         RECT  1194.38 10.71 1196.58 1214.01 ;
         RECT  1118.78 10.71 1120.98 1214.01 ;
         RECT  1043.18 10.71 1045.38 1214.01 ;
@@ -2391,7 +2391,7 @@ MACRO canastero_ec
         RECT  574.14 11.12 576.34 1213.6 ;
         RECT  438.38 10.71 440.58 1214.01 ;
         RECT  362.78 10.71 364.98 1214.01 ;
-        RECT  235.21 11.12 237.41 1214.01 ;
+        RECT  234.73 11.12 236.93 1214.01 ;
         RECT  60.38 10.71 62.58 1214.01 ;
     END
   END VSS
