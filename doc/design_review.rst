@@ -126,9 +126,11 @@ passed on the design.
        of release 1.1 (die 1,833 x 1,222 um) the release build gave 1.812 ns
        and 0.231 ns at the slow corner (0.844 ns and 0.134 ns at the fast
        corner) on its sign-off parasitics (runs release 1.1). On the outline
-       of release 1.2 and 1.3 (die 1,839 x 1,226 um) the release 1.3 build
+       of releases 1.2 to 1.4 (die 1,839 x 1,226 um) the release 1.3 build
        gave 1.936 ns and 0.345 ns at the slow corner (0.867 ns and 0.143 ns
-       at the fast corner) on its sign-off parasitics (runs release 1.3).
+       at the fast corner) on its sign-off parasitics (runs release 1.3), and
+       the release 1.4 build 1.959 ns and 0.346 ns (0.897 ns and 0.150 ns at
+       the fast corner; runs release 1.4).
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest

@@ -13,10 +13,10 @@ floorplan in Canastero-EC specification.
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
 figure names the run that made it. The release build is one ``make signoff`` in a
-clean clone at ``255f5b6`` (release 1.3) with an empty build folder and the
-locked limits beside it (runs, release 1.3). It is not signed off:
+clean clone at ``d3aa88f`` (release 1.4) with an empty build folder and the
+locked limits beside it (runs, release 1.4). It is not signed off:
 its sign-off run gave SIGNOFF OPEN, with every check passed but
-clk_dsp setup at the slow corner (-0.236 ns, in the driver model's
+clk_dsp setup at the slow corner (-0.287 ns, in the driver model's
 multiplier), which stands on the pending list. The committed views are this build's. Release 1.1
 (``f77baa1``, die 1,833.12 x 1,222.20 um) is the signed-off release, and the
 notes at commit ``f77baa1`` describe it; release 1.0 (``0c5cc40``) had a die
@@ -35,8 +35,8 @@ of 1,980.96 x 1,320.48 um, and the notes at ``5e5850c`` describe it.
      - 1,818.72 x 1,202.04 um inside a margin of 10.08 um
      - release build
    * - sign-off
-     - SIGNOFF OPEN, 30 checks passed in both modes; open: clk_dsp setup, -0.236 ns at the slow corner
-     - release build, ``255f5b6``
+     - SIGNOFF OPEN, 30 checks passed in both modes; open: clk_dsp setup, -0.287 ns at the slow corner
+     - release build, ``d3aa88f``
 
 Hand-off views
 --------------
@@ -74,8 +74,8 @@ The corners are those of sign-off: slow at 1.08 V and 125 C with the
 extracted capacitance 12% over nominal, typical at 1.20 V and 25 C, and fast
 at 1.32 V and -40 C with the capacitance 12% under nominal. Because the
 flow's extraction takes the same scale, the flow and the sign-off command
-read nearly the same slack (clk_dsp setup -0.237 ns after the flow's last
-ECO round and -0.236 ns at sign-off in the release build).
+read nearly the same slack (clk_dsp setup -0.279 ns after the flow's kept
+ECO round and -0.287 ns at sign-off in the release build).
 
 The committed LEF, Liberty models and SDCs are generated files. The sign-off
 command's ``rebuilt`` check compares each of them with the view just built,
@@ -141,7 +141,7 @@ and east edges and x on the north edge.
    * - north
      - Metal2
      - ``clk_conv``, ``rst_conv_n``, ``rst_sys_n``, ``clk_sys``
-     - 469.44, 470.40, 471.36, 472.32
+     - 468.48, 469.44, 470.40, 471.36
    * - north
      - Metal2
      - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
@@ -195,23 +195,23 @@ latest and mean register arrival of every clock at every corner.
      - Run
    * - clk_dsp
      - 6.7817 ns
-     - 1.936 / 1.258 / 0.867 ns
-     - 0.345 / 0.213 / 0.143 ns
+     - 1.959 / 1.286 / 0.897 ns
+     - 0.346 / 0.221 / 0.150 ns
      - release build
    * - clk_conv
      - 30.5176 ns
-     - 1.170 / 0.727 / 0.471 ns
-     - 0.041 / 0.033 / 0.030 ns
+     - 1.116 / 0.698 / 0.459 ns
+     - 0.037 / 0.028 / 0.024 ns
      - release build
    * - clk_sys
      - 10 ns
-     - 1.294 / 0.856 / 0.601 ns
-     - 0.342 / 0.239 / 0.177 ns
+     - 1.460 / 0.985 / 0.704 ns
+     - 0.464 / 0.334 / 0.254 ns
      - release build
    * - clk_ring
      - 40 ns
-     - 0.763 / 0.479 / 0.314 ns
-     - 0.054 / 0.039 / 0.030 ns
+     - 0.778 / 0.489 / 0.323 ns
+     - 0.043 / 0.034 / 0.028 ns
      - release build
 
 Every port budget counts from the mean arrival of its clock at the block's
@@ -310,7 +310,8 @@ of one domain alone.
      - clk_dsp
      - The DSP returns to its power-on state and the pairs that it holds are
        lost. SRAM contents are not trusted, so the host must cold start and
-       enable again.
+       enable again. The ring refuses accesses until 24 clk_dsp cycles (163
+       ns) and about two clk_ring cycles after the release.
    * - ``rst_conv_n``
      - clk_conv
      - The converter port and the FIFO write side are cleared and the FIFO is
@@ -346,7 +347,7 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - release build
    * - 4
      - clk_dsp, free-running
-     - 138
+     - 143
      - release build
    * - 5
      - clk_conv
@@ -372,7 +373,7 @@ In test mode the root clock gate is open, whatever ``dsp_stop_req`` does. No
 chain has a lockup latch, and no chain mixes clocks, so the tester may pulse
 the clocks in phase. In the release build the shift simulation on the
 final netlist returned all 1,038 bits of its pattern through every chain
-(``make scan-shift``), and ``shift`` met setup and hold (hold +0.055 ns).
+(``make scan-shift``), and ``shift`` met setup and hold (hold +0.048 ns).
 Only shift is timed. Capture, with ``scan_en`` low and
 ``test_mode`` high, was not timed.
 
@@ -401,15 +402,15 @@ The static drops of the block and of the chip add, so the chip has 3% of the
      - Left to the chip
      - Run
    * - static drop on VDD
-     - 0.237% (2.84 mV)
-     - 2.763%
+     - 0.214% (2.57 mV)
+     - 2.786%
      - release build, estimate
    * - static drop on VSS
-     - 0.319% (3.82 mV)
-     - 2.681%
+     - 0.320% (3.84 mV)
+     - 2.680%
      - release build, estimate
    * - power on the bench workload, typical corner
-     - 85.38 mW (clock 29.7 mW, SRAMs 13.0 mW)
+     - 85.68 mW (clock-tree buffers and gate 29.4 mW, SRAMs 13.0 mW)
      - 
      - release build, estimate
 

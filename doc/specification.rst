@@ -468,14 +468,14 @@ and, in parentheses, the Liberty figure it rests on. A negative E means late.
      - 0.36 to 1.96
    * - window measured on the release build
      - with padding and derates
-     - -0.032 to 2.098
-     - -0.041 to 2.909
-     - 0.008 to 1.764
+     - -0.080 to 1.512
+     - -0.084 to 2.910
+     - -0.021 to 1.793
    * - E measured on the release build
      -
-     - 0.085
-     - 0.075
-     - 0.060
+     - -0.001
+     - 0.025
+     - 0.029
 
 The hold bound of the address inputs alone asks for more at the slow corner
 than the skew limit allows, so no fixed early arrival can close the hold side.
@@ -497,10 +497,13 @@ d from the other two, so the window is E - min(input hold slack, read setup
 slack) to E + min(input setup slack, read hold slack). The clock tree check
 (``make clock-tree``) measures it on the final database with the sign-off
 parasitics and the derates, and fails when E lies outside it at any corner.
-The measured rows come from the release 1.3 build (runs, release 1.3), where E
-stands closest to the hold side at every corner, with +0.117, +0.116 and
-+0.052 ns of input hold slack (slow, typical, fast). Release 1.1 measured E
-at -0.007, 0.022 and 0.027 ns, and release 1.0 at 0.125, 0.084 and 0.051 ns. The padding in front of
+The measured rows come from the release 1.4 build (runs, release 1.4). There E
+stands closest to the read setup side at the slow corner (+0.079 ns of read
+setup slack at lane 1's coefficient SRAM, +0.089 ns of input hold slack) and
+to the hold side at the typical and fast corners (+0.109 and +0.050 ns of
+input hold slack). Release 1.3 measured E at 0.085, 0.075 and 0.060 ns,
+release 1.1 at -0.007, 0.022 and 0.027 ns, and release 1.0 at 0.125, 0.084
+and 0.051 ns. The padding in front of
 the SRAM inputs makes up the difference.
 
 Resets

@@ -8,11 +8,11 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the figures of release 1.1's views run
-H (the content of 3b0688b), written by a run limited to the checks that give
+compares later runs with it. It holds the figures of release 1.4's views run
+(the content of 8b40009), written by a run limited to the checks that give
 them (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``);
-the release build at f77baa1 compared its own figures with them (runs
-release 1.1).
+the release build at d3aa88f compared its own figures with them (runs
+release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -732,3 +732,36 @@ release 1.1).
      - 50,542 (sign-off count), 52,176 after the ECO
      - 802,629 + 533,532
      - release_1_3
+   * - views run of release 1.4, first attempt: the RTL with the responder's hold-off, flow of release 1.3
+     - 7ff4dae (8 threads, 14 for routing and the ECO)
+     - scan-end stage (stopped: it swapped two synchronizer stages at chain 4's end without end)
+     - +0.139 after the tree; -0.380 at global route, -0.351 after its repair; -0.234 routed; ECO rounds -0.444, -0.279, -0.281 (round 2 kept)
+     - -0.700 (ECO round 2)
+     - +0.054 (fast, ECO round 2)
+     - 0
+     - 1 router marker after routing and after ECO round 1, 0 after rounds 2 and 3
+     - 47,664 synthesized
+     - 804,844 after the ECO
+     - release_1_4
+   * - views run of release 1.4: the same database from the ECO on, with the scan-end stage mended
+     - 8b40009 (8 threads, 14 for routing and the ECO)
+     - hand-off, sign-off checks for the record
+     - -0.287 at sign-off (6 endpoints)
+     - -0.730 (sign-off)
+     - +0.048 (fast, sign-off)
+     - 0
+     - 0 router markers after the scan-end stage
+     - 50,702 (sign-off count)
+     - 804,850 + 533,532
+     - release_1_4
+   * - release 1.4 build: one make signoff in a clean clone, locked limits beside it
+     - d3aa88f (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - -0.287 (func, slow)
+     - -0.730 (sign-off, 6 endpoints)
+     - +0.048 (func, fast)
+     - 0
+     - 0 markers, 862 rules; SIGNOFF OPEN (30 passed, open: slack); every own check passed
+     - 50,702 (sign-off count), 52,413 after the ECO
+     - 804,850 + 533,532
+     - release_1_4

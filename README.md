@@ -14,24 +14,24 @@ runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 
 ![Routed design](doc/layout.png)
 
-The picture is the final database of the release 1.3 build
+The picture is the final database of the release 1.4 build
 (`make layout`, signal wires on Metal2 to Metal5, supply grid hidden): from
 west to east the basis SRAM column with the driver model, lane 0's column
 (coefficient SRAM above history SRAM) with its logic band to the east, the
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-Release 1.1 is signed off at commit `f77baa1`. Releases 1.2 and 1.3 repair
-three defects of it and are built but not signed off: clk_dsp setup misses
-at the slow corner (below). The release 1.3 build is one `make signoff
-THREADS=8` at commit `255f5b6`, in a clean clone with an empty build folder
-and the locked limits beside it, with no stage reused (2 hours 11 minutes, 8
-threads, 14 for detailed routing and the ECO): every stage from synthesis to
-the GDS, the hand-off set, the sign-off command and the own checks. The
-sign-off command gave `SIGNOFF OPEN canastero_ec (not signed off): 30 passed; open: slack; not applicable: frozen, levels, faults`, and every own check passed (`runs/release_1_3.rst`).
-The targets table below, the picture, `views/`, `runs/signoff.csv` and the
-integration notes give release 1.3's figures; the release 1.1 and 1.0
-sections keep their own.
+Release 1.1 is signed off at commit `f77baa1`. Releases 1.2, 1.3 and 1.4
+repair defects of it and are built but not signed off: clk_dsp setup misses
+at the slow corner (below). The release 1.4 build is one `make signoff
+THREADS=8` at commit `d3aa88f`, in a clean clone with an empty build folder
+and the locked limits beside it, with no stage reused (1 hour 38 minutes, 8 threads,
+14 for detailed routing and the ECO): every stage from synthesis to the GDS,
+the hand-off set, the sign-off command and the own checks. The sign-off
+command gave `SIGNOFF OPEN canastero_ec (not signed off): 30 passed; open: slack; not applicable: frozen, levels, faults`, and every own check passed (`runs/release_1_4.rst`). The targets
+table below, the picture, `views/`, `runs/signoff.csv` and the integration
+notes give release 1.4's figures; the release 1.1 and 1.0 sections keep
+their own.
 
 Release 1.1 was one `make signoff THREADS=8` at `f77baa1` in the same way:
 `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels,
@@ -42,7 +42,7 @@ THREADS=8` build it again. Release 1.0 (`0c5cc40`) is described below; a
 rebuild reproduced its final database (82,770 cells, 1,039,551 um2, +0.020
 ns after the scan-end stage).
 
-## Releases 1.2 and 1.3: the repairs
+## Releases 1.2 to 1.4: the repairs
 
 Release 1.2 repairs three defects of release 1.1 and lays the block out
 again. Its RTL, reference model and bench changed (`23bb4c0`):
@@ -79,33 +79,59 @@ without routing it again, and the SRAM clock pins 0.022 ns early at the fast
 corner against their window.
 
 Release 1.3 changes only the flow (`be3b8df`, `runs/sram_inputs_grt_repair.rst`):
+each SRAM input under the hold margin gets a delay cell in front of the SRAM
+pin alone before the general hold repair, setup is repaired on the global
+routes, and the scan-end stage checks antennas first and routes the clk_dsp
+trunk afresh when it reroutes. Its build at `255f5b6` gave `SIGNOFF OPEN`
+(30 passed; open: slack) with clk_dsp setup -0.236 ns at the slow corner,
+hold +0.052 ns, and every own check passed (`runs/release_1_3.rst`).
 
-- After the tree, each SRAM input under the hold margin gets a delay cell in
-  front of the SRAM pin alone, before the general hold repair (241 cells). In
-  release 1.2 one delay cell served an SRAM pin and a lane's Booth rows
-  together.
-- Setup is repaired on the global routes (-0.297 to -0.054 ns in 13 s).
-- The scan-end stage checks antennas first, and when it reroutes it routes
-  the clk_dsp trunk afresh; on release 1.2's kept ECO database it left no
-  open net.
+Release 1.4 repairs one more defect, in the ring answer words, and one in
+the flow (`runs/ring_answer_holdoff.rst`):
 
-In the release 1.3 build, clk_dsp setup was +0.181 ns after the tree,
--0.054 ns at global route and -0.285 ns after detailed routing; the ECO
-rounds read -0.532, -0.551 and -0.237 ns, and the third was kept. Sign-off
-reads -0.236 ns at the slow corner (3 endpoints, `digits_1[1]` to `sum_1[8]`
-in the driver model's multiplier), and hold is met (+0.052 ns at the fast
-corner). Routing, LVS, DRC, antennas, IR drop, the views, the record and every
-other check passed, and so did every own check, the clock tree's SRAM window
-among them. Four layouts and three further trials missed clk_dsp
-setup by 0.23 to 0.47 ns after routing, always in the multiplier's first stage,
-which starts at the high-fanout Booth digit and multiplicand registers: the
-target stays on the pending list.
+- After a short clk_dsp reset the responder refused the ring node's request,
+  still high, on the sixth clk_dsp edge after the release and loaded the
+  answer words with 4'h9 and zero, while the node's synchronizers could still
+  show the acknowledge from before the reset, so the node could take the
+  words as they changed (`7ff4dae`). The responder now keeps `ready` and the
+  acknowledge low for 24 clk_dsp cycles after it leaves reset (163 ns, about
+  four clk_ring periods) and answers no request before that: the node always
+  sees the reset, and its take window has closed before the words can load
+  again. `make ring-take` (RTL only, since it reaches inside the design)
+  asserts `rst_dsp_n` for 1 to 30 ns at 61 offsets around the node's take of
+  a done read, 366 trials: it fails if the words change while the node's
+  synchronized acknowledge is high or just before a take, and checks that
+  every report is 4'h8 with the word or 4'h9 with zero. It passes, and fails
+  117 times on the responder before the change (`make ring-take-bad`).
+- The change moved the mutant draw, and a new survivor showed that the
+  bench's `reset_ring` run never cut a coefficient write while clk_dsp
+  performed it; the run now also cuts 39 writes in steps of 3 ns over the
+  three clk_ring cycles after their last byte (`edc97ed`).
+- The scan-end stage swapped a chain's last flop with the one before it until
+  the chain ended on no synchronizer stage; in the new layout chain 4 ended
+  on eight synchronizer stages in a row and the stage swapped two of them
+  without end. The nearest flop that is no synchronizer stage now moves to
+  the end in one step (`8b40009`).
+
+The hold-off count adds 138 cells at synthesis (47,664, 630,878 um2 by
+`make unit-size`); the outline is unchanged. In the views run of release
+1.4, clk_dsp setup was +0.139 ns after the tree, -0.380 ns at global route
+before its setup repair and -0.351 ns after it (lane 1's tap register to its
+accumulator rows), -0.234 ns after detailed routing with one router marker,
+and the ECO rounds read -0.444, -0.279 and -0.281 ns; the second was kept,
+and the scan-end stage repaired its one antenna violation. Sign-off reads
+-0.287 ns at the slow corner (6 endpoints, `a_held[19]` to `sum_1[8]` in the
+driver model's multiplier), and hold is met (+0.048 ns at the fast corner).
+Five layouts and three further trials missed clk_dsp setup by 0.23 to 0.47
+ns after routing, always in the multiplier's first stage, which starts at the
+high-fanout Booth digit and multiplicand registers: the target stays on the
+pending list.
 
 ## Targets and results
 
-Figures come from the release 1.3 build described above (commit `255f5b6`)
+Figures come from the release 1.4 build described above (commit `d3aa88f`)
 and from the sign-off command's run on its GDS and database in both modes,
-unless a row says otherwise (`runs/release_1_3.rst`). Flow figures are at the
+unless a row says otherwise (`runs/release_1_4.rst`). Flow figures are at the
 slow corner with the flow's estimated or extracted parasitics, which take
 the sign-off corners' capacitance scale (12% over nominal at the slow
 corner, 12% under at the fast one); placement timing is before the tree.
@@ -120,37 +146,38 @@ estimates.
 | clock stop after the sample boundary | 6 cycles at most | within the limit in the 40 gate checks of the same runs (release 1.1: 4 after the last cancelled sample) | bench `stop_restart` | met on RTL and on the final netlist |
 | cancellation of a linear echo | 11 dB at least (the specification's Updates) | 15.6 dB with three lanes, 14.7 dB with four | bench `cancel`, `make bench-lanes` | met on RTL and on the final netlist |
 | bench runs | all pass on RTL and netlists | bench 18 of 18 items (12 runs); gate simulation 24 of 24 on the synthesized and the final netlists | sign-off `bench`, `gatesim` | met |
+| ring answer words at a short clk_dsp reset | unchanged while the node may take them; every report done with its word or refused with zero | 366 trials passed (264 done, 102 refused); 117 failures on the responder before the change | `make ring-take`, `make ring-take-bad`, also in CI | met on RTL |
 | coverage | 90% of lines and branches | 99.70% lines, 99.54% branches | sign-off `coverage`, also in CI | met |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
 | equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
-| cells | about 32,000 (an estimate) | 47,526 synthesized with 3 lanes (without ABC's buffers; sign-off counts 50,542); 52,176 in the final database | `make synth`, `make unit-size`, flow reports | estimate corrected: the specification's size by unit is the planned size |
-| standard-cell area at synthesis | at most 695,000 um2 (15% under release 1.0) | 629,778 um2 | `make unit-size` | met |
+| cells | about 32,000 (an estimate) | 47,664 synthesized with 3 lanes (without ABC's buffers; sign-off counts 50,702); 52,413 in the final database | `make synth`, `make unit-size`, flow reports | estimate corrected: the specification's size by unit is the planned size |
+| standard-cell area at synthesis | at most 695,000 um2 (15% under release 1.0) | 630,878 um2 | `make unit-size` | met |
 | outline | 3:2, long edges north and south; die area at most 2,616,000 um2 | die 1,838.88 x 1,225.98 um, 2,254,426 um2 | floorplan, sign-off `goals` | met |
-| starting utilization | 53% | 53.21% (61.12% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
-| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | +0.001 ns, TNS 0 | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.936 ns slow, 1.258 typ, 0.867 fast | `make clock-tree` with the sign-off run's SPEF | met |
-| clk_dsp skew | 0.6 ns at most | 0.345 ns slow, SRAM pins and the useful skew at `sum_1` and `carry_1` included; 0.213 typ, 0.143 fast | same | met |
-| other clocks' skew | 0.8 ns at most | 0.342 ns at most (clk_sys, slow) | same | met |
-| clk_dsp trunk | upper metal, double width and spacing | 175 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
-| SRAM clock pins early | inside the window derived per corner | 0.085 ns in -0.032 to 2.098 (slow), 0.075 in -0.041 to 2.909 (typ), 0.060 in 0.008 to 1.764 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
-| clock slew | sign-off's 150 ps at the registers | 105.5 ps at most at the typical corner (clk_sys); 157.8 ps at the slow corner behind a useful-skew buffer; SRAM clock pins 198 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
-| setup | 0 ns at every corner | func: -0.236 ns at the slow corner (driver model's multiplier, `digits_1[1]` to `sum_1[8]`, 3 of 10,553 endpoints, -0.369 ns in all); +2.49 ns typical, +3.31 ns fast; shift met | sign-off `slack` | **missed at the slow corner** (pending list) |
-| hold | 0 ns at every corner | +0.052 ns at the fast corner (lane 1's coefficient SRAM `B_DIN[3]`), +0.115 typical, +0.117 slow; shift +0.055 at the fast corner | sign-off `slack` | met |
-| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.463 ns against 0.595 (lane 0's coefficient SRAM `B_DIN[9]`), worst capacitance 58.7 fF against 64 (lane 0's history SRAM `A_DOUT[7]`), fanout 6 of 8 at most | sign-off `electrical` | met |
-| recovery and removal | met at every corner | recovery +1.971 ns, removal +0.297 ns at worst | sign-off `slack` | met |
-| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,061 flops checked (4,436 without reset, tied off) | `make reset-release CHECK_STAGE=9_final` | met |
+| starting utilization | 53% | 53.26% (61.22% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
+| clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | 0.000 ns, TNS 0 | `make place` | met |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.959 ns slow, 1.286 typ, 0.897 fast | `make clock-tree` with the sign-off run's SPEF | met |
+| clk_dsp skew | 0.6 ns at most | 0.346 ns slow, SRAM pins and the useful skew at `sum_1` and `carry_1` included; 0.221 typ, 0.150 fast | same | met |
+| other clocks' skew | 0.8 ns at most | 0.464 ns at most (clk_sys, slow) | same | met |
+| clk_dsp trunk | upper metal, double width and spacing | 177 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
+| SRAM clock pins early | inside the window derived per corner | -0.001 ns in -0.080 to 1.512 (slow), 0.025 in -0.084 to 2.910 (typ), 0.029 in -0.021 to 1.793 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
+| clock slew | sign-off's 150 ps at the registers | 110.8 ps at most at the typical corner (clk_sys, sign-off `clocks`); 145.4 ps at most at the slow corner (clk_sys, `make clock-tree`), 127.9 ps on clk_dsp (`carry_1[20]`, behind a useful-skew buffer); SRAM clock pins 180 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
+| setup | 0 ns at every corner | func: -0.287 ns at the slow corner (driver model's multiplier, `a_held[19]` to `sum_1[8]`, 6 of 10,568 endpoints, -0.730 ns in all); +2.44 ns typical, +3.32 ns fast; shift met | sign-off `slack` | **missed at the slow corner** (pending list) |
+| hold | 0 ns at every corner | +0.048 ns at the fast corner (`bus_in_data[17]` to the framer's first stage), +0.098 typical, +0.089 slow; shift +0.048 at the fast corner | sign-off `slack` | met |
+| slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.436 ns against 0.595 (lane 1's coefficient SRAM `B_DIN[19]`), worst capacitance 61.4 fF against 64 (lane 0's coefficient SRAM `A_DOUT[10]`), fanout 8 of 8 at most | sign-off `electrical` | met |
+| recovery and removal | met at every corner | recovery +1.922 ns, removal +0.317 ns at worst | sign-off `slack` | met |
+| reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,066 flops checked (4,436 without reset, tied off) | `make reset-release CHECK_STAGE=9_final` | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
-| scan shift | every chain flushes | 8 chains (1,021, 1,022, 1,021, 1,022, then 138, 519, 149 and 169), a 1,038-bit pattern returned whole through each, on the final netlist | `make scan-shift` | met |
+| scan shift | every chain flushes | 8 chains (1,021, 1,022, 1,021, 1,022, then 143, 519, 149 and 169), a 1,038-bit pattern returned whole through each, on the final netlist | `make scan-shift` | met |
 | floorplan and scan targets | the CI script's | all pass on the final database, no chain ending on a synchronizer stage but the last | `make check CHECK_STAGE=9_final` | met |
-| global route overflow | none | 0; clk_dsp -0.297 ns before the setup repair on the global routes, -0.054 ns after it | `make grt` | met |
-| detailed routing | no marker | 0 markers after the router's rounds, after the antenna repair, after each of the three ECO rounds (-0.532, -0.551, -0.237 ns; the third kept) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
-| routing, antennas | sign-off | 0 of 50,365 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
-| LVS | sign-off | 0 opens, 0 shorts; 120,901 instances, 50,589 nets and 293 ports compared | sign-off `lvs` | met |
+| global route overflow | none | 0; clk_dsp -0.380 ns before the setup repair on the global routes, -0.351 ns after it | `make grt` | met |
+| detailed routing | no marker | 1 marker after the router's rounds and after ECO round 1 (a short between two framer bus nets on Metal5 over lane 2's coefficient SRAM), 0 after ECO rounds 2 and 3 (-0.444, -0.279, -0.281 ns; the second kept) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
+| routing, antennas | sign-off | 0 of 50,566 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
+| LVS | sign-off | 0 opens, 0 shorts; 121,156 instances, 50,782 nets and 293 ports compared | sign-off `lvs` | met |
 | DRC | sign-off | 0 markers with the kit's 862 KLayout rules; density not checked (the command's note) | sign-off `drc` | met |
-| static IR drop | 3% a rail | VSS 0.319% (3.82 mV), VDD 0.237% (2.84 mV), fed at the 516 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
-| power | reported | 85.38 mW on the bench workload, typical corner (clock 29.7 mW, SRAMs 13.0 mW) | sign-off `power` | reported (estimate, as above) |
+| static IR drop | 3% a rail | VSS 0.320% (3.84 mV), VDD 0.214% (2.57 mV), fed at the 516 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
+| power | reported | 85.68 mW on the bench workload, typical corner (clock-tree buffers and gate 29.4 mW, SRAMs 13.0 mW, summed from the sign-off run's instance table) | sign-off `power` | reported (estimate, as above) |
 | hand-off views | committed views equal the built ones | LEF, 3 Liberty models, 2 SDCs: 6 of 6 equal | sign-off `rebuilt` | met |
-| Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 4.0 ps (`conv_rx_valid` setup, slow) | `make liberty-check` | met |
+| Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 1.5 ps (`bus_in_data[49]` hold, slow) | `make liberty-check` | met |
 
 ## Release 1.1
 
@@ -247,9 +274,9 @@ Closed:
 - the planned size: the specification's table by unit from the release 1.1
   synthesis (`make unit-size`) replaces the requirements' estimate, with the
   causes of the difference checked against the netlist;
-- the synthesized standard-cell area: 629,778 um2 in releases 1.2 and 1.3
-  (620,158 in release 1.1) against the bar of 695,000 um2 (release 1.0:
-  818,018), and the outline derived from it at 53%;
+- the synthesized standard-cell area: 630,878 um2 in release 1.4 (629,778 in
+  releases 1.2 and 1.3, 620,158 in release 1.1) against the bar of 695,000
+  um2 (release 1.0: 818,018), and the outline derived from it at 53%;
 - the full-size RTL, frozen, with the bench, coverage and mutants in CI; the
   bench's test-mode run reaches the test-mode branch of the reset
   multiplexers;
@@ -257,8 +284,11 @@ Closed:
   outline goal met: one run at `f77baa1` (release 1.1) from a clean clone
   and an empty build folder, with the locked limits beside it, gave SIGNOFF
   PASS (lock, goals, rebuilt and record included) and every own check
-  passed; the release 1.3 build at `255f5b6` passed every check but clk_dsp
-  setup (SIGNOFF OPEN) and every own check;
+  passed; the release 1.3 build at `255f5b6` and the release 1.4 build at
+  `d3aa88f` passed every check but clk_dsp setup (SIGNOFF OPEN) and every own check;
+- the ring answer words at a short clk_dsp reset: the responder waits 24
+  clk_dsp cycles after its reset before it raises `ready` or answers, and
+  `make ring-take` holds the words unchanged while the node may take them;
 - the driver model's multiplier in a compact block at the foot of its band
   (trial F1 of release 1.0, `runs/driver_compact.rst`), now in the flow;
 - in release 1.1, margins at sign-off larger than release 1.0's: setup
@@ -269,8 +299,8 @@ Closed:
   corner, and the clock-tree check places the pins inside it at every
   corner;
 - timing met at every corner in both modes at sign-off in release 1.1; hold
-  met at every corner in release 1.3 (+0.052 ns at the fast corner, where
-  release 1.2 missed by 0.015 ns); routing, antennas, DRC and LVS clean at
+  met at every corner in releases 1.3 and 1.4 (+0.052 and +0.048 ns at the
+  fast corner, where release 1.2 missed by 0.015 ns); routing, antennas, DRC and LVS clean at
   sign-off in both, and no open net after the scan-end stage (release 1.2
   left 57);
 - the hand-off set, its committed views equal to the built ones, the
@@ -278,26 +308,26 @@ Closed:
   models checked against the flat timing.
 
 Open:
-- clk_dsp setup at the slow corner: -0.236 ns at sign-off in release 1.3
-  (-0.230 ns in release 1.2), on the pending list. Four layouts of the
-  rounded terms missed it (`runs/repair_layout.rst`,
-  `runs/sram_inputs_grt_repair.rst`): the flow of release 1.1 (-0.563 ns
-  routed, best ECO round -0.271 ns), useful skew at the driver multiplier's
-  `sum_1` and `carry_1` (-0.422 ns routed), with it weak drivers buffered in
-  the ECO (best round -0.232 ns), and with SRAM inputs padded alone and
-  setup repaired on the global routes (-0.054 ns at global route, -0.285 ns
-  routed, best round -0.237 ns). Three further trials, the multiplicand
-  register clocked one stage early, a second useful-skew buffer, and buf_8
-  fanout trees behind the digit and multiplicand registers, read -0.347,
-  -0.473 and -0.440 ns after routing. The misses sit in the multiplier's
-  first stage, which starts at the Booth digit and multiplicand registers:
-  1.0 to 1.6 ns of each path is the string of `buf_2` fanout buffers of the
-  launching register, whose routed wires the global routes do not predict
-  (the same stage read -0.03 to -0.10 ns at global route in four runs), and
-  each ECO round moved the slack by 0.2 to 0.5 ns on nets it did not aim at.
-  Not tried: register duplication in the RTL, a Booth select decode
-  duplicated per row group, and a placement of the Booth rows beside the
-  registers;
+- clk_dsp setup at the slow corner: -0.287 ns at sign-off in release 1.4
+  (-0.236 ns in release 1.3, -0.230 ns in release 1.2), on the pending list.
+  Five layouts of the rounded terms missed it (`runs/repair_layout.rst`,
+  `runs/sram_inputs_grt_repair.rst`, `runs/release_1_4.rst`): the flow of
+  release 1.1 (-0.563 ns routed, best ECO round -0.271 ns), useful skew at
+  the driver multiplier's `sum_1` and `carry_1` (-0.422 ns routed), with it
+  weak drivers buffered in the ECO (best round -0.232 ns), with SRAM inputs
+  padded alone and setup repaired on the global routes (-0.054 ns at global
+  route, -0.285 ns routed, best round -0.237 ns), and the same flow on the
+  RTL of release 1.4 (-0.351 ns at global route, -0.234 ns routed, best
+  round -0.279 ns). Three further trials, the multiplicand register clocked
+  one stage early, a second useful-skew buffer, and buf_8 fanout trees behind
+  the digit and multiplicand registers, read -0.347, -0.473 and -0.440 ns
+  after routing. The misses sit in the multiplier's first stage, which starts
+  at the Booth digit and multiplicand registers: 1.0 to 1.6 ns of each path
+  is the string of fanout buffers of the launching register, whose routed
+  wires the global routes do not predict, and each ECO round moved the slack
+  by 0.2 to 0.5 ns on nets it did not aim at. Not tried: register
+  duplication in the RTL, a Booth select decode duplicated per row group, and
+  a placement of the Booth rows beside the registers;
 - the cancellation that the bench holds the design to is 11 dB after 3,000
   pairs with a weak echo (gains of 0.03/(1+k)), chosen so that the run fits
   the bench's time budget and the old arithmetic fails it; it is not the
@@ -305,21 +335,24 @@ Open:
 - with four lanes only the `cancel` run is run (`make bench-lanes`); the two
   `stop_restart` runs exceed the bench's limit of 50,000 cycles there,
   because commissioning 512 taps takes longer;
-- the ring answer test (`reset_dsp`) cannot fail on the old design, since RTL
-  simulation cannot show a torn word;
+- `make ring-take` reaches inside the design, so it runs on the RTL only, and
+  it shows that the answer words do not change while the node may take them,
+  not a torn word itself, which no two-state simulation shows; the bench's
+  `reset_dsp` run checks the reports at the ports on the netlists too;
 - after a `rst_ring_n` release, a packet cut by the reset can start an access
   if 7 or more of its bytes follow the release (the interface says so); this
   is the design's behaviour, not a rule asked for;
 - the reset release check counts clock edges in the netlist; that the
   buffered reset arrives within its cycle is left to recovery and removal
   timing, and its cell table is typed into the script;
-- release 1.3 was not run with `signoff run --release`, since clk_dsp setup
-  is open;
-- the requirements' estimate of about 32,000 cells: the block has 47,526 at
-  synthesis and 52,176 in the final database, mostly because of the Booth
+- releases 1.3 and 1.4 were not run with `signoff run --release`, since
+  clk_dsp setup is open;
+- the requirements' estimate of about 32,000 cells: the block has 47,664 at
+  synthesis and 52,413 in the final database, mostly because of the Booth
   multipliers (the specification's Size section);
 - area between synthesis and the final database is not recovered: it grows
-  by 27.4% in release 1.3 (802,629 against 629,778 um2; release 1.0: 27.1%),
+  by 27.6% in release 1.4 (804,850 against 630,927 um2 by the cells' LEF
+  outlines; release 1.3: 27.4%, release 1.0: 27.1%),
   most of it in the scan flops, the design
   repair's fanout buffers (the kit's fanout limit of 8) and the clock tree's
   buf_16 stages. Downsizing on paths with slack and a design repair with
@@ -339,10 +372,8 @@ Open:
 - scan stitching still keeps only a synchronizer's first stage off a chain's
   end; the scan-end stage corrects the rest on the routed database;
 - the SRAM clock pins' slew is above the registers' 150 ps bar, which
-  sign-off applies to registers only (269, 198 and 155 ps at the slow, typical
-  and fast corners in release 1.3); the registers behind the useful-skew
-  buffers reach 157.8 ps at the slow corner, where sign-off does not judge
-  clock slew;
+  sign-off applies to registers only (248, 180 and 141 ps at the slow, typical
+  and fast corners in release 1.4);
 - two mutants survive, and the sign-off command's proofs of them did not
   finish. The first holds lane 2's local reset inactive. The second inverts
   the pass-start copy of lane 2's shift amounts, so that the lane latches
@@ -352,10 +383,10 @@ Open:
   further runs and found none that differed; the shift amounts cannot change
   while a pass runs, and the reset mutant shows only where the interface
   document leaves the result open, so no test was added;
-- coverage misses two points (`clock_control.sv:131`,
-  `driver_model.sv:151`); in test mode the open root gate cannot be seen at
-  the ports, and the number of pairs discarded around a clk_conv reset in
-  test mode is not specified;
+- coverage misses two points: `clock_control.sv:137` (a stop request that
+  falls again while the stop is under way, which no bench run does) and
+  `driver_model.sv:142` (the default item of a case whose items name every
+  state);
 - DRC density was not checked by the sign-off command, and the block carries
   no fill and no decap cells;
 - the Liberty models hold one point for each input check (at the slew of an
@@ -365,9 +396,10 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit `1d05494` (the files under `rtl/` have not
-changed since). After freeze, an RTL change needs a reason from a report, a
-review or a failing test, given in its commit and in `runs/`.
+The RTL was frozen at commit `1d05494`. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, given in its commit and in
+`runs/`. It changed at `23bb4c0` (the three repairs of release 1.2) and at
+`7ff4dae` (the responder's hold-off of release 1.4).
 
 At release 1.1, synthesis gives 620,209 um2 of standard cells by their LEF
 outlines (46,517 cells without ABC's buffers) and 533,532 um2 of SRAMs (four
@@ -389,10 +421,11 @@ SG13G2 kit under `$PDK_ROOT`. The test command, which CI runs through
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the
+ring answer bench (`make ring-take`) and its failing case, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10).
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10); at `edc97ed`, at low priority beside the views run of release 1.4 in detailed routing, 12 minutes 24 seconds (12 of 12); @@CI@@.
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
@@ -409,7 +442,7 @@ placement are in `flow/config.mk`, those of scan and the clock trees in
 `flow/drt.mk`, and of the timing ECO in `flow/eco.mk`. `THREADS` (default 8)
 sets the thread count and is part of each stage's stamp, since results
 repeat only at a fixed count; detailed routing and the ECO use
-`ROUTE_THREADS` (default 14). On this machine the release 1.3 build took 2 hours 11 minutes: 10 from synthesis to global route, 26 in detailed routing with its antenna repair, 53 in three ECO rounds, 7 for the scan-end stage, 10 for the final database, the GDS and the hand-off set, 23 in the sign-off command and 5 in the own checks, with a CI rehearsal and a trial beside it for part of the time. The release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
+`ROUTE_THREADS` (default 14). On this machine the release 1.4 build took 1 hour 38 minutes: about 8 from synthesis to global route, 15 in detailed routing, 39 in three ECO rounds, 5 for the scan-end stage, about 19 in the sign-off command (its DRC the longest check), and the rest in the final database, the GDS, the hand-off set and the own checks. The release 1.3 build took 2 hours 11 minutes. The release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
 thread count that built its folder: another count changes the stamps, and
 every later stage is built again.
 
@@ -429,10 +462,11 @@ integrator needs to place and close the block.
 ### Own checks
 
 The own checks are `check` (floorplan and scan targets), `reset-release`,
-`four-state`, `scan-shift`, `clock-tree` (skew, insertion delay, clock-pin
+`four-state`, `ring-take` (the ring answer words at short clk_dsp resets),
+`scan-shift`, `clock-tree` (skew, insertion delay, clock-pin
 slew and the SRAM clock window), `utilization` and `liberty-check`. Each has
 a failing case on a damaged input (`check-bad`, `scan-check-bad`,
-`reset-release-bad`, `four-state-bad`, `scan-shift-bad`, `clock-tree-bad`,
+`reset-release-bad`, `four-state-bad`, `ring-take-bad`, `scan-shift-bad`, `clock-tree-bad`,
 `sram-window-bad`, `utilization-bad`, `liberty-check-bad`, `handoff-sdc-bad`
 for the written SDCs, and `wire-check-bad` for the wire layers on a routed
 database), and each was seen to fail on it. `make unit-size` writes the
