@@ -26,7 +26,7 @@ export DONT_USE_CELLS SYNTH_DONT_USE_CELLS SITE CORE_UTILIZATION OUTLINE_ASPECT 
 export MACRO_HALO PIN_EDGE_CHANNEL EDGE_BAND_WIDTH PLACE_DENSITY STRIP_ROWS STRIP_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_TNS REPAIR_PASSES
 export PINS_WEST PINS_EAST PINS_NORTH CLOCK_PIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SKEW_SINKS SKEW_BUFFER STRAY_DISTANCE LEAF_DISTANCE SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_RULE_LAYERS TRUNK_LAYERS TREE_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT SRAM_HOLD_CELL SRAM_HOLD_PASSES
-export REPAIR_DONT_USE ROUTING_ADJUSTMENT ECO_REPAIR ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION ECO_ROUNDS ECO_SETUP_MARGIN ECO_WEAK_STAGE ECO_WEAK_BUFFER GRT_SETUP_MARGIN
+export REPAIR_DONT_USE ROUTING_ADJUSTMENT ECO_REPAIR ROUTING_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION ECO_ROUNDS ECO_SETUP_MARGIN ECO_WEAK_STAGE ECO_WEAK_BUFFER GRT_SETUP_MARGIN ECO_SKEW_BUFFER ECO_SKEW_STAGES ECO_SKEW_REACH ECO_SKEW_FANOUT ECO_SKEW_GAIN ECO_SKEW_SPREAD
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -64,7 +64,7 @@ $(eval $(call stamp,5_scan,$(OUT_DIR)/4_place.sha flow/config.mk flow/route.mk f
 $(eval $(call stamp,6_cts,$(OUT_DIR)/5_scan.sha flow/config.mk flow/route.mk flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,7_grt,$(OUT_DIR)/6_cts.sha flow/config.mk flow/route.mk flow/grt.mk flow/setup.tcl flow/grt_route.tcl flow/grt.tcl flow/sram_routing_view.py $(SRAM_LEFS) $(SDC_FILES),$(THREADS)))
 $(eval $(call stamp,8_route,$(OUT_DIR)/7_grt.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS)))
-$(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call stamp,8_1_eco,$(OUT_DIR)/8_route.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/eco.tcl flow/eco_skew.tcl $(SDC_FILES),$(ROUTE_THREADS)))
 $(eval $(call stamp,8_2_scan_end,$(OUT_DIR)/8_1_eco.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/setup.tcl flow/scan_end.tcl,$(ROUTE_THREADS)))
 $(eval $(call stamp,9_final,$(OUT_DIR)/8_2_scan_end.sha flow/config.mk flow/route.mk flow/grt.mk flow/drt.mk flow/eco.mk flow/setup.tcl flow/final.tcl $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt))
 

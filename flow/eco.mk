@@ -19,3 +19,19 @@ ECO_SETUP_MARGIN = 0.1
 # multiplier they took 0.46 to 0.58 ns on 35 to 46 fF, under the first threshold of 0.6 ns.
 ECO_WEAK_STAGE = 0.4
 ECO_WEAK_BUFFER = sg13g2_buf_4
+
+# USEFUL SKEW (flow/eco_skew.tcl)
+# What the repair leaves under ECO_SETUP_MARGIN gets a later capture clock (one ECO_SKEW_BUFFER at
+# a time, at most ECO_SKEW_STAGES on a register) or an earlier launch clock (the register moves to
+# the earliest clk_dsp tree net within ECO_SKEW_REACH um whose fanout is under ECO_SKEW_FANOUT, the
+# kit's fanout limit, and which is at least ECO_SKEW_GAIN ns earlier), while the spread of the
+# clk_dsp sinks stays within ECO_SKEW_SPREAD ns, 0.05 ns under the specification's skew limit.
+# On the database of release 1.4 the step alone, before any reroute, took the slow corner's
+# worst setup slack from -0.279 to +0.020 ns at the ECO's own reading (19 buffers, 9 registers
+# moved, spread 0.496 ns derated).
+ECO_SKEW_BUFFER = sg13g2_buf_2
+ECO_SKEW_STAGES = 3
+ECO_SKEW_REACH = 150
+ECO_SKEW_FANOUT = 8
+ECO_SKEW_GAIN = 0.05
+ECO_SKEW_SPREAD = 0.55

@@ -126,6 +126,10 @@ report_line $report "weak drivers buffered: $weak_count"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -skip_last_gasp -skip_pin_swap
+# The setup misses that the repair leaves get useful skew (flow/eco_skew.tcl) before the hold
+# repair, which then sees the moved clock edges.
+source $::env(FLOW_DIR)/eco_skew.tcl
+eco_skew $report $output
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 step_done $report "repair on extracted parasitics"
@@ -159,6 +163,8 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# So does every clock net that the useful skew took a register from or gave one to.
+foreach net $::eco_skew_rewired { dict set touched [$net getName] $net }
 # The clk_dsp trunk's nets lose their wires in every round too. Routed with their wide rule in an
 # ECO round and read back in the next, 55 of them had pins that the router no longer reached, and it
 # stopped (DRT-0206, runs/clk_dsp_trunk.rst); routed afresh in each round they complete.
