@@ -7,6 +7,7 @@
 #     the earliest clk_dsp tree net within ECO_SKEW_REACH um that has a free fanout and arrives at
 #     least ECO_SKEW_GAIN ns before its own, if its own inputs keep the margin;
 #   - with the spread binding, the earliest register sink gets a buffer, if its paths keep the margin.
+# None of them touches a register on a port path.
 # Every move must also keep the clk_dsp sinks' spread (latest less earliest clock pin arrival, the
 # derates taken off as the project's clock tree check takes them) within ECO_SKEW_SPREAD, under the
 # specification's skew limit, and must better the endpoint's slack; a move that doesn't is undone.
@@ -139,6 +140,15 @@ proc eco_skew_earlier_net {inst current floor} {
     return $best
 }
 
+# Sign-off holds the registers on port paths near the mean clock arrival, so useful skew leaves
+# them alone.
+proc eco_skew_port_register {inst} {
+    set cell [get_cells -of_objects [eco_skew_inst_pin $inst CLK]]
+    if {[llength [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $cell -group_path_count 1]]} { return 1 }
+    if {[llength [find_timing_paths -path_delay max -from $cell -to [all_outputs] -group_path_count 1]]} { return 1 }
+    return 0
+}
+
 proc eco_skew {report output} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
@@ -151,6 +161,7 @@ proc eco_skew {report output} {
     set raised 0
     set refused [dict create]
     set no_launch [dict create]
+    set ports [dict create]
     lassign [eco_skew_sinks] low high
     report_line $report [format "useful skew: clk_dsp sinks from %.3f to %.3f ns (derated), spread limit %.3f ns derated" \
                              $low $high $spread_limit]
@@ -166,7 +177,13 @@ proc eco_skew {report output} {
             # CAPTURE LATER
             if {![dict exists $refused $name] && ![[$inst getMaster] isBlock] && $clock_iterm ne "NULL"
                     && [$clock_iterm getNet] ne "NULL"
-                    && (![dict exists $stages $inst_name] || [dict get $stages $inst_name] < $::env(ECO_SKEW_STAGES))} {
+                    && (![dict exists $stages $inst_name] || [dict get $stages $inst_name] < $::env(ECO_SKEW_STAGES))
+                    && ![dict exists $ports $inst_name]} {
+                if {![dict exists $stages $inst_name] && [eco_skew_port_register $inst]} {
+                    dict set ports $inst_name 1
+                    dict set refused $name "a register on a port path"
+                    continue
+                }
                 set before [eco_skew_pin_slack $name]
                 set net [$clock_iterm getNet]
                 set buffer [odb::dbInst_create $block $master eco_skew_${output}_$count]
@@ -215,6 +232,7 @@ proc eco_skew {report output} {
                     dict set no_launch $start "no register clock pin"
                     continue
                 }
+                if {[eco_skew_port_register $start_inst]} { dict set no_launch $start "a register on a port path"; continue }
                 set old_net [$start_clock getNet]
                 set current [get_property [eco_skew_inst_pin $start_inst CLK] arrival_max_rise]
                 lassign [eco_skew_sinks] now_low now_high
@@ -275,6 +293,10 @@ proc eco_skew {report output} {
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $earliest]]
         if {[[$inst getMaster] isBlock]} break
+        if {[eco_skew_port_register $inst]} {
+            report_line $report "useful skew: the earliest sink [get_full_name $earliest] stays (a register on a port path)"
+            break
+        }
         set clock_iterm [$inst findITerm CLK]
         set net [$clock_iterm getNet]
         set buffer [odb::dbInst_create $block $master eco_skew_${output}_$count]
