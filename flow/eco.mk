@@ -26,12 +26,16 @@ ECO_WEAK_BUFFER = sg13g2_buf_4
 # the earliest clk_dsp tree net within ECO_SKEW_REACH um whose fanout is under ECO_SKEW_FANOUT, the
 # kit's fanout limit, and which is at least ECO_SKEW_GAIN ns earlier), while the spread of the
 # clk_dsp sinks stays within ECO_SKEW_SPREAD ns, 0.05 ns under the specification's skew limit.
-# On the database of release 1.4 the step alone, before any reroute, took the slow corner's
-# worst setup slack from -0.279 to +0.020 ns at the ECO's own reading (19 buffers, 9 registers
-# moved, spread 0.496 ns derated).
+# On the ECO database of release 1.4 the step alone, before any reroute, took the slow corner's
+# worst setup slack from -0.279 to -0.058 ns at the ECO's own reading with a reach of 100 um
+# (17 buffers, 4 registers moved; the fifth launching register found no net within reach).
 ECO_SKEW_BUFFER = sg13g2_buf_2
 ECO_SKEW_STAGES = 3
+ECO_SKEW_RAISES = 8
 ECO_SKEW_REACH = 150
 ECO_SKEW_FANOUT = 8
 ECO_SKEW_GAIN = 0.05
 ECO_SKEW_SPREAD = 0.55
+# A new buffer's net is timed with its half-perimeter times this on the flow's clock wire: ECO
+# round 1 of the first trial routed two such nets at 1.4 and 1.8 times their half-perimeter.
+ECO_SKEW_DETOUR = 1.6

@@ -129,7 +129,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(R
 # The setup misses that the repair leaves get useful skew (flow/eco_skew.tcl) before the hold
 # repair, which then sees the moved clock edges.
 source $::env(FLOW_DIR)/eco_skew.tcl
-eco_skew $report $output
+eco_skew $report $output $before
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 step_done $report "repair on extracted parasitics"
@@ -205,6 +205,7 @@ if {$violations} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+eco_skew_clear_loads
 
 report_line $report "router violations: $markers"
 if {$markers} { lappend failures "$markers router violations" }

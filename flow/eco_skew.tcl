@@ -29,8 +29,11 @@ proc eco_skew_derate {} {
     return $cell
 }
 
+# The earliest and latest clk_dsp clock pin arrivals (derated, slow corner) and the latest pin.
 proc eco_skew_sinks {} {
     set arrivals {}
+    set latest ""
+    set latest_arrival -1e9
     foreach pin [all_registers -clock_pins] {
         set names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
         if {$names ne "clk_dsp"} continue
@@ -39,9 +42,13 @@ proc eco_skew_sinks {} {
             error "useful skew: [get_full_name $pin] has no clock arrival ('$arrival')"
         }
         lappend arrivals $arrival
+        if {$arrival > $latest_arrival} {
+            set latest_arrival $arrival
+            set latest $pin
+        }
     }
     if {![llength $arrivals]} { error "useful skew: no clk_dsp sink" }
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    return [list [tcl::mathfunc::min {*}$arrivals] $latest_arrival $latest]
 }
 
 proc eco_skew_launch_slack {inst} {
@@ -149,10 +156,94 @@ proc eco_skew_port_register {inst} {
     return 0
 }
 
-proc eco_skew {report output} {
+# LEGALIZATION AND WIRE OF A NEW BUFFER
+# A buffer placed on its register is legalized at once, the cells that the ECO has not changed
+# locked, since in the multiplier's compact block the nearest free site can lie 50 to 120 um away
+# (ECO round 1 of the first trial, whose timer saw no wire on the new nets and read the spread at
+# 0.56 ns where the extraction gave 0.70). The new net then gets a wire capacitance for its
+# half-perimeter times ECO_SKEW_DETOUR, on the flow's clock wire at the slow corner's scale, since
+# it has no extracted parasitics yet.
+proc eco_skew_clock_wire_cap {} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set_wire_rc -clock -resistance \S+ -capacitance (\S+)$} $text -> cap]} {
+        error "useful skew: the platform's setRC.tcl sets no clock wire"
+    }
+    return [expr {$cap * $::env(RC_SCALE_SLOW)}]
+}
+
+proc eco_skew_legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc eco_skew_net_wire {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+    set_load [expr {$length * $::env(ECO_SKEW_DETOUR) * [eco_skew_clock_wire_cap]}] [get_nets [$net getName]]
+    lappend ::eco_skew_loaded [$net getName]
+    return $length
+}
+
+# One buffer between a register's clock pin and its net; returns the buffer and its new net.
+proc eco_skew_insert {inst name before} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
-    if {$master eq "NULL"} { error "useful skew: no master $::env(ECO_SKEW_BUFFER)" }
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    $clock_iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $clock_iterm connect $branch
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    eco_skew_legalize $before
+    set length [eco_skew_net_wire $branch]
+    return [list $buffer $branch $net $length]
+}
+
+# The wire capacitances come off before the round's extraction, which times the routed nets.
+proc eco_skew_clear_loads {} {
+    foreach name [lsort -unique $::eco_skew_loaded] {
+        set net [get_nets -quiet $name]
+        if {$net ne ""} { set_load 0 $net }
+    }
+    set ::eco_skew_loaded {}
+}
+
+proc eco_skew_remove {inst buffer branch net} {
+    set clock_iterm [$inst findITerm CLK]
+    set_load 0 [get_nets [$branch getName]]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+}
+
+proc eco_skew {report output before} {
+    set block [ord::get_db_block]
+    if {[[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)] eq "NULL"} { error "useful skew: no master $::env(ECO_SKEW_BUFFER)" }
     set margin $::env(ECO_SETUP_MARGIN)
     set spread_limit [expr {$::env(ECO_SKEW_SPREAD) * [eco_skew_derate]}]
     set stages [dict create]
@@ -162,13 +253,44 @@ proc eco_skew {report output} {
     set refused [dict create]
     set no_launch [dict create]
     set ports [dict create]
-    lassign [eco_skew_sinks] low high
-    report_line $report [format "useful skew: clk_dsp sinks from %.3f to %.3f ns (derated), spread limit %.3f ns derated" \
-                             $low $high $spread_limit]
     set ::eco_skew_rewired {}
+    set ::eco_skew_loaded {}
+    lassign [eco_skew_sinks] low high latest
+    report_line $report [format "useful skew: clk_dsp sinks from %.3f to %.3f ns (derated, %s), spread limit %.3f ns derated" \
+                             $low $high [get_full_name $latest] $spread_limit]
+
+    # SPREAD OVER THE LIMIT
+    # Where an earlier round's buffers came out slower once routed, the latest sink loses the
+    # buffer next to it while the spread is over the limit.
+    while {$high - $low > $spread_limit} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $latest]]
+        set clock_iterm [$inst findITerm CLK]
+        set driver ""
+        foreach iterm [[$clock_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match eco_skew_* [$driver getName]]} {
+            report_line $report "useful skew: spread over the limit at [get_full_name $latest], which has no ECO buffer"
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        set branch [$clock_iterm getNet]
+        set loads [lmap iterm [$branch getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+        foreach iterm $loads { $iterm disconnect; $iterm connect $upstream }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $branch
+        lappend ::eco_skew_rewired $upstream
+        lassign [eco_skew_sinks] low high new_latest
+        report_line $report [format "useful skew: %s taken out before %s, spread now %.3f ns" \
+                                 [$driver getName] [get_full_name $latest] [expr {$high - $low}]]
+        set latest $new_latest
+    }
+
     while 1 {
         set moved 0
         set spread_bound 0
+        lassign [eco_skew_sinks] low high latest
+        set spread [expr {$high - $low}]
         foreach name [eco_skew_misses $margin] {
             set pin [get_pins $name]
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -184,41 +306,30 @@ proc eco_skew {report output} {
                     dict set refused $name "a register on a port path"
                     continue
                 }
-                set before [eco_skew_pin_slack $name]
-                set net [$clock_iterm getNet]
-                set buffer [odb::dbInst_create $block $master eco_skew_${output}_$count]
-                set branch [odb::dbNet_create $block eco_skew_net_${output}_$count]
-                $branch setSigType CLOCK
-                $clock_iterm disconnect
-                [$buffer findITerm A] connect $net
-                [$buffer findITerm X] connect $branch
-                $clock_iterm connect $branch
-                $buffer setLocation {*}[$inst getLocation]
-                $buffer setPlacementStatus PLACED
+                set before_slack [eco_skew_pin_slack $name]
+                lassign [eco_skew_insert $inst eco_skew_${output}_$count $before] buffer branch net length
                 lassign [eco_skew_sinks] new_low new_high
                 set after [eco_skew_pin_slack $name]
                 set launch [eco_skew_launch_slack $inst]
                 set reason ""
-                if {$new_high - $new_low > $spread_limit} {
-                    set reason [format "spread %.3f ns" [expr {$new_high - $new_low}]]
+                set new_spread [expr {$new_high - $new_low}]
+                if {$new_spread > $spread_limit && $new_spread > $spread + 0.001} {
+                    set reason [format "spread %.3f ns" $new_spread]
                     set spread_bound 1
                 } elseif {$launch < $margin} {
                     set reason [format "its launched paths to %.3f ns" $launch]
-                } elseif {$after <= $before} {
-                    set reason [format "slack %.3f to %.3f ns" $before $after]
+                } elseif {$after <= $before_slack} {
+                    set reason [format "slack %.3f to %.3f ns" $before_slack $after]
                 }
                 if {$reason eq ""} {
-                    report_line $report [format "useful skew: %s behind %s, slack %.3f to %.3f ns, its launched paths %.3f ns, spread %.3f ns" \
-                                             $inst_name [$buffer getName] $before $after $launch [expr {$new_high - $new_low}]]
+                    report_line $report [format "useful skew: %s behind %s (%.0f um of wire), slack %.3f to %.3f ns, its launched paths %.3f ns, spread %.3f ns" \
+                                             $inst_name [$buffer getName] $length $before_slack $after $launch $new_spread]
                     dict incr stages $inst_name
                     incr count
                     set moved 1
                     break
                 }
-                $clock_iterm disconnect
-                $clock_iterm connect $net
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $branch
+                eco_skew_remove $inst $buffer $branch $net
                 if {!$spread_bound} { dict set refused $name $reason }
             }
             # LAUNCH EARLIER
@@ -235,11 +346,10 @@ proc eco_skew {report output} {
                 if {[eco_skew_port_register $start_inst]} { dict set no_launch $start "a register on a port path"; continue }
                 set old_net [$start_clock getNet]
                 set current [get_property [eco_skew_inst_pin $start_inst CLK] arrival_max_rise]
-                lassign [eco_skew_sinks] now_low now_high
                 set new_net [eco_skew_earlier_net $start_inst [expr {$current - $::env(ECO_SKEW_GAIN)}] \
-                                 [expr {$now_high - $spread_limit + 0.02}]]
+                                 [expr {$high - $spread_limit + 0.02}]]
                 if {$new_net eq ""} { dict set no_launch $start "no earlier tree net within reach"; continue }
-                set before [eco_skew_pin_slack $name]
+                set before_slack [eco_skew_pin_slack $name]
                 # A trunk net with a register on it is no longer trunk: it loses its wide rule, so
                 # that the router reaches the register's clock pin with the plain rule.
                 set rule [$new_net getNonDefaultRule]
@@ -251,12 +361,13 @@ proc eco_skew {report output} {
                 set inputs [eco_skew_capture_slack $start_inst]
                 set arrival [get_property [eco_skew_inst_pin $start_inst CLK] arrival_max_rise]
                 set reason ""
-                if {$new_high - $new_low > $spread_limit} {
-                    set reason [format "spread %.3f ns" [expr {$new_high - $new_low}]]
+                set new_spread [expr {$new_high - $new_low}]
+                if {$new_spread > $spread_limit && $new_spread > $spread + 0.001} {
+                    set reason [format "spread %.3f ns" $new_spread]
                 } elseif {$inputs < $margin} {
                     set reason [format "its inputs to %.3f ns" $inputs]
-                } elseif {$after <= $before} {
-                    set reason [format "slack %.3f to %.3f ns" $before $after]
+                } elseif {$after <= $before_slack} {
+                    set reason [format "slack %.3f to %.3f ns" $before_slack $after]
                 }
                 if {$reason ne ""} {
                     $start_clock disconnect
@@ -267,7 +378,7 @@ proc eco_skew {report output} {
                 }
                 report_line $report [format "useful skew: %s from %s to %s%s, clock %.3f to %.3f ns, slack at %s %.3f to %.3f ns, its inputs %.3f ns, spread %.3f ns" \
                                          $start [$old_net getName] [$new_net getName] [expr {$rule ne "NULL" ? " (its wide rule off)" : ""}] \
-                                         $current $arrival $name $before $after $inputs [expr {$new_high - $new_low}]]
+                                         $current $arrival $name $before_slack $after $inputs $new_spread]
                 lappend ::eco_skew_rewired $old_net $new_net
                 dict set no_launch $start "moved once"
                 incr advanced
@@ -280,7 +391,8 @@ proc eco_skew {report output} {
         if {!$spread_bound} break
         # RAISE THE EARLIEST SINK
         # With the spread binding, the earliest register sink gets a buffer too, if the paths
-        # that it launches keep the margin.
+        # that it launches keep the margin, at most ECO_SKEW_RAISES of them in a round.
+        if {$raised >= $::env(ECO_SKEW_RAISES)} break
         set earliest ""
         set earliest_arrival 1e9
         foreach clock_pin [all_registers -clock_pins] {
@@ -297,35 +409,24 @@ proc eco_skew {report output} {
             report_line $report "useful skew: the earliest sink [get_full_name $earliest] stays (a register on a port path)"
             break
         }
-        set clock_iterm [$inst findITerm CLK]
-        set net [$clock_iterm getNet]
-        set buffer [odb::dbInst_create $block $master eco_skew_${output}_$count]
-        set branch [odb::dbNet_create $block eco_skew_net_${output}_$count]
-        $branch setSigType CLOCK
-        $clock_iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $clock_iterm connect $branch
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
-        lassign [eco_skew_sinks] new_low new_high
+        lassign [eco_skew_insert $inst eco_skew_${output}_$count $before] buffer branch net length
+        set arrival [get_property $earliest arrival_max_rise]
         set launch [eco_skew_launch_slack $inst]
-        if {$new_low <= $earliest_arrival || $launch < $margin} {
-            $clock_iterm disconnect
-            $clock_iterm connect $net
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $branch
-            report_line $report [format "useful skew: the earliest sink %s stays (sinks from %.3f ns, its launched paths %.3f ns)" \
-                                     [get_full_name $earliest] $new_low $launch]
+        if {$arrival <= $earliest_arrival || $launch < $margin} {
+            eco_skew_remove $inst $buffer $branch $net
+            report_line $report [format "useful skew: the earliest sink %s stays (its clock %.3f ns, its launched paths %.3f ns)" \
+                                     [get_full_name $earliest] $arrival $launch]
             break
         }
-        report_line $report [format "useful skew: earliest sink %s behind %s, clock %.3f ns, sinks now from %.3f ns, its launched paths %.3f ns" \
-                                 [$inst getName] [$buffer getName] $earliest_arrival $new_low $launch]
+        report_line $report [format "useful skew: earliest sink %s behind %s (%.0f um of wire), clock %.3f to %.3f ns, its launched paths %.3f ns" \
+                                 [$inst getName] [$buffer getName] $length $earliest_arrival $arrival $launch]
         incr count
         incr raised
     }
     dict for {name reason} $refused { report_line $report "useful skew: $name not delayed ($reason)" }
     dict for {name reason} $no_launch { report_line $report "useful skew: $name not moved earlier ($reason)" }
-    report_line $report "useful skew: $count buffers ($raised on the earliest sinks) on [expr {[dict size $stages] + $raised}] registers, $advanced registers moved to earlier tree nets"
+    lassign [eco_skew_sinks] low high latest
+    report_line $report [format "useful skew: %d buffers (%d on the earliest sinks) on %d registers, %d registers moved to earlier tree nets; clk_dsp sinks from %.3f to %.3f ns" \
+                             $count $raised [expr {[dict size $stages] + $raised}] $advanced $low $high]
     return [expr {$count + $advanced}]
 }
