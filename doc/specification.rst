@@ -374,7 +374,11 @@ down to the inputs of the leaf buffers. These nets carry a rule of twice the
 layer width and spacing (0.4 um and 0.42 um on Metal2 to Metal5) and are
 routed on Metal4 and Metal5, and their buf_16 stages are the tree builder's,
 at a buffer distance of 500 um. The SRAM clock pins are clocked early, inside the skew limit
-of 0.6 ns, because the SRAM inputs have large hold times.
+of 0.6 ns, because the SRAM inputs have large hold times. Useful skew sits inside the same
+limit: the tree stage clocks the driver model's ``sum_1`` and ``carry_1`` registers one buffer
+late, and the timing ECO gives the registers that still miss setup a later clock by buffers
+at their clock pins, or moves the registers that launch those paths to a net above the leaves,
+which then loses the trunk rule; it keeps the spread of the clk_dsp sinks within 0.55 ns.
 
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
