@@ -130,7 +130,9 @@ passed on the design.
        gave 1.936 ns and 0.345 ns at the slow corner (0.867 ns and 0.143 ns
        at the fast corner) on its sign-off parasitics (runs release 1.3), and
        the release 1.4 build 1.959 ns and 0.346 ns (0.897 ns and 0.150 ns at
-       the fast corner; runs release 1.4).
+       the fast corner; runs release 1.4). In the release 1.5 build, with the
+       ECO's useful skew inside the limit, they are 2.190 ns and 0.548 ns
+       (0.975 ns and 0.227 ns at the fast corner; runs release 1.5).
    * - R10
      - medium
      - ``VDD!`` of a rotated SRAM covers only the 38.8 um or 47 um nearest

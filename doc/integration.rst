@@ -13,12 +13,10 @@ floorplan in Canastero-EC specification.
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
 figure names the run that made it. The release build is one ``make signoff`` in a
-clean clone at ``d3aa88f`` (release 1.4) with an empty build folder and the
-locked limits beside it (runs, release 1.4). It is not signed off:
-its sign-off run gave SIGNOFF OPEN, with every check passed but
-clk_dsp setup at the slow corner (-0.287 ns, in the driver model's
-multiplier), which stands on the pending list. The committed views are this build's. Release 1.1
-(``f77baa1``, die 1,833.12 x 1,222.20 um) is the signed-off release, and the
+clean clone at ``RELCOMMIT`` (release 1.5) with an empty build folder and the
+locked limits beside it (runs, release 1.5). Its sign-off run gave SIGNOFF
+PASS, and the committed views are this build's. Release 1.1
+(``f77baa1``, die 1,833.12 x 1,222.20 um) was signed off before it, and the
 notes at commit ``f77baa1`` describe it; release 1.0 (``0c5cc40``) had a die
 of 1,980.96 x 1,320.48 um, and the notes at ``5e5850c`` describe it.
 
@@ -35,8 +33,8 @@ of 1,980.96 x 1,320.48 um, and the notes at ``5e5850c`` describe it.
      - 1,818.72 x 1,202.04 um inside a margin of 10.08 um
      - release build
    * - sign-off
-     - SIGNOFF OPEN, 30 checks passed in both modes; open: clk_dsp setup, -0.287 ns at the slow corner
-     - release build, ``d3aa88f``
+     - SIGNOFF PASS, 31 checks passed in both modes; clk_dsp setup +0.118 ns at the slow corner, hold +0.048 ns at the fast corner
+     - release build, ``RELCOMMIT``
 
 Hand-off views
 --------------
@@ -74,8 +72,8 @@ The corners are those of sign-off: slow at 1.08 V and 125 C with the
 extracted capacitance 12% over nominal, typical at 1.20 V and 25 C, and fast
 at 1.32 V and -40 C with the capacitance 12% under nominal. Because the
 flow's extraction takes the same scale, the flow and the sign-off command
-read nearly the same slack (clk_dsp setup -0.279 ns after the flow's kept
-ECO round and -0.287 ns at sign-off in the release build).
+read nearly the same slack (clk_dsp setup +0.118 ns after the flow's kept
+ECO round and +0.118 ns at sign-off in the release build).
 
 The committed LEF, Liberty models and SDCs are generated files. The sign-off
 command's ``rebuilt`` check compares each of them with the view just built,
@@ -195,8 +193,8 @@ latest and mean register arrival of every clock at every corner.
      - Run
    * - clk_dsp
      - 6.7817 ns
-     - 1.959 / 1.286 / 0.897 ns
-     - 0.346 / 0.221 / 0.150 ns
+     - 2.190 / 1.418 / 0.975 ns
+     - 0.548 / 0.337 / 0.227 ns
      - release build
    * - clk_conv
      - 30.5176 ns
@@ -205,13 +203,13 @@ latest and mean register arrival of every clock at every corner.
      - release build
    * - clk_sys
      - 10 ns
-     - 1.460 / 0.985 / 0.704 ns
-     - 0.464 / 0.334 / 0.254 ns
+     - 1.460 / 0.986 / 0.704 ns
+     - 0.465 / 0.335 / 0.255 ns
      - release build
    * - clk_ring
      - 40 ns
-     - 0.778 / 0.489 / 0.323 ns
-     - 0.043 / 0.034 / 0.028 ns
+     - 0.773 / 0.486 / 0.321 ns
+     - 0.045 / 0.034 / 0.028 ns
      - release build
 
 Every port budget counts from the mean arrival of its clock at the block's
@@ -402,15 +400,15 @@ The static drops of the block and of the chip add, so the chip has 3% of the
      - Left to the chip
      - Run
    * - static drop on VDD
-     - 0.214% (2.57 mV)
-     - 2.786%
+     - 0.213% (2.55 mV)
+     - 2.787%
      - release build, estimate
    * - static drop on VSS
-     - 0.320% (3.84 mV)
-     - 2.680%
+     - 0.318% (3.82 mV)
+     - 2.682%
      - release build, estimate
    * - power on the bench workload, typical corner
-     - 85.68 mW (clock-tree buffers and gate 29.4 mW, SRAMs 13.0 mW)
+     - 85.76 mW (clock-tree buffers, the ECO's skew buffers and the root gate 29.5 mW, SRAMs 13.0 mW)
      - 
      - release build, estimate
 

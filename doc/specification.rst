@@ -472,14 +472,14 @@ and, in parentheses, the Liberty figure it rests on. A negative E means late.
      - 0.36 to 1.96
    * - window measured on the release build
      - with padding and derates
-     - -0.080 to 1.512
-     - -0.084 to 2.910
-     - -0.021 to 1.793
+     - -0.084 to 1.561
+     - -0.084 to 2.915
+     - -0.020 to 1.798
    * - E measured on the release build
      -
-     - -0.001
-     - 0.025
-     - 0.029
+     - 0.004
+     - 0.030
+     - 0.034
 
 The hold bound of the address inputs alone asks for more at the slow corner
 than the skew limit allows, so no fixed early arrival can close the hold side.
@@ -501,11 +501,11 @@ d from the other two, so the window is E - min(input hold slack, read setup
 slack) to E + min(input setup slack, read hold slack). The clock tree check
 (``make clock-tree``) measures it on the final database with the sign-off
 parasitics and the derates, and fails when E lies outside it at any corner.
-The measured rows come from the release 1.4 build (runs, release 1.4). There E
-stands closest to the read setup side at the slow corner (+0.079 ns of read
-setup slack at lane 1's coefficient SRAM, +0.089 ns of input hold slack) and
-to the hold side at the typical and fast corners (+0.109 and +0.050 ns of
-input hold slack). Release 1.3 measured E at 0.085, 0.075 and 0.060 ns,
+The measured rows come from the release 1.5 build (runs, release 1.5). There E
+stands closest to the hold side at every corner (+0.088, +0.114 and +0.054 ns
+of input hold slack at the slow, typical and fast corners; +0.118 ns of read
+setup slack at lane 2's coefficient SRAM at the slow corner). Release 1.4
+measured E at -0.001, 0.025 and 0.029 ns, release 1.3 at 0.085, 0.075 and 0.060 ns,
 release 1.1 at -0.007, 0.022 and 0.027 ns, and release 1.0 at 0.125, 0.084
 and 0.051 ns. The padding in front of
 the SRAM inputs makes up the difference.
@@ -627,7 +627,7 @@ the request falls.
 Size
 ----
 
-With ``LANES`` = 3 the RTL of release 1.4 synthesizes to 47,664 standard
+With ``LANES`` = 3 the RTL of releases 1.4 and 1.5 synthesizes to 47,664 standard
 cells and 7 SRAMs, with 630,878 um2 of standard cells. Releases 1.2 and 1.3
 had 47,526 cells and 629,729 um2, release 1.1 had 46,517 cells and 620,158
 um2, and release 1.0 had 72,751 cells and 818,018 um2. The count leaves out
@@ -775,7 +775,7 @@ are from the slow Liberty. Each row is rounded to 1 um2.
 - The synthesized netlist keeps one tie cell for each constant pin (5,702).
   After placement the flow shares them, and each tie cell drives up to 8
   nearby loads, the kit's fanout limit (flow/place.tcl, TIE CELLS), and 996
-  remain after placement in release 1.4 (997 in release 1.3; release 1.1 kept
+  remain after placement in releases 1.4 and 1.5 (997 in release 1.3; release 1.1 kept
   992 of its 5,663).
 - Compared with release 1.0, 87 flip-flops are gone. Release 1.1 removed 98
   that held constants reaching them across the flattened multiplier ports,

@@ -26,9 +26,9 @@ ECO_WEAK_BUFFER = sg13g2_buf_4
 # the earliest clk_dsp tree net within ECO_SKEW_REACH um whose fanout is under ECO_SKEW_FANOUT, the
 # kit's fanout limit, and which is at least ECO_SKEW_GAIN ns earlier), while the spread of the
 # clk_dsp sinks stays within ECO_SKEW_SPREAD ns, 0.05 ns under the specification's skew limit.
-# On the ECO database of release 1.4 the step alone, before any reroute, took the slow corner's
-# worst setup slack from -0.279 to -0.058 ns at the ECO's own reading with a reach of 100 um
-# (17 buffers, 4 registers moved; the fifth launching register found no net within reach).
+# On the ECO database of release 1.4 the step alone, without the repair or any reroute, takes the
+# slow corner's worst setup slack from -0.279 to -0.011 ns at the ECO's own reading (17 buffers, 9
+# registers moved; scripts/eco_skew_reading.tcl, runs/eco_useful_skew.rst).
 ECO_SKEW_BUFFER = sg13g2_buf_2
 ECO_SKEW_STAGES = 3
 ECO_SKEW_RAISES = 8

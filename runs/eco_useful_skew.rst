@@ -21,16 +21,21 @@ Reading on the database of release 1.4
 --------------------------------------
 
 The step alone, on the kept ECO round of release 1.4 with its extracted
-parasitics, without routing (``make run-script``, the what-if scripts not
-committed):
+parasitics, without the repair or routing. The first two readings came from
+scratch scripts on the versions of the step named, which are not kept; the
+third is ``SKEW_STAGE=8_1_eco make run-script
+SCRIPT=scripts/eco_skew_reading.tcl`` on a copy of that folder, with the
+committed step and settings:
 
 .. code-block:: text
 
-   first version, new nets timed without wire:
+   first version (de0949e), new nets timed without wire:
      19 buffers, 9 registers moved, worst slack -0.279 -> +0.020 ns, spread 0.496 ns derated
-   with legalization at once and a wire on each new net (reach 100 um):
+   legalization at once and a wire on each new net, reach 100 um:
      17 buffers, 4 registers moved, worst slack -0.279 -> -0.058 ns
      (sum_1[7] from a_held[17], which found no tree net within 100 um)
+   the same with a reach of 150 um (d2ff895, scripts/eco_skew_reading.tcl):
+     17 buffers, 9 registers moved, worst slack -0.279 -> -0.011 ns, sinks from 1.705 to 2.260 ns
 
 First trial (de0949e)
 ---------------------
@@ -71,3 +76,30 @@ The second round shows the ECO's old fault once more: after its repair only
 one endpoint was under the margin of 0.1 ns, and its reroute left
 ``sum_1[8]`` at -0.343 ns. The third round's buffers on that register do not
 depend on the data nets' routes, and the round kept +0.118 ns.
+
+After the ECO the scan-end stage moved one chain end off a synchronizer
+stage, and ``make signoff`` ran on the result (the views run of release
+1.5). The sign-off command gave ``SIGNOFF FAIL`` on two checks, each for a
+reason outside the design: ``slack`` passed all 39 timing items and failed
+only because nothing failed under the pending row of clk_dsp setup any
+more (the command asks for the row to be removed), and ``rebuilt`` because
+the committed views were release 1.4's. Every own check passed.
+
+.. code-block:: text
+
+   setup/func/slow  +0.11805 ns  lane 2's coefficient SRAM A_DOUT[22] to ring_rdata[22]
+                                 (the read path of an SRAM's abstract view: an estimate)
+   setup/func/typ   +2.3866 ns (canc_data[0] output); setup/func/fast +2.8831 ns
+   hold/func/fast   +0.048367 ns  bus_in_data[17] to u_framer_in.out_data[17]
+   hold/func/slow   +0.088292 ns  basis SRAM A_DIN[24]; shift hold +0.048367 ns (fast)
+   clocks           port skew within the bars (clk_dsp 0.057 ns of 0.5, typical);
+                    clock-pin slew 111.41 ps (typical, clk_sys)
+   make clock-tree  clk_dsp skew 0.548 / 0.337 / 0.227 ns, insertion 2.190 / 1.418 / 0.975 ns
+                    (slow / typical / fast); SRAM clock pins early by 0.004, 0.030, 0.034 ns,
+                    inside their windows
+   final database   52,433 cells, 805,164 um2; 174 of the tree stage's 177 trunk nets keep the
+                    wide rule; 10 ECO skew buffers
+
+``make handoff`` on that database wrote ``views/``, and ``signoff run
+--record --only bench,size,placement,routing,power,slack,exceptions,constrained,record``
+wrote ``runs/signoff.csv``; the pending row was removed (9816263).

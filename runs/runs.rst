@@ -8,11 +8,12 @@ the kit's abstract views, so every figure here is an estimate until sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/canastero_ec.toml --record`` and its ``record`` check
-compares later runs with it. It holds the figures of release 1.4's views run
-(the content of 8b40009), written by a run limited to the checks that give
-them (``--only bench,size,placement,routing,power,slack,exceptions,constrained,record``);
-the release build at d3aa88f compared its own figures with them (runs
-release 1.4).
+compares later runs with it. It holds the figures of release 1.5's views run
+(the second trial of the ECO's useful skew, the content of d2ff895), written
+by a run limited to the checks that give them (``--only
+bench,size,placement,routing,power,slack,exceptions,constrained,record``);
+the release build at RELCOMMIT compared its own figures with them (runs
+release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -765,3 +766,36 @@ release 1.4).
      - 50,702 (sign-off count), 52,413 after the ECO
      - 804,850 + 533,532
      - release_1_4
+   * - ECO useful skew, first trial: the release 1.4 build from detailed routing on, the ECO redone
+     - de0949e (8 threads, 14 for routing and the ECO)
+     - ECO round 2 (stopped: the extracted clk_dsp spread was 0.703 ns derated, over the limit)
+     - -0.234 routed; ECO round 1 -0.446
+     - 
+     - 
+     - 0
+     - 2 router markers after ECO round 1
+     - 47,664 synthesized
+     - 
+     - eco_useful_skew
+   * - ECO useful skew, second trial (views run of release 1.5): new buffers legalized at once and timed with a wire
+     - d2ff895 (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes, and the hand-off
+     - -0.234 routed; ECO rounds -0.444, -0.343, +0.118 (round 3 kept); +0.118 at sign-off
+     - 0 (sign-off)
+     - +0.048 (func, fast, sign-off)
+     - 0
+     - 0 markers after ECO rounds 2 and 3 and the scan-end stage; SIGNOFF FAIL only on the pending row and the views (slack, rebuilt); every own check passed
+     - 50,702 (sign-off count), 52,433 final
+     - 805,164 + 533,532
+     - eco_useful_skew
+   * - release 1.5 build: one make signoff in a clean clone, locked limits beside it
+     - RELCOMMIT (8 threads, 14 for routing and the ECO)
+     - sign-off, both modes
+     - RELSETUP (func, slow)
+     - 0 (sign-off)
+     - RELHOLD (func, fast)
+     - 0
+     - 0 markers, 862 rules; RELVERDICT; every own check passed
+     - 50,702 (sign-off count), 52,433 final
+     - 805,164 + 533,532
+     - release_1_5

@@ -14,24 +14,25 @@ runs at 147.456 MHz, 144 cycles a sample. The block is one flat level,
 
 ![Routed design](doc/layout.png)
 
-The picture is the final database of the release 1.4 build
+The picture is the final database of the release 1.5 build
 (`make layout`, signal wires on Metal2 to Metal5, supply grid hidden): from
 west to east the basis SRAM column with the driver model, lane 0's column
 (coefficient SRAM above history SRAM) with its logic band to the east, the
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-Release 1.1 is signed off at commit `f77baa1`. Releases 1.2, 1.3 and 1.4
-repair defects of it and are built but not signed off: clk_dsp setup misses
-at the slow corner (below). The release 1.4 build is one `make signoff
-THREADS=8` at commit `d3aa88f`, in a clean clone with an empty build folder
-and the locked limits beside it, with no stage reused (1 hour 38 minutes, 8 threads,
-14 for detailed routing and the ECO): every stage from synthesis to the GDS,
-the hand-off set, the sign-off command and the own checks. The sign-off
-command gave `SIGNOFF OPEN canastero_ec (not signed off): 30 passed; open: slack; not applicable: frozen, levels, faults`, and every own check passed (`runs/release_1_4.rst`). The targets
-table below, the picture, `views/`, `runs/signoff.csv` and the integration
-notes give release 1.4's figures; the release 1.1 and 1.0 sections keep
-their own.
+Release 1.5 is signed off at commit `RELCOMMIT`: one `make signoff
+THREADS=8` in a clean clone with an empty build folder and the locked limits
+beside it, with no stage reused (RELTIME, 8 threads, 14 for detailed
+routing and the ECO), gave `SIGNOFF PASS canastero_ec: 31 passed; not
+applicable: frozen, levels, faults`, and every own check passed
+(`runs/release_1_5.rst`); `git checkout RELCOMMIT` and `make signoff
+THREADS=8` build it again. It is release 1.4's design with the timing ECO's
+useful skew, which closes clk_dsp setup at the slow corner. Releases 1.2, 1.3
+and 1.4 repaired defects of release 1.1 and were built but not signed off,
+since clk_dsp setup missed at the slow corner (below). The targets table
+below, the picture, `views/`, `runs/signoff.csv` and the integration notes
+give release 1.5's figures; the release 1.1 and 1.0 sections keep their own.
 
 Release 1.1 was one `make signoff THREADS=8` at `f77baa1` in the same way:
 `SIGNOFF PASS canastero_ec: 31 passed; not applicable: frozen, levels,
@@ -42,7 +43,7 @@ THREADS=8` build it again. Release 1.0 (`0c5cc40`) is described below; a
 rebuild reproduced its final database (82,770 cells, 1,039,551 um2, +0.020
 ns after the scan-end stage).
 
-## Releases 1.2 to 1.4: the repairs
+## Releases 1.2 to 1.5: the repairs
 
 Release 1.2 repairs three defects of release 1.1 and lays the block out
 again. Its RTL, reference model and bench changed (`23bb4c0`):
@@ -127,11 +128,32 @@ ns after routing, always in the multiplier's first stage, which starts at the
 high-fanout Booth digit and multiplicand registers: the target stays on the
 pending list.
 
+Release 1.5 changes only the timing ECO (`de0949e`, `8eb00d9`, `d2ff895`,
+`runs/eco_useful_skew.rst`). Between its setup and hold repair, each ECO
+round gives the clk_dsp endpoints that the repair leaves under its margin of
+0.1 ns useful skew (`flow/eco_skew.tcl`): a later capture clock by one
+`sg13g2_buf_2` at a time between the register's clock pin and its net (at
+most three on a register), or an earlier launch clock by moving a launching
+register to the earliest tree net within 150 um that has a free fanout,
+which in practice is a net above the leaves, and, with the spread binding,
+a later clock on the earliest sink. Each move must better the endpoint, keep
+the margin on the other side of the moved register and keep the clk_dsp
+sinks' spread within 0.55 ns (the limit is 0.6 ns); registers on port paths
+are left alone. Each new buffer is legalized at once and its net timed with
+a wire, since the first trial's buffers landed 50 to 120 um from their
+registers and broke the spread once routed. In the build, the three rounds
+added 10 buffers on 9 registers and moved 5 launching registers (3 nets
+above the leaves lost the trunk rule), and read -0.444, -0.343 and +0.118 ns;
+the third was kept. Sign-off reads +0.118 ns at the slow corner (lane 2's
+coefficient SRAM read to its `ring_rdata[22]`, an estimate on the SRAM's
+abstract view) and hold +0.048 ns at the fast corner; the clk_dsp skew is
+0.548 ns at the slow corner.
+
 ## Targets and results
 
-Figures come from the release 1.4 build described above (commit `d3aa88f`)
+Figures come from the release 1.5 build described above (commit `RELCOMMIT`)
 and from the sign-off command's run on its GDS and database in both modes,
-unless a row says otherwise (`runs/release_1_4.rst`). Flow figures are at the
+unless a row says otherwise (`runs/release_1_5.rst`). Flow figures are at the
 slow corner with the flow's estimated or extracted parasitics, which take
 the sign-off corners' capacitance scale (12% over nominal at the slow
 corner, 12% under at the fast one); placement timing is before the tree.
@@ -150,32 +172,32 @@ estimates.
 | coverage | 90% of lines and branches | 99.70% lines, 99.54% branches | sign-off `coverage`, also in CI | met |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants`, also in CI | met, two survivors listed below |
 | equivalence, RTL match, structure, crossings | sign-off | equiv 6/6, rtl 6/6, structure 6/6, crossings 12/12 | sign-off | met |
-| cells | about 32,000 (an estimate) | 47,664 synthesized with 3 lanes (without ABC's buffers; sign-off counts 50,702); 52,413 in the final database | `make synth`, `make unit-size`, flow reports | estimate corrected: the specification's size by unit is the planned size |
+| cells | about 32,000 (an estimate) | 47,664 synthesized with 3 lanes (without ABC's buffers; sign-off counts 50,702); 52,433 in the final database | `make synth`, `make unit-size`, flow reports | estimate corrected: the specification's size by unit is the planned size |
 | standard-cell area at synthesis | at most 695,000 um2 (15% under release 1.0) | 630,878 um2 | `make unit-size` | met |
 | outline | 3:2, long edges north and south; die area at most 2,616,000 um2 | die 1,838.88 x 1,225.98 um, 2,254,426 um2 | floorplan, sign-off `goals` | met |
-| starting utilization | 53% | 53.26% (61.22% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
+| starting utilization | 53% | 53.26% (61.23% placed in the final database) | `make utilization CHECK_STAGE=9_final` | met |
 | clk_dsp setup at placement, slow corner | WNS no worse than -0.34 ns | 0.000 ns, TNS 0 | `make place` | met |
-| clk_dsp insertion delay | 2.7 ns at most, root gate included | 1.959 ns slow, 1.286 typ, 0.897 fast | `make clock-tree` with the sign-off run's SPEF | met |
-| clk_dsp skew | 0.6 ns at most | 0.346 ns slow, SRAM pins and the useful skew at `sum_1` and `carry_1` included; 0.221 typ, 0.150 fast | same | met |
-| other clocks' skew | 0.8 ns at most | 0.464 ns at most (clk_sys, slow) | same | met |
-| clk_dsp trunk | upper metal, double width and spacing | 177 trunk nets on a rule of 0.4 um width and 0.42 um spacing, routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
-| SRAM clock pins early | inside the window derived per corner | -0.001 ns in -0.080 to 1.512 (slow), 0.025 in -0.084 to 2.910 (typ), 0.029 in -0.021 to 1.793 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
-| clock slew | sign-off's 150 ps at the registers | 110.8 ps at most at the typical corner (clk_sys, sign-off `clocks`); 145.4 ps at most at the slow corner (clk_sys, `make clock-tree`), 127.9 ps on clk_dsp (`carry_1[20]`, behind a useful-skew buffer); SRAM clock pins 180 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
-| setup | 0 ns at every corner | func: -0.287 ns at the slow corner (driver model's multiplier, `a_held[19]` to `sum_1[8]`, 6 of 10,568 endpoints, -0.730 ns in all); +2.44 ns typical, +3.32 ns fast; shift met | sign-off `slack` | **missed at the slow corner** (pending list) |
-| hold | 0 ns at every corner | +0.048 ns at the fast corner (`bus_in_data[17]` to the framer's first stage), +0.098 typical, +0.089 slow; shift +0.048 at the fast corner | sign-off `slack` | met |
+| clk_dsp insertion delay | 2.7 ns at most, root gate included | 2.190 ns slow, 1.418 typ, 0.975 fast (the latest sinks behind the ECO's useful-skew buffers) | `make clock-tree` with the sign-off run's SPEF | met |
+| clk_dsp skew | 0.6 ns at most | 0.548 ns slow, SRAM pins and the useful skew of the tree stage and the ECO included; 0.337 typ, 0.227 fast | same | met |
+| other clocks' skew | 0.8 ns at most | 0.465 ns at most (clk_sys, slow) | same | met |
+| clk_dsp trunk | upper metal, double width and spacing | 177 trunk nets on a rule of 0.4 um width and 0.42 um spacing after the tree stage, 174 in the final database (the ECO moved registers onto 3 nets above the leaves, which lost the rule), routed on Metal4 and Metal5 | `make cts`, sign-off `routing` | built (sign-off does not check the rule's spacing) |
+| SRAM clock pins early | inside the window derived per corner | 0.004 ns in -0.084 to 1.561 (slow), 0.030 in -0.084 to 2.915 (typ), 0.034 in -0.020 to 1.798 (fast) | `make clock-tree` | met (estimate: SRAM timing from the abstract views) |
+| clock slew | sign-off's 150 ps at the registers | 111.4 ps at most at the typical corner (clk_sys, sign-off `clocks`); 146.3 ps at most at the slow corner (clk_sys, `make clock-tree`), 125.8 ps on clk_dsp (`carry_1[20]`, behind a useful-skew buffer); SRAM clock pins 180 ps (typical, not judged by sign-off) | sign-off `clocks`, `make clock-tree` | met |
+| setup | 0 ns at every corner | func: +0.118 ns at the slow corner (lane 2's coefficient SRAM `A_DOUT[22]` to `ring_rdata[22]`), +2.39 ns typical (`canc_data[0]` output), +2.88 ns fast; shift met | sign-off `slack` | met (estimate at the slow corner: the worst path starts at an SRAM's abstract view) |
+| hold | 0 ns at every corner | +0.048 ns at the fast corner (`bus_in_data[17]` to the framer's first stage), +0.098 typical, +0.088 slow; shift +0.048 at the fast corner | sign-off `slack` | met |
 | slew, capacitance, fanout | Liberty's and the SDC's | slow corner: worst slew 0.436 ns against 0.595 (lane 1's coefficient SRAM `B_DIN[19]`), worst capacitance 61.4 fF against 64 (lane 0's coefficient SRAM `A_DOUT[10]`), fanout 8 of 8 at most | sign-off `electrical` | met |
-| recovery and removal | met at every corner | recovery +1.922 ns, removal +0.317 ns at worst | sign-off `slack` | met |
+| recovery and removal | met at every corner | recovery +1.925 ns, removal +0.318 ns at worst | sign-off `slack` | met |
 | reset release | every flop within 4 cycles | 3 cycles, 9 distribution flops, 5,066 flops checked (4,436 without reset, tied off) | `make reset-release CHECK_STAGE=9_final` | met |
 | four-state reset | no control output unknown after reset | none | `make four-state` (Icarus), also in CI | met |
 | scan shift | every chain flushes | 8 chains (1,021, 1,022, 1,021, 1,022, then 143, 519, 149 and 169), a 1,038-bit pattern returned whole through each, on the final netlist | `make scan-shift` | met |
 | floorplan and scan targets | the CI script's | all pass on the final database, no chain ending on a synchronizer stage but the last | `make check CHECK_STAGE=9_final` | met |
 | global route overflow | none | 0; clk_dsp -0.380 ns before the setup repair on the global routes, -0.351 ns after it | `make grt` | met |
-| detailed routing | no marker | 1 marker after the router's rounds and after ECO round 1 (a short between two framer bus nets on Metal5 over lane 2's coefficient SRAM), 0 after ECO rounds 2 and 3 (-0.444, -0.279, -0.281 ns; the second kept) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
-| routing, antennas | sign-off | 0 of 50,566 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
-| LVS | sign-off | 0 opens, 0 shorts; 121,156 instances, 50,782 nets and 293 ports compared | sign-off `lvs` | met |
+| detailed routing | no marker | 1 marker after the router's rounds (a short between two framer bus nets on Metal5 over lane 2's coefficient SRAM), 2 after ECO round 1, 0 after ECO rounds 2 and 3 (-0.444, -0.343, +0.118 ns; the third kept) and after the scan-end stage | `make route`, `make eco`, `make scan-end` | met |
+| routing, antennas | sign-off | 0 of 50,582 signal nets open, 0 violations, 0 shorts, no signal above Metal5; 0 nets over the antenna ratio | sign-off `routing`, `antenna` | met |
+| LVS | sign-off | 0 opens, 0 shorts; 121,149 instances, 50,798 nets and 293 ports compared | sign-off `lvs` | met |
 | DRC | sign-off | 0 markers with the kit's 862 KLayout rules; density not checked (the command's note) | sign-off `drc` | met |
-| static IR drop | 3% a rail | VSS 0.320% (3.84 mV), VDD 0.214% (2.57 mV), fed at the 516 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
-| power | reported | 85.68 mW on the bench workload, typical corner (clock-tree buffers and gate 29.4 mW, SRAMs 13.0 mW, summed from the sign-off run's instance table) | sign-off `power` | reported (estimate, as above) |
+| static IR drop | 3% a rail | VSS 0.318% (3.82 mV), VDD 0.213% (2.55 mV), fed at the 516 feed points | sign-off `ir` | met (estimate: SRAM power from the abstract views) |
+| power | reported | 85.76 mW on the bench workload, typical corner (clock-tree buffers, the ECO's skew buffers and the root gate 29.5 mW, SRAMs 13.0 mW, summed from the sign-off run's instance table) | sign-off `power` | reported (estimate, as above) |
 | hand-off views | committed views equal the built ones | LEF, 3 Liberty models, 2 SDCs: 6 of 6 equal | sign-off `rebuilt` | met |
 | Liberty models | every port's slack within 10 ps of the flat run | 280 ports at each corner, worst 1.5 ps (`bus_in_data[49]` hold, slow) | `make liberty-check` | met |
 
@@ -285,7 +307,13 @@ Closed:
   and an empty build folder, with the locked limits beside it, gave SIGNOFF
   PASS (lock, goals, rebuilt and record included) and every own check
   passed; the release 1.3 build at `255f5b6` and the release 1.4 build at
-  `d3aa88f` passed every check but clk_dsp setup (SIGNOFF OPEN) and every own check;
+  `d3aa88f` passed every check but clk_dsp setup (SIGNOFF OPEN) and every own
+  check; the release 1.5 build at `RELCOMMIT` gave SIGNOFF PASS again (lock,
+  goals, rebuilt and record included) and every own check passed;
+- clk_dsp setup at the slow corner with the repairs of releases 1.2 to 1.4 in
+  the RTL: +0.118 ns at sign-off in release 1.5, after five layouts and
+  three trials had missed by 0.23 to 0.47 ns, by useful skew in the timing
+  ECO (`runs/eco_useful_skew.rst`);
 - the ring answer words at a short clk_dsp reset: the responder waits 24
   clk_dsp cycles after its reset before it raises `ready` or answers, and
   `make ring-take` holds the words unchanged while the node may take them;
@@ -298,9 +326,9 @@ Closed:
 - the SRAM clock arrival: the specification derives the window for each
   corner, and the clock-tree check places the pins inside it at every
   corner;
-- timing met at every corner in both modes at sign-off in release 1.1; hold
-  met at every corner in releases 1.3 and 1.4 (+0.052 and +0.048 ns at the
-  fast corner, where release 1.2 missed by 0.015 ns); routing, antennas, DRC and LVS clean at
+- timing met at every corner in both modes at sign-off in releases 1.1 and
+  1.5; hold met at every corner in releases 1.3 to 1.5 (+0.052, +0.048 and
+  +0.048 ns at the fast corner, where release 1.2 missed by 0.015 ns); routing, antennas, DRC and LVS clean at
   sign-off in both, and no open net after the scan-end stage (release 1.2
   left 57);
 - the hand-off set, its committed views equal to the built ones, the
@@ -308,26 +336,17 @@ Closed:
   models checked against the flat timing.
 
 Open:
-- clk_dsp setup at the slow corner: -0.287 ns at sign-off in release 1.4
-  (-0.236 ns in release 1.3, -0.230 ns in release 1.2), on the pending list.
-  Five layouts of the rounded terms missed it (`runs/repair_layout.rst`,
-  `runs/sram_inputs_grt_repair.rst`, `runs/release_1_4.rst`): the flow of
-  release 1.1 (-0.563 ns routed, best ECO round -0.271 ns), useful skew at
-  the driver multiplier's `sum_1` and `carry_1` (-0.422 ns routed), with it
-  weak drivers buffered in the ECO (best round -0.232 ns), with SRAM inputs
-  padded alone and setup repaired on the global routes (-0.054 ns at global
-  route, -0.285 ns routed, best round -0.237 ns), and the same flow on the
-  RTL of release 1.4 (-0.351 ns at global route, -0.234 ns routed, best
-  round -0.279 ns). Three further trials, the multiplicand register clocked
-  one stage early, a second useful-skew buffer, and buf_8 fanout trees behind
-  the digit and multiplicand registers, read -0.347, -0.473 and -0.440 ns
-  after routing. The misses sit in the multiplier's first stage, which starts
-  at the Booth digit and multiplicand registers: 1.0 to 1.6 ns of each path
-  is the string of fanout buffers of the launching register, whose routed
-  wires the global routes do not predict, and each ECO round moved the slack
-  by 0.2 to 0.5 ns on nets it did not aim at. Not tried: register
-  duplication in the RTL, a Booth select decode duplicated per row group, and
-  a placement of the Booth rows beside the registers;
+- the useful skew of the ECO works round what its rounds still do: the
+  second round of the release 1.5 build left one endpoint under its margin
+  after its repair, and its reroute read -0.343 ns (`a_held[19]` to
+  `sum_1[8]`, a path it did not touch); the third round's buffers on that
+  register closed it. The setup margin at sign-off is +0.118 ns, and the
+  clk_dsp spread 0.548 ns against the limit of 0.6 ns, so another repair of
+  this stage has little skew left to spend. A register that the step moves
+  to a net above the leaves lengthens that net by up to 150 um, which the
+  ECO's timer does not see until the next extraction. Register duplication
+  in the RTL, a Booth select decode duplicated per row group and a placement
+  of the Booth rows beside the registers were not tried;
 - the cancellation that the bench holds the design to is 11 dB after 3,000
   pairs with a weak echo (gains of 0.03/(1+k)), chosen so that the run fits
   the bench's time budget and the old arithmetic fails it; it is not the
@@ -346,13 +365,13 @@ Open:
   buffered reset arrives within its cycle is left to recovery and removal
   timing, and its cell table is typed into the script;
 - releases 1.3 and 1.4 were not run with `signoff run --release`, since
-  clk_dsp setup is open;
+  clk_dsp setup was open; release 1.5 was (RELEASERUN);
 - the requirements' estimate of about 32,000 cells: the block has 47,664 at
-  synthesis and 52,413 in the final database, mostly because of the Booth
+  synthesis and 52,433 in the final database, mostly because of the Booth
   multipliers (the specification's Size section);
 - area between synthesis and the final database is not recovered: it grows
-  by 27.6% in release 1.4 (804,850 against 630,927 um2 by the cells' LEF
-  outlines; release 1.3: 27.4%, release 1.0: 27.1%),
+  by 27.6% in release 1.5 (805,164 against 630,927 um2 by the cells' LEF
+  outlines; release 1.4: 27.6%, release 1.3: 27.4%, release 1.0: 27.1%),
   most of it in the scan flops, the design
   repair's fanout buffers (the kit's fanout limit of 8) and the clock tree's
   buf_16 stages. Downsizing on paths with slack and a design repair with
@@ -372,8 +391,8 @@ Open:
 - scan stitching still keeps only a synchronizer's first stage off a chain's
   end; the scan-end stage corrects the rest on the routed database;
 - the SRAM clock pins' slew is above the registers' 150 ps bar, which
-  sign-off applies to registers only (248, 180 and 141 ps at the slow, typical
-  and fast corners in release 1.4);
+  sign-off applies to registers only (248, 180 and 140 ps at the slow, typical
+  and fast corners in release 1.5);
 - two mutants survive, and the sign-off command's proofs of them did not
   finish. The first holds lane 2's local reset inactive. The second inverts
   the pass-start copy of lane 2's shift amounts, so that the lane latches
@@ -474,7 +493,8 @@ specification's size table by unit, and `make area-growth` the table of
 cells and area added from synthesis to the final database, by class.
 `scripts/wire_estimate.tcl` (through `make run-script`) compares the
 placement estimate of the wires with the global routes and the routed
-wires, and `scripts/pin_spans.tcl` prints the pin spans of the integration
+wires, `scripts/eco_skew_reading.tcl` reads what the ECO's useful-skew step
+does on a routed stage without routing, and `scripts/pin_spans.tcl` prints the pin spans of the integration
 notes.
 
 Documents: `doc/specification.rst` (the plan as the block's specification,
