@@ -13,7 +13,7 @@ floorplan in Canastero-EC specification.
 The outline is a 3:2 rectangle with its long edges north and south.
 Coordinates in these notes are in um from the block's south-west corner. Each
 figure names the run that made it. The release build is one ``make signoff`` in a
-clean clone at ``RELCOMMIT`` (release 1.5) with an empty build folder and the
+clean clone at ``9816263`` (release 1.5) with an empty build folder and the
 locked limits beside it (runs, release 1.5). Its sign-off run gave SIGNOFF
 PASS, and the committed views are this build's. Release 1.1
 (``f77baa1``, die 1,833.12 x 1,222.20 um) was signed off before it, and the
@@ -34,7 +34,7 @@ of 1,980.96 x 1,320.48 um, and the notes at ``5e5850c`` describe it.
      - release build
    * - sign-off
      - SIGNOFF PASS, 31 checks passed in both modes; clk_dsp setup +0.118 ns at the slow corner, hold +0.048 ns at the fast corner
-     - release build, ``RELCOMMIT``
+     - release build, ``9816263``
 
 Hand-off views
 --------------

@@ -12,7 +12,7 @@ compares later runs with it. It holds the figures of release 1.5's views run
 (the second trial of the ECO's useful skew, the content of d2ff895), written
 by a run limited to the checks that give them (``--only
 bench,size,placement,routing,power,slack,exceptions,constrained,record``);
-the release build at RELCOMMIT compared its own figures with them (runs
+the release build at 9816263 compared its own figures with them (runs
 release 1.5).
 
 .. list-table::
@@ -789,13 +789,13 @@ release 1.5).
      - 805,164 + 533,532
      - eco_useful_skew
    * - release 1.5 build: one make signoff in a clean clone, locked limits beside it
-     - RELCOMMIT (8 threads, 14 for routing and the ECO)
+     - 9816263 (8 threads, 14 for routing and the ECO)
      - sign-off, both modes
-     - RELSETUP (func, slow)
+     - +0.118 (func, slow)
      - 0 (sign-off)
-     - RELHOLD (func, fast)
+     - +0.048 (func, fast)
      - 0
-     - 0 markers, 862 rules; RELVERDICT; every own check passed
+     - 0 markers, 862 rules; SIGNOFF PASS (31 passed); signoff run --release: SIGNOFF PASS; every own check passed
      - 50,702 (sign-off count), 52,433 final
      - 805,164 + 533,532
      - release_1_5

@@ -21,12 +21,12 @@ west to east the basis SRAM column with the driver model, lane 0's column
 centre band, and lanes 1 and 2 with their columns mirrored to face the
 centre.
 
-Release 1.5 is signed off at commit `RELCOMMIT`: one `make signoff
+Release 1.5 is signed off at commit `9816263`: one `make signoff
 THREADS=8` in a clean clone with an empty build folder and the locked limits
-beside it, with no stage reused (RELTIME, 8 threads, 14 for detailed
+beside it, with no stage reused (2 hours 1 minute, 8 threads, 14 for detailed
 routing and the ECO), gave `SIGNOFF PASS canastero_ec: 31 passed; not
 applicable: frozen, levels, faults`, and every own check passed
-(`runs/release_1_5.rst`); `git checkout RELCOMMIT` and `make signoff
+(`runs/release_1_5.rst`); `git checkout 9816263` and `make signoff
 THREADS=8` build it again. It is release 1.4's design with the timing ECO's
 useful skew, which closes clk_dsp setup at the slow corner. Releases 1.2, 1.3
 and 1.4 repaired defects of release 1.1 and were built but not signed off,
@@ -125,8 +125,8 @@ and the scan-end stage repaired its one antenna violation. Sign-off reads
 driver model's multiplier), and hold is met (+0.048 ns at the fast corner).
 Five layouts and three further trials missed clk_dsp setup by 0.23 to 0.47
 ns after routing, always in the multiplier's first stage, which starts at the
-high-fanout Booth digit and multiplicand registers: the target stays on the
-pending list.
+high-fanout Booth digit and multiplicand registers: the target stayed on the
+pending list until release 1.5. The pending list is now empty.
 
 Release 1.5 changes only the timing ECO (`de0949e`, `8eb00d9`, `d2ff895`,
 `runs/eco_useful_skew.rst`). Between its setup and hold repair, each ECO
@@ -151,7 +151,7 @@ abstract view) and hold +0.048 ns at the fast corner; the clk_dsp skew is
 
 ## Targets and results
 
-Figures come from the release 1.5 build described above (commit `RELCOMMIT`)
+Figures come from the release 1.5 build described above (commit `9816263`)
 and from the sign-off command's run on its GDS and database in both modes,
 unless a row says otherwise (`runs/release_1_5.rst`). Flow figures are at the
 slow corner with the flow's estimated or extracted parasitics, which take
@@ -308,7 +308,7 @@ Closed:
   PASS (lock, goals, rebuilt and record included) and every own check
   passed; the release 1.3 build at `255f5b6` and the release 1.4 build at
   `d3aa88f` passed every check but clk_dsp setup (SIGNOFF OPEN) and every own
-  check; the release 1.5 build at `RELCOMMIT` gave SIGNOFF PASS again (lock,
+  check; the release 1.5 build at `9816263` gave SIGNOFF PASS again (lock,
   goals, rebuilt and record included) and every own check passed;
 - clk_dsp setup at the slow corner with the repairs of releases 1.2 to 1.4 in
   the RTL: +0.118 ns at sign-off in release 1.5, after five layouts and
@@ -365,7 +365,7 @@ Open:
   buffered reset arrives within its cycle is left to recovery and removal
   timing, and its cell table is typed into the script;
 - releases 1.3 and 1.4 were not run with `signoff run --release`, since
-  clk_dsp setup was open; release 1.5 was (RELEASERUN);
+  clk_dsp setup was open; release 1.5 was (the same verdict, `SIGNOFF PASS`, `runs/release_1_5.rst`);
 - the requirements' estimate of about 32,000 cells: the block has 47,664 at
   synthesis and 52,433 in the final database, mostly because of the Booth
   multipliers (the specification's Size section);
@@ -444,7 +444,7 @@ ring answer bench (`make ring-take`) and its failing case, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10); at `edc97ed`, at low priority beside the views run of release 1.4 in detailed routing, 12 minutes 24 seconds (12 of 12); at `6c94cc7`, alone, 6 minutes 9 seconds (12 of 12).
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10); at `edc97ed`, at low priority beside the views run of release 1.4 in detailed routing, 12 minutes 24 seconds (12 of 12); at `6c94cc7`, alone, 6 minutes 9 seconds (12 of 12); at `9816263`, at low priority beside the release 1.5 build, 7 minutes 29 seconds (12 of 12).
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
@@ -461,7 +461,7 @@ placement are in `flow/config.mk`, those of scan and the clock trees in
 `flow/drt.mk`, and of the timing ECO in `flow/eco.mk`. `THREADS` (default 8)
 sets the thread count and is part of each stage's stamp, since results
 repeat only at a fixed count; detailed routing and the ECO use
-`ROUTE_THREADS` (default 14). On this machine the release 1.4 build took 1 hour 38 minutes: about 8 from synthesis to global route, 15 in detailed routing, 39 in three ECO rounds, 5 for the scan-end stage, about 19 in the sign-off command (its DRC the longest check), and the rest in the final database, the GDS, the hand-off set and the own checks. The release 1.3 build took 2 hours 11 minutes. The release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
+`ROUTE_THREADS` (default 14). On this machine the release 1.5 build took 2 hours 1 minute, with a CI rehearsal and a `signoff run --release` beside it: about 8 from synthesis to global route, 20 in detailed routing, 51 in three ECO rounds (the useful-skew step included), 6 for the scan-end stage, about 24 in the sign-off command (its DRC the longest check), and the rest in the final database, the GDS, the hand-off set and the own checks. The release 1.4 build took 1 hour 38 minutes. The release 1.3 build took 2 hours 11 minutes. The release 1.1 build took 1 hour 30 minutes: 11 from synthesis to global route, 24 in detailed routing with its antenna repair (a CI rehearsal ran beside it), 25 in three ECO rounds, 2 for the scan-end stage, the final database and the GDS, 8 for the hand-off set, 22 in the sign-off command (with the `--release` run beside it) and 3 in the own checks. Run a stage by hand only with the
 thread count that built its folder: another count changes the stamps, and
 every later stage is built again.
 
