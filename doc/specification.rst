@@ -617,12 +617,13 @@ loads its words only with a rise of its request or acknowledge, and never
 while the other side's synchronized copy of it can be high. After a clk_dsp
 reset the responder keeps ``ready`` and the acknowledge low for 24 clk_dsp
 cycles after it leaves reset (163 ns, about four clk_ring periods), and answers
-no request before that. The ring node therefore sees both low, its two edges
-of take have passed, and it has refused a pending access itself before the
-answer words can be loaded again. After a clk_ring reset the node loads the
-request words only at the start of an access, which takes a whole packet of 7
-clk_ring edges, while the responder stops reading them two clk_dsp edges after
-the request falls.
+no request before that. The ring node therefore sees both low, and its two
+edges of take have passed, before the answer words can be loaded again. It
+refuses a pending access itself or, if a packet addressed to it passes while
+it sees ``ready`` low, takes the responder's refusal after the hold-off.
+After a clk_ring reset the node loads the request words only at the start of
+an access, which takes a whole packet of 7 clk_ring edges, while the responder
+stops reading them two clk_dsp edges after the request falls.
 
 Size
 ----
