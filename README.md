@@ -444,7 +444,7 @@ ring answer bench (`make ring-take`) and its failing case, the
 four-state reset simulation and its failing case, the flow through global
 placement, the floorplan and scan target check and its failing case, the
 reset release check and its failing case, and `signoff run --early` on the
-placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10); at `edc97ed`, at low priority beside the views run of release 1.4 in detailed routing, 12 minutes 24 seconds (12 of 12); at `6c94cc7`, alone, 6 minutes 9 seconds (12 of 12); at `9816263`, at low priority beside the release 1.5 build, 7 minutes 29 seconds (12 of 12); at `b151d16`, alone, 5 minutes 36 seconds (12 of 12).
+placed database. A cold run of `.ci/run` with 8 threads (a clean clone, empty `HOME`) took 30 minutes 31 seconds at commit `a97498a`, at low priority beside a layout run (10 of 10 steps passed, the LANES = 4 cancellation run `make bench-lanes` among them); 4 minutes 38 seconds at `a224a7b` (9 of 9); at `f77baa1`, at low priority beside the release build, 5 minutes 33 seconds; at `255f5b6`, at low priority beside the release 1.3 build, 4 minutes 54 seconds (10 of 10); at `edc97ed`, at low priority beside the views run of release 1.4 in detailed routing, 12 minutes 24 seconds (12 of 12); at `6c94cc7`, alone, 6 minutes 9 seconds (12 of 12); at `9816263`, at low priority beside the release 1.5 build, 7 minutes 29 seconds (12 of 12); at `b151d16`, alone, 5 minutes 36 seconds (12 of 12); at `44d6dab`, alone, with only `PATH` and an empty `HOME` in the environment, 5 minutes 39 seconds (12 of 12).
 
 `make signoff` builds everything from a clean checkout to the GDS, writes
 the hand-off set (`make handoff`), runs `signoff run
